@@ -8,6 +8,7 @@
   "rtl/reset_sync.sv",
   "rtl/clock_divider.sv",
   "rtl/lane_clocking.sv",
+  "rtl/lane_control.sv",
   "rtl/lane_input.sv",
   "rtl/lane_scrambler.sv",
   "rtl/metaframe_crc32.sv",
@@ -73,7 +74,14 @@
   "data": [],
   "seconds": 40,
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=core_reset",
+   "+test=pass_reset",
+   "+test=divider_phase",
+   "+test=mixed",
+   "+test=xoff",
+   "+test=registers",
+   "+test=markers"
   ]
  },
  "spec": "doc/interface.rst",

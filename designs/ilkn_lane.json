@@ -8,6 +8,7 @@
   "rtl/reset_sync.sv",
   "rtl/clock_divider.sv",
   "rtl/lane_clocking.sv",
+  "rtl/lane_control.sv",
   "rtl/lane_input.sv",
   "rtl/lane_scrambler.sv",
   "rtl/metaframe_crc32.sv",
@@ -41,7 +42,13 @@
   "data": [],
   "seconds": 40,
   "plusargs": [
-   "+test=steady"
+   "+test=steady +lane=0",
+   "+test=marker +lane=1",
+   "+test=control +lane=2",
+   "+test=align +lane=3",
+   "+test=reset +lane=1",
+   "+test=diag +lane=2",
+   "+test=buffer +lane=3"
   ]
  },
  "spec": "doc/interface.rst",
