@@ -32,7 +32,7 @@ open has no passing test or run yet.
      - high
      - A read-ahead word buffer of at least one burst (25 words) between the
        read register and the striper, read whenever it has room.
-     - Top bench run ``test=workload`` (``payload_gbps`` against the locked
+     - Top bench run ``test=workload`` (``payload_gbps`` against the specification's
        goal of 188).
    * - R3
      - The transcoder works after the scrambler, so restoring zeros in the
@@ -88,7 +88,7 @@ open has no passing test or run yet.
      - One error bit per entry, carried to EOP_Format 0001.
      - Top bench run ``test=errors``; model round trip.
    * - R10
-     - Rounded clock figures in the SDC break the locked limits by more than
+     - Rounded clock figures in the SDC break the specification's clock limits by more than
        0.01 ps.
      - medium
      - Periods computed from 1/1.0625 GHz and uncertainty as 0.03 x period.

@@ -1,0 +1,1200 @@
+Interface specification
+=======================
+
+ilkn_tx takes packets from a traffic manager on the client interface, is
+configured over an AXI4-Lite slave, sends four lanes of RS(544,514) codewords
+to the SerDes as 50-bit PMA words, and passes a 1,056-bit bus from the
+Ethernet MAC through one register rank. The lane partition ``ilkn_lane`` is
+specified here as well, since it is hardened and verified separately.
+
+Bit 0 is the least significant bit of a field. "Sent first" means first on
+the serial lane. Times are counted in core_clk cycles unless another clock is
+named.
+
+Phases
+------
+
+After alignment all dividers of the block have the same phase p, which
+advances by one in each core_clk cycle and runs 0, 1, 2, 3. clk_div4 is high in
+phases 0 and 1, and clk_div2 is high in phases 0 and 2. Both rise at the start
+of phase 0, and clk_div2 rises again at the start of phase 2. A pin cycle is one
+clk_div4 period, phases 0 to 3.
+
+ilkn_tx ports
+-------------
+
+``CHANNELS`` is 32 by default and may be set from 16 to 64.
+``CHAN_WIDTH = ceil(log2(CHANNELS))`` and ``ENTRIES = floor(128 / CHANNELS)``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 7 12 14 43
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - 1.0625 GHz from the port PLL.
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - Resets the core_clk family (top, lanes, AXI slave). Active low.
+   * - ``cl_clk``
+     - out
+     - 1
+     -
+     - clk_div4 forwarded through a glitch-free gate.
+   * - ``cl_valid``
+     - in
+     - 1
+     - cl_clk
+     - Beat valid.
+   * - ``cl_ready``
+     - out
+     - 1
+     - cl_clk
+     - The block accepts beats. Low in reset and start-up.
+   * - ``cl_data``
+     - in
+     - 768
+     - cl_clk
+     - Beat. Byte 0 is ``cl_data[767:760]``.
+   * - ``cl_chan``
+     - in
+     - CHAN_WIDTH
+     - cl_clk
+     - Channel of the beat.
+   * - ``cl_sop``
+     - in
+     - 1
+     - cl_clk
+     - First beat of a packet.
+   * - ``cl_eop``
+     - in
+     - 1
+     - cl_clk
+     - Last beat of a packet.
+   * - ``cl_mty``
+     - in
+     - 7
+     - cl_clk
+     - Empty bytes in an end beat (0 to 95). Read only with ``cl_eop``.
+   * - ``cl_err``
+     - in
+     - 1
+     - cl_clk
+     - Packet errored. Read only with ``cl_eop``.
+   * - ``cl_credit_valid``
+     - out
+     - 1
+     - cl_clk
+     - One credit returned.
+   * - ``cl_credit_chan``
+     - out
+     - CHAN_WIDTH
+     - cl_clk
+     - Channel of that credit.
+   * - ``cl_xoff``
+     - in
+     - CHANNELS
+     - cl_clk
+     - Transmit off, one bit per channel.
+   * - ``cl_fc_status``
+     - in
+     - 16
+     - cl_clk
+     - In-band flow-control bits, put in each control word.
+   * - ``s_axil_aclk``
+     - out
+     - 1
+     -
+     - clk_div2 forwarded through a glitch-free gate.
+   * - ``s_axil_aresetn``
+     - out
+     - 1
+     - s_axil_aclk
+     - Registered. Low while the AXI slave is in reset.
+   * - ``s_axil_awaddr``, ``s_axil_araddr``
+     - in
+     - 12
+     - s_axil_aclk
+     - Byte addresses. Bits 1:0 are ignored.
+   * - ``s_axil_awvalid``, ``s_axil_wvalid``, ``s_axil_arvalid``
+     - in
+     - 1
+     - s_axil_aclk
+     - Request valid.
+   * - ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``
+     - out
+     - 1
+     - s_axil_aclk
+     - Request accepted.
+   * - ``s_axil_wdata``, ``s_axil_rdata``
+     - in, out
+     - 32
+     - s_axil_aclk
+     - Write and read data.
+   * - ``s_axil_wstrb``
+     - in
+     - 4
+     - s_axil_aclk
+     - Byte strobes.
+   * - ``s_axil_bresp``, ``s_axil_rresp``
+     - out
+     - 2
+     - s_axil_aclk
+     - OKAY (``2'b00``) or SLVERR (``2'b10``).
+   * - ``s_axil_bvalid``, ``s_axil_rvalid``
+     - out
+     - 1
+     - s_axil_aclk
+     - Response valid.
+   * - ``s_axil_bready``, ``s_axil_rready``
+     - in
+     - 1
+     - s_axil_aclk
+     - Response taken.
+   * - ``pass_clk``
+     - in
+     - 1
+     -
+     - 625 MHz from the Ethernet MAC, asynchronous to core_clk.
+   * - ``pass_rst_n``
+     - in
+     - 1
+     - async
+     - Resets the pass-through rank only. Active low.
+   * - ``pass_in``
+     - in
+     - 1056
+     - pass_clk
+     - Bus from the MAC. Bit 1055 is the MAC's valid.
+   * - ``pass_out``
+     - out
+     - 1056
+     - pass_clk
+     - Registered copy of ``pass_in``, one pass_clk cycle later.
+   * - ``pma_l0_data`` to ``pma_l3_data``
+     - out
+     - 50 each
+     - core_clk
+     - PMA words of lanes 0 to 3. Bit 0 is sent first.
+   * - ``scan_clk``
+     - in
+     - 1
+     -
+     - Test clock, shift only, 100 MHz.
+   * - ``scan_mode``
+     - in
+     - 1
+     -
+     - 1 in all test modes.
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - 1 while shifting.
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 20
+     - scan_clk
+     - Scan chains. Chain 4i to 4i+3 runs through lane i, chains 16 to 18
+       through the top's core_clk flip-flops, chain 19 through the
+       pass-through rank.
+
+Every output port is driven by a register, and the forwarded clocks by their
+gate. No path runs combinationally from an input port to an output port.
+
+Client interface
+----------------
+
+Beats and packets
+~~~~~~~~~~~~~~~~~
+
+A beat is transferred at a rising edge of ``cl_clk`` at which ``cl_valid`` and
+``cl_ready`` are both high. A packet is one or more beats on one channel, the
+first with ``cl_sop`` and the last with ``cl_eop``. A one-beat packet has both.
+Every beat but the last carries 96 bytes. The last beat carries
+``96 - cl_mty`` bytes in bytes 0 upwards, and a value of ``cl_mty`` above 95 is
+taken as 95. ``cl_err`` marks the packet as errored. Beats of different
+channels may be interleaved freely.
+
+Each accepted beat becomes one queue entry. The entries of a packet are sent in
+bursts of two entries (BurstMax, 192 bytes). The last burst of a packet holds
+the remaining one or two entries.
+
+Credits
+~~~~~~~
+
+One credit is one queue entry, that is one beat. When ``cl_ready`` rises each
+channel holds ENTRIES credits and the queue is empty. The client spends one
+credit of the channel for each beat it sends. The block returns one credit a
+cycle on ``cl_credit_valid`` and ``cl_credit_chan``, two cl_clk cycles after it
+has read the entry from the queue. A credit may be spent from the cycle after
+the cl_clk edge that samples ``cl_credit_valid`` high. A credit returned and a
+beat accepted for the same channel in the same cycle are both counted.
+
+``cl_ready`` is low only while the core_clk family is in reset or starting. The
+client treats its fall as the loss of all credits, and no credit is returned
+while it is low.
+
+Scheduling, XOFF and flow control
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A channel holds a burst when its head entry ends a packet, when it holds two
+entries, or when its head entry is a drop entry. The scheduler serves such
+channels in round robin order, starting after the channel that it served last
+and going up in channel number. The two entries of a burst are read with no
+other read between them, so a burst in progress always completes.
+
+``cl_xoff[c]`` is sampled at each cl_clk edge. From the cycle after a sample
+of 1, the scheduler starts no new burst on channel c. Drop entries are read in
+XOFF too. ``cl_fc_status`` is sampled at each cl_clk edge and placed in bits
+55:40 of the burst and idle control words framed after the sample.
+
+At the PMA outputs a change of either input shows within 240 core_clk cycles
+(60 cl_clk cycles) of the edge that samples it. After that no burst of channel
+c starts while ``cl_xoff[c]`` stays high, and all control words carry the
+new ``cl_fc_status``. The delay comes from the words already read ahead into
+the striper's buffer and the words inside the lanes, which leave first.
+
+Drop entries, overflow and errors
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ingress keeps an open-packet flag for each channel, cleared by ``rst_n``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Beat
+     - Outcome
+   * - with ``cl_sop`` on a channel with no open packet
+     - Starts a packet.
+   * - without ``cl_sop`` on a channel with an open packet
+     - Continues the packet.
+   * - with ``cl_sop`` on a channel with an open packet
+     - Starts a new packet. The open packet is never ended, and the far
+       receiver sees SOP inside an open packet.
+   * - without ``cl_sop`` on a channel with no open packet (for example after
+       a reset)
+     - Written as a drop entry. It is never sent, its credit is returned when
+       the scheduler reads it, ``STATUS.DROPPED`` is set and ``DROPS``
+       counts it.
+   * - on a channel that holds ENTRIES entries, or with ``cl_chan`` of
+       CHANNELS or more
+     - Discarded. No credit is returned and ``STATUS.OVERFLOW`` is set.
+   * - end beat with ``cl_err``
+     - The packet's last burst is closed with EOP_Format 0001, and
+       ``ERRORED`` counts it.
+
+Word stream
+-----------
+
+The top sends one stream of 67-bit words, dealt to the four lanes. With no data
+to send it sends idle control words, so a lane always receives the words it
+pulls.
+
+The 67-bit word
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Field
+   * - 66
+     - Always 0. The inversion bit is not used, and the transcoder drops it.
+   * - 65:64
+     - Framing: ``2'b01`` data word, ``2'b10`` control word.
+   * - 63:0
+     - Payload. Bit 63 is sent first, before scrambling and transcoding.
+
+A data word carries eight packet bytes, byte 0 of the word in bits 63:56. A
+packet's last data word holds 1 to 8 valid bytes from bit 63 down, and its
+unused bytes are 0.
+
+Burst and idle control word
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Bits
+     - Field
+   * - 63
+     - 1 (burst or idle control word).
+   * - 62
+     - Type: 1 burst control (a burst of data words follows), 0 idle.
+   * - 61
+     - SOP: the burst that starts here starts a packet.
+   * - 60:57
+     - EOP_Format of the burst that ends here: ``0000`` no end of packet,
+       ``0001`` end of an errored packet, ``1abc`` end of packet with abc valid
+       bytes in the last data word (``000`` means 8). Other codes are not
+       sent.
+   * - 56
+     - Reset calendar, always 1.
+   * - 55:40
+     - In-band flow control, ``cl_fc_status[15:0]`` as sampled.
+   * - 39:32
+     - Channel of the burst that starts here, 0 in an idle word.
+   * - 31:24
+     - Multiple-use field, always 0 (64 channels or fewer).
+   * - 23:0
+     - CRC24.
+
+The control word that follows a burst's data carries that burst's EOP_Format
+and CRC24, and may itself start the next burst. A control word that ends a
+burst without starting one is an idle word.
+
+CRC24
+~~~~~
+
+CRC24 uses the polynomial x^24 + x^21 + x^20 + x^17 + x^15 + x^11 + x^9 + x^8 +
+x^6 + x^5 + x + 1 (``0x328B63``). The register is preset to all ones and fed
+most significant bit first (bit 63 of each word first). The remainder is
+complemented and stored with the x^23 coefficient in bit 23.
+
+A control word's CRC24 covers bits 63:0 of the data words since the previous
+control word and then bits 63:0 of the control word itself, with its bits 23:0
+taken as zero. The CRC24 of a control word that follows another control word
+covers only that word.
+
+Bursts
+~~~~~~
+
+BurstMax is 192 bytes (24 data words, two queue entries) and BurstShort is 32
+bytes (4 words). Every burst of a packet but the last is exactly BurstMax, and
+the last carries the rest (1 to 192 bytes). After a burst control word at least
+four words (data or idle) pass before the next burst control word. A burst of
+fewer than four data words is therefore followed by idle words to make up four,
+and the first of them carries the burst's EOP_Format and CRC24.
+
+Striping
+~~~~~~~~
+
+All lanes pull the same number n of words in a pin cycle, and the next 4n
+words of the stream are dealt in lane order. Word j of those 4n goes to lane
+``j mod 4`` as that lane's word ``j div 4`` of the pin cycle. A lane's words
+keep their stream order.
+
+Lane encoding
+-------------
+
+Each lane encodes its word sequence in the same way and in the same cycles
+as the other lanes.
+
+Metaframe
+~~~~~~~~~
+
+A metaframe is 2,048 words, aligned to blocks (512 transcoder blocks).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 40 12 12
+
+   * - Position
+     - Word
+     - Payload
+     - Scrambled
+     - In CRC32
+   * - 0
+     - sync
+     - ``64'h78F6_78F6_78F6_78F6``
+     - no
+     - yes
+   * - 1
+     - scrambler state
+     - ``{6'b001010, S[57:0]}``, S the scrambler state for the first bit of
+       the skip word
+     - no
+     - bits 63:58
+   * - 2
+     - skip
+     - ``64'h1E1E_1E1E_1E1E_1E1E``
+     - yes
+     - yes
+   * - 3 to 2046
+     - 2,044 words from the top
+     - as received
+     - yes
+     - yes
+   * - 2047
+     - diagnostic
+     - ``{6'b011001, 24'h0, status[1:0], CRC32}``
+     - yes
+     - bits 63:32
+
+The four metaframe words carry framing ``2'b10``. The diagnostic status is
+``CONFIG.DIAG_STATUS`` (bit 1 lane status, bit 0 link status). A receiver tells
+the word types apart by bits 63:58 of the plaintext: ``1xxxxx`` burst or idle,
+``011110`` sync, ``001010`` scrambler state, ``000111`` skip, ``011001``
+diagnostic.
+
+Scrambler
+~~~~~~~~~
+
+The scrambler is additive with the polynomial x^58 + x^39 + 1. For each payload
+bit in send order (bit 63 first), ``k = S[57] ^ S[38]``, the bit sent is the
+bit XOR k, and ``S = {S[56:0], k}``. It scrambles bits 63:0 of all words except
+the sync and scrambler state words, and it does not advance during those two
+words. The framing bits are not scrambled. After reset the state is
+``S = 58'h3FF_FFFF_FFFF_FFFF ^ {lane_id, 56'h0}``, which is nonzero for any
+``lane_id``.
+
+CRC32
+~~~~~
+
+CRC32 uses the CRC-32C polynomial ``0x1EDC6F41`` (RFC 3720, appendix B.4), fed
+without reflection, most significant bit first. The register is preset to all
+ones at the start of each metaframe and covers bits 63:0 of the plaintext of
+all 2,048 words, with bits 57:0 of the scrambler state word and bits 31:0 of the
+diagnostic word taken as zero. The remainder is complemented and stored with the
+x^31 coefficient in bit 31.
+
+Transcoder
+~~~~~~~~~~
+
+After the scrambler each group of four words becomes one 257-bit block,
+following the 256b/257b method of IEEE 802.3 clause 91 adapted to 67-bit words.
+The block is described in send order, t0 first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Block
+     - Bits
+   * - four data words
+     - t0 = 1. t1 to t256 are the four scrambled payloads in order, each bit
+       63 first.
+   * - any control word
+     - t0 = 0. t1 to t4 are the control mask, t1 for word 0 to t4 for word 3,
+       1 for a control word. Then the four scrambled payloads in order, each
+       bit 63 first, except that four bits of the first control word (lowest
+       index with mask 1) are left out.
+
+The framing bits and bit 66 are not sent. The bits left out hold known
+plaintext, so a receiver restores them as that plaintext XOR its
+keystream for those positions. The sync word is not scrambled and the scrambler
+does not advance during it, so its bits are restored as the plaintext itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - First control word
+     - Bits left out
+     - Plaintext
+     - Restored as
+   * - burst or idle
+     - 27:24
+     - ``0000``
+     - keystream
+   * - diagnostic
+     - 37:34
+     - ``0000``
+     - keystream
+   * - sync
+     - 3:0
+     - ``0110``
+     - ``0110``
+   * - scrambler state
+     - never first
+     -
+     -
+   * - skip
+     - never first
+     -
+     -
+
+The first block of a metaframe starts with the sync word, followed by the
+scrambler state and skip words, so neither of these can be first in a block.
+The receiver finds the type of the first control word from its bits 63:58,
+which are always sent, descrambled where the word is scrambled.
+
+Alignment marker
+~~~~~~~~~~~~~~~~
+
+A marker is one 257-bit block: t0 = 0, then the 64-bit words W0 to W3, each bit
+63 first, with ``Wk = 64'hC168_21F4_3E97_DE0B ^ {16{lane_id[1:0], k[1:0]}}``.
+It is not scrambled and counts in no CRC.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - W0
+     - W1
+     - W2
+     - W3
+   * - 0
+     - ``C168_21F4_3E97_DE0B``
+     - ``D079_30E5_2F86_CF1A``
+     - ``E34A_03D6_1CB5_FC29``
+     - ``F25B_12C7_0DA4_ED38``
+   * - 1
+     - ``852C_65B0_7AD3_9A4F``
+     - ``943D_74A1_6BC2_8B5E``
+     - ``A70E_4792_58F1_B86D``
+     - ``B61F_5683_49E0_A97C``
+   * - 2
+     - ``49E0_A97C_B61F_5683``
+     - ``58F1_B86D_A70E_4792``
+     - ``6BC2_8B5E_943D_74A1``
+     - ``7AD3_9A4F_852C_65B0``
+   * - 3
+     - ``0DA4_ED38_F25B_12C7``
+     - ``1CB5_FC29_E34A_03D6``
+     - ``2F86_CF1A_D079_30E5``
+     - ``3E97_DE0B_C168_21F4``
+
+A marker replaces the first block of the first codeword after lane reset and
+then of each ``AM_PERIOD + 1``-th codeword (one codeword in 4,096 at the reset
+value). The lane does not pull words for a marker block, and the framing layer,
+the scrambler and the metaframe count stop for it.
+
+RS(544,514) codewords
+~~~~~~~~~~~~~~~~~~~~~
+
+The code is over GF(2^10) with the primitive polynomial x^10 + x^3 + 1 and
+alpha = x. The generator is ``g(x) = (x - alpha^0)(x - alpha^1) ... (x -
+alpha^29)``, the code of IEEE 802.3 clause 91.
+
+The lane stream is cut into 10-bit symbols, and a symbol's first sent bit is
+its bit 0. A codeword is 544 symbols c543 to c0, sent in that order. The
+message is 514 symbols, twenty blocks of 257 bits (5,140 bits) in send order,
+giving c543 to c30. The parity ``p(x) = m(x) x^30 mod g(x)`` gives c29 to c0.
+
+PMA output
+~~~~~~~~~~
+
+In each core_clk cycle ``pma_data[49:0]`` holds the next 50 bits of the lane's
+stream, ``pma_data[0]`` sent first. Five codewords fill 544 core_clk cycles
+(27,200 bits) exactly. The first codeword of each such period starts at
+``pma_data[0]``, and codeword q of the period starts at bit 5,440q. While the
+lane is in reset and until its first codeword, ``pma_data`` is 0.
+
+Stage coverage
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 12 24 12
+
+   * - Bits
+     - CRC24
+     - CRC32
+     - Scrambler
+     - Sent by the transcoder
+     - RS parity
+   * - data word, bits 63:0
+     - yes
+     - yes
+     - yes
+     - yes
+     - yes
+   * - burst or idle control word, bits 63:24
+     - yes, its own
+     - yes
+     - yes
+     - yes, but 27:24 when first in its block
+     - yes
+   * - burst or idle control word, bits 23:0 (CRC24)
+     - as zero
+     - yes
+     - yes
+     - yes
+     - yes
+   * - sync word
+     - no
+     - yes
+     - no
+     - yes, but 3:0 (always first)
+     - yes
+   * - scrambler state word, bits 63:58
+     - no
+     - yes
+     - no
+     - yes
+     - yes
+   * - scrambler state word, bits 57:0
+     - no
+     - as zero
+     - no
+     - yes
+     - yes
+   * - skip word
+     - no
+     - yes
+     - yes
+     - yes
+     - yes
+   * - diagnostic word, bits 63:32
+     - no
+     - yes
+     - yes
+     - yes, but 37:34 when first in its block
+     - yes
+   * - diagnostic word, bits 31:0 (CRC32)
+     - no
+     - as zero
+     - yes
+     - yes
+     - yes
+   * - framing bits 65:64
+     - no
+     - no
+     - no
+     - as t0 and the control mask
+     - yes
+   * - bit 66
+     - no
+     - no
+     - no
+     - no
+     - no
+   * - marker block
+     - no
+     - no
+     - no
+     - not transcoded
+     - yes
+   * - RS parity symbols
+     - no
+     - no
+     - no
+     - not transcoded
+     - no
+
+CRC24 covers only the top's words, so the metaframe words and markers are
+outside it. RS parity covers the whole message, markers included.
+
+PMA interface
+-------------
+
+The four lanes run in lockstep, so all four PMA ports start their first
+codeword in the same cycle and their codeword periods stay aligned. The first
+codeword after a reset starts with a marker, 264 cycles after ``lane_rst``
+falls at the lane pins (see ilkn_lane below), which is 284 cycles after the top
+divider loads (cycle L of the reset sequence).
+
+AXI4-Lite control port
+----------------------
+
+The slave runs on ``s_axil_aclk`` with a 12-bit byte address and 32-bit data.
+One read and one write can be in flight at once.
+
+A write is accepted when the slave raises ``s_axil_awready`` and
+``s_axil_wready`` together, for one cycle. It does so in the cycle after it
+sees ``s_axil_awvalid`` and ``s_axil_wvalid`` both high, when no write response
+is pending and ``s_axil_aresetn`` is high. ``s_axil_bvalid`` rises in the cycle
+after acceptance. A read is accepted when ``s_axil_arready`` is high, which the
+slave raises in the cycle after it sees ``s_axil_arvalid``, when no read data is
+pending and ``s_axil_aresetn`` is high. ``s_axil_rvalid`` rises in the cycle
+after acceptance. Response and read data are held until the master takes them.
+
+Bytes whose ``s_axil_wstrb`` bit is 0 are not written. A write to a read-only
+register is answered OKAY and has no effect. An unmapped address (``0x028`` to
+``0xFFC``) is answered SLVERR, a read of it returns 0, and a write to it is
+ignored.
+
+Register map
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 10 16 52
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - ``0x494C_5458``
+     -
+   * - 0x004
+     - CONFIG
+     - RW
+     - ``0x0003_0FFF``
+     - [11:0] AM_PERIOD, [17:16] DIAG_STATUS
+   * - 0x008
+     - STATUS
+     - RO, W1C
+     - 0
+     - [3:0] PHASE_ERROR, [7:4] BUFFER_ERROR, [8] PULL_MISMATCH,
+       [9] OVERFLOW, [10] DROPPED
+   * - 0x00C
+     - TEST
+     - RW
+     - 0
+     - [1:0] PHASE_SKEW
+   * - 0x010
+     - PACKETS
+     - RO
+     - 0
+     - packets sent
+   * - 0x014
+     - ERRORED
+     - RO
+     - 0
+     - packets sent with EOP_Format 0001
+   * - 0x018
+     - DROPS
+     - RO
+     - 0
+     - drop entries written
+   * - 0x01C
+     - CHANNELS
+     - RO
+     - ``0x0000_0420`` at 32 channels
+     - [7:0] CHANNELS, [15:8] ENTRIES
+   * - 0x020
+     - XOFF_LO
+     - RO
+     -
+     - ``cl_xoff[31:0]`` as sampled
+   * - 0x024
+     - XOFF_HI
+     - RO
+     -
+     - ``cl_xoff[63:32]`` as sampled, 0 where absent
+
+Bits not named read as 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Field
+     - Meaning
+   * - CONFIG.AM_PERIOD
+     - Marker period minus one, in codewords. At each codeword boundary the
+       lanes compare the codewords counted since the last marker with this value,
+       so a new value takes effect at the next boundary in all four lanes
+       together. A value below the count already reached puts a marker into
+       the next codeword. Values below 4095 are for tests.
+   * - CONFIG.DIAG_STATUS
+     - Bit 1 lane status and bit 0 link status, carried in each diagnostic
+       word framed after the value reaches the lanes.
+   * - STATUS.PHASE_ERROR[i]
+     - Lane i's ``sts_phase_error``: its registered ``lane_phase`` disagreed
+       with its divider.
+   * - STATUS.BUFFER_ERROR[i]
+     - Lane i's ``sts_buffer_error``: a word buffer of the lane overflowed or
+       ran empty.
+   * - STATUS.PULL_MISMATCH
+     - A lane's pull differed from lane 0's. The top follows lane 0's pull.
+   * - STATUS.OVERFLOW
+     - A beat was discarded.
+   * - STATUS.DROPPED
+     - A drop entry was written.
+   * - TEST.PHASE_SKEW
+     - Added to ``lane_phase`` of all four lanes. Any value but 0 sets
+       PHASE_ERROR for all four lanes.
+   * - PACKETS, ERRORED, DROPS
+     - 32-bit event counters, counted when the top frames the closing control
+       word or writes the drop entry. They wrap.
+
+STATUS bits are sticky. Writing 1 clears a bit, and a set and a clear in the
+same cycle leave the bit set. Bits 7:0 are held in the lanes, and a 1 written
+to any of them pulses ``cfg_status_clear`` to all four lanes for one
+clk_div2 cycle, which clears both sticky bits of each lane.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 58
+
+   * - Case
+     - Outcome
+   * - A read and a write accepted at the same edge, any addresses.
+     - The read returns the value from before the write.
+   * - Two writes, or two reads.
+     - Cannot meet. A new request is not accepted while the previous
+       response is pending.
+   * - A write of 1 to a bit of STATUS[10:8] in the cycle in which its event
+       occurs.
+     - The bit stays set.
+   * - A clear of STATUS[7:0] and a lane fault in the clearing cycles at the
+       lane.
+     - The lane's bit stays set.
+   * - A read of STATUS[10:8] after a clear.
+     - A read accepted at the next edge or later returns the cleared bits,
+       unless the event has occurred again.
+   * - A read of STATUS[7:0] after a clear.
+     - The clear passes through the lanes. A read accepted at the fourth
+       s_axil_aclk edge after the write's acceptance, or later, returns the
+       cleared bits, unless a fault has occurred again. An earlier read may
+       return the bits as they were.
+   * - A read of a counter in the cycle in which it increments.
+     - The old value. The increment is kept.
+   * - A read of XOFF_LO or XOFF_HI while ``cl_xoff`` changes.
+     - The value sampled at the last cl_clk edge. The two halves are read
+       apart and need not agree.
+   * - A write to CONFIG or TEST while traffic runs.
+     - Takes effect as given for the field. Traffic is not stopped.
+   * - Reads and writes to different registers otherwise.
+     - Independent. Their order is free.
+   * - ``rst_n`` while a transaction is open.
+     - The transaction is dropped without a response (see Resets).
+
+Pass-through
+------------
+
+``pass_out <= pass_in`` at each rising edge of pass_clk. No data crosses
+between the pass-through rank and the rest of the block, and the rank runs
+whatever the state of ``rst_n``. ``pass_rst_n`` clears ``pass_out[1055]``, the
+MAC's valid, and no other bit.
+
+Test ports
+----------
+
+``scan_mode`` is 1 in all test modes. It selects scan_clk at each clock root
+and bypasses each divider output, so all flip-flops of both levels run on
+scan_clk. The gates of ``cl_clk`` and ``s_axil_aclk`` are held open, so both
+forwarded clocks carry scan_clk, and the reset synchronisers pass ``rst_n`` and
+``pass_rst_n`` straight through. ``scan_en`` selects the scan inputs while
+shifting. The chains are inserted by the flow. The RTL ties ``scan_out`` low.
+
+ilkn_lane
+---------
+
+Ports
+~~~~~
+
+Every signal pin is registered inside the lane on core_clk (a boundary
+register), except ``core_clk``, ``scan_mode``, ``scan_en``, ``scan_in`` and
+``scan_out``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 7 8 11 52
+
+   * - Pin
+     - Dir
+     - Width
+     - Rate
+     - Function
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - Lane clock (scan_clk in shift mode).
+   * - ``lane_rst``
+     - in
+     - 1
+     - core_clk
+     - Synchronous reset from the top, active high.
+   * - ``lane_align``
+     - in
+     - 1
+     - core_clk
+     - Alignment pulse.
+   * - ``lane_phase``
+     - in
+     - 2
+     - core_clk
+     - The phase that the lane divider must have one cycle later.
+   * - ``lane_id``
+     - in
+     - 2
+     - static
+     - Tied at the top to the lane number.
+   * - ``st_word``
+     - in
+     - 201
+     - clk_div4
+     - Three 67-bit words: word 0 in [66:0], word 1 in [133:67], word 2 in
+       [200:134].
+   * - ``st_count``
+     - in
+     - 2
+     - clk_div4
+     - Number of valid words in ``st_word`` (0 to 3), packed from word 0.
+   * - ``st_pull``
+     - out
+     - 2
+     - clk_div4
+     - Words requested (0 to 3).
+   * - ``cfg_am_period``
+     - in
+     - 12
+     - clk_div2
+     - Marker period minus one, in codewords.
+   * - ``cfg_diag_status``
+     - in
+     - 2
+     - clk_div2
+     - Bit 1 lane status, bit 0 link status for the diagnostic word.
+   * - ``cfg_status_clear``
+     - in
+     - 1
+     - clk_div2
+     - High for one clk_div2 cycle to clear the sticky status bits.
+   * - ``sts_phase_error``
+     - out
+     - 1
+     - clk_div2
+     - Sticky: ``lane_phase`` disagreed with the lane divider.
+   * - ``sts_buffer_error``
+     - out
+     - 1
+     - clk_div2
+     - Sticky: a word buffer overflowed or ran empty.
+   * - ``pma_data``
+     - out
+     - 50
+     - core_clk
+     - PMA output register, bit 0 sent first.
+   * - ``scan_mode``, ``scan_en``
+     - in
+     - 1
+     -
+     - As at the top.
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4
+     -
+     - Four scan chains. The RTL ties ``scan_out`` low.
+
+Pin timing
+~~~~~~~~~~
+
+Divided-rate pins are carried by core_clk boundary registers with phase
+enables from the lane divider. The top drives and samples them from registers
+next to the lane, and both levels time each pin path in one core_clk cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Pins
+     - Timing
+   * - ``st_word``, ``st_count``
+     - Change at the start of phase 0, sampled at the end of phase 0.
+   * - ``st_pull``
+     - Changes at the start of phase 0. The top samples it at the end of
+       phase 0.
+   * - ``cfg_*``
+     - Change at the start of phases 0 and 2, sampled at the end of phases 0
+       and 2.
+   * - ``sts_*``
+     - Change at the start of phases 0 and 2. The top samples them at the
+       end of phases 0 and 2.
+   * - ``lane_rst``, ``lane_align``, ``lane_phase``
+     - Sampled at each core_clk edge.
+   * - ``pma_data``
+     - Changes at each core_clk edge.
+
+Pull protocol
+~~~~~~~~~~~~~
+
+The lane pulls n words (0 to 3) on ``st_pull`` in pin cycle k. Those n words
+arrive on ``st_word`` with ``st_count = n`` in pin cycle k + 3
+(PULL_LATENCY = 3), in stream order, word 0 first. The top always has a word to
+give, so ``st_count`` always equals the pull of three pin cycles earlier. All
+four lanes pull the same count in each pin cycle. The lane pulls only the
+words it will need, as its block slots approach, so that no word waits longer
+than the latency budget.
+
+Alignment depth
+~~~~~~~~~~~~~~~
+
+The alignment pulse leaves register ``align_pulse`` in the top's reset
+sequencer and reaches the load input of each of the five dividers through
+exactly three registers, counted from ``align_pulse`` (exclusive) to the
+register that drives the load.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Divider
+     - Registers
+   * - top
+     - ``align_r1``, ``align_r2``, ``align_r3``, then the top divider's load.
+   * - lane
+     - ``align_r1`` in the top, the lane port register that drives the
+       ``lane_align`` pin, the lane's boundary register, then the lane
+       divider's load.
+
+A divider whose load is high in a cycle is in phase 0 in the next cycle. So when
+``lane_align`` is high at the pin in cycle t, the lane's boundary register is
+high in t + 1 and the lane divider is in phase 0 in t + 2.
+
+Phase check
+~~~~~~~~~~~
+
+In each cycle ``lane_phase`` at the pin equals the phase that the lane
+divider has in the next cycle. The top drives it through one register as
+``(top phase + 2 + TEST.PHASE_SKEW) mod 4``. The lane registers the pin and
+compares the registered value with its divider's phase in each cycle in which
+its registered ``lane_rst`` is low. A difference sets ``sts_phase_error``.
+
+Status pins
+~~~~~~~~~~~
+
+``sts_phase_error`` and ``sts_buffer_error`` are sticky. ``sts_buffer_error``
+is set when the pull schedule cannot cover a block, when the word buffer would
+hold more than four words, or when the two-block queue ahead of the codeword
+framer overflows or runs empty. A word that the top fails to deliver shows as
+the last of these. A
+pulse on ``cfg_status_clear`` clears both bits, except a bit whose fault occurs
+in the clearing cycles. ``lane_rst`` clears both.
+
+Lane reset and start-up
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The registered ``lane_rst`` resets the lane's core_clk logic directly and each
+divided domain through one register in that domain, taken from a copy made at
+the end of phase 0. While ``lane_rst`` is high, ``st_pull``, ``sts_*`` and
+``pma_data`` are 0 from the second cycle after the pin rises. The lane divider
+is not reset and keeps running. It takes a new phase only from ``lane_align``.
+
+The top lets ``lane_rst`` fall at the pin in a phase 3 cycle, so the registered
+copy falls at the start of phase 0. With R the first cycle in which
+``lane_rst`` is low at the pin, the lane starts in fixed cycles, equal on all
+lanes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Cycle
+     - Event
+   * - R + 1
+     - Registered ``lane_rst`` low, phase 0.
+   * - R + 237
+     - First pin cycle with a nonzero ``st_pull``.
+   * - R + 249
+     - First words on ``st_word``.
+   * - R + 264
+     - First bit of the first codeword, which starts with a marker, in
+       ``pma_data[0]``. The 544-cycle codeword period starts here.
+
+Latency
+~~~~~~~
+
+The word latency is the count of core_clk cycles from the first cycle in which
+a word is on the ``st_word`` pins to the cycle in which its last bit is in
+``pma_data``. It is at most 32, measured without marker stall, and the same on
+all lanes. The lane testbench prints ``FIGURE lane_latency_cycles N``, the
+largest latency over its runs.
+
+Resets
+------
+
+``rst_n`` resets the core_clk family, which is the top's core_clk, clk_div2 and
+clk_div4 logic, the four lanes and the AXI slave. ``pass_rst_n`` resets the
+pass-through rank. A reset of one leaves the other running. While the logic
+behind a port is in reset the port accepts no transfer: ``cl_ready``, the AXI
+ready signals and ``pass_out[1055]`` are low.
+
+Reset sequence
+~~~~~~~~~~~~~~
+
+``rst_n`` is asserted asynchronously and released through two synchroniser
+flip-flops, followed by two more that give the sequencer a fully synchronous
+copy. Cycle L below is the cycle in which ``align_r3`` drives the top divider's
+load. It follows the fifteenth core_clk edge that sees ``rst_n`` high, or the
+sixteenth if the first synchroniser stage resolves late.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Cycle
+     - Event
+   * - L - 3
+     - ``align_pulse`` high for one cycle.
+   * - L - 1
+     - ``lane_align`` high at the lane pins.
+   * - L + 1
+     - All five dividers in phase 0.
+   * - L + 6
+     - Forwarded clock gate enables high.
+   * - L + 7
+     - First rising edge of ``s_axil_aclk`` (phase 2).
+   * - L + 9
+     - First rising edge of ``cl_clk`` (phase 0).
+   * - L + 17
+     - The top's clk_div4 and clk_div2 logic leaves reset at a phase 0 edge.
+   * - L + 20
+     - ``lane_rst`` low at the lane pins (phase 3).
+   * - L + 21
+     - ``cl_ready`` high. The first cl_clk edge that samples it high is L + 25,
+       the fifth since the clock restarted.
+   * - L + 39
+     - ``s_axil_aresetn`` high, at the seventeenth ``s_axil_aclk`` rising
+       edge, after 16 full cycles of the reopened clock.
+   * - L + 284
+     - First codeword on all four PMA ports.
+
+rst_n alone
+~~~~~~~~~~~
+
+``rst_n`` needs core_clk running, because the gates, the lane resets and the
+sequence are core_clk registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Port or state
+     - While ``rst_n`` is low, and after it rises
+   * - ``cl_ready``, ``cl_credit_valid``
+     - Cleared as ``rst_n`` falls, so no cl_clk edge after the fall samples
+       them high. ``cl_ready`` rises as in the sequence above.
+   * - ``cl_clk``, ``s_axil_aclk``
+     - Stop low at the third core_clk edge after ``rst_n`` falls. No rising
+       edge after that edge, and no pulse shorter than half a period, at the
+       fall or at the restart.
+   * - credits
+     - All credits are lost. Entries in the queue are discarded without a
+       credit. When ``cl_ready`` rises each channel holds ENTRIES credits
+       and the queue is empty.
+   * - packets
+     - All open packets are aborted. The open-packet flags are cleared, so a
+       client that resumes a packet in its middle has its beats written as
+       drop entries until its next ``cl_sop``.
+   * - ``pma_l*_data``
+     - 0 from the sixth core_clk edge after ``rst_n`` falls until the first
+       codeword at L + 284. The far receiver loses the lanes and finds a new
+       marker and metaframe at the restart.
+   * - ``s_axil_aresetn``
+     - Low as ``rst_n`` falls, high at L + 39.
+   * - open AXI transactions
+     - Dropped. ``s_axil_bvalid`` and ``s_axil_rvalid`` fall with ``rst_n``
+       and no response is given. The master must abandon all open
+       transactions while ``s_axil_aresetn`` is low. The ready signals stay low
+       until ``s_axil_aresetn`` is high, and a request presented in the first
+       cycle after it rises is accepted.
+   * - registers
+     - CONFIG, TEST, STATUS and the counters return to their reset values.
+   * - dividers
+     - Keep running and are realigned by the new pulse at any phase.
+   * - pass-through
+     - Unaffected.
+
+pass_rst_n alone
+~~~~~~~~~~~~~~~~
+
+``pass_rst_n`` clears ``pass_out[1055]`` as it falls. It is released through
+two pass_clk synchroniser flip-flops, and ``pass_out[1055]`` follows
+``pass_in[1055]`` again from the third pass_clk edge that sees ``pass_rst_n``
+high. The data bits keep passing, and the core_clk family is unaffected.
