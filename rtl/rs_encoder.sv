@@ -85,9 +85,8 @@ module rs_encoder (
   assign feedback = in_first ? in_data : in_data ^ parity[299:200];
 
   // feedback times x^30 mod g
-  always_comb begin
-    for (int n = 0; n < 300; n++)
-      remainder[n] = ^(feedback & MASK[100 * n +: 100]);
+  for (genvar n = 0; n < 300; n++) begin : remainder_bit
+    assign remainder[n] = ^(feedback & MASK[100 * n +: 100]);
   end
 
   assign next_parity = in_first ? remainder : remainder ^ {parity[199:0], 100'b0};
