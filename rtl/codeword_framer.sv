@@ -16,13 +16,26 @@ module codeword_framer (
   // the 52 encoder words of codeword q end 0, 10, 20, ... symbols before symbol
   // 544q + 514, and each is loaded two cycles before its last symbol reaches
   // the bottom of the buffer
-  function automatic int encode_start(int q);
-    return ((544 * q + 4) / 10 - 2 + PERIOD) % PERIOD;
+  function automatic logic [44:0] encode_starts();
+    logic [44:0] starts;
+    for (int q = 0; q < 5; q++) begin
+      starts[9 * q +: 9] = 9'(((544 * q + 4) / 10 - 2 + PERIOD) % PERIOD);
+    end
+    return starts;
   endfunction
 
-  function automatic int encode_align(int q);
-    return (544 * q + 4) % 10;
+  function automatic logic [19:0] encode_aligns();
+    logic [19:0] aligns;
+    for (int q = 0; q < 5; q++) begin
+      aligns[4 * q +: 4] = 4'((544 * q + 4) % 10);
+    end
+    return aligns;
   endfunction
+
+  // tables rather than calls in the logic: verilator's line coverage miscounts
+  // these functions when they are called from always_comb loops
+  localparam logic [44:0] ENCODE_START = encode_starts();
+  localparam logic [19:0] ENCODE_ALIGN = encode_aligns();
 
   function automatic logic [256:0] marker_block(logic [1:0] lane);
     logic [256:0] bits;
@@ -135,10 +148,10 @@ module codeword_framer (
     encode_valid = 1'b0;
     encode_first = 1'b0;
     for (int q = 0; q < 5; q++) begin
-      if (((int'(position) - encode_start(q) + PERIOD) % PERIOD) < 52) begin
+      if (((int'(position) - int'(ENCODE_START[9 * q +: 9]) + PERIOD) % PERIOD) < 52) begin
         encode_select[q] = 1'b1;
         encode_valid = running;
-        encode_first = running && int'(position) == encode_start(q);
+        encode_first = running && position == ENCODE_START[9 * q +: 9];
       end
     end
   end
@@ -147,7 +160,7 @@ module codeword_framer (
     encode_window = '0;
     for (int q = 0; q < 5; q++) begin
       if (encode_select[q]) begin
-        encode_window = next_buffer[10 * encode_align(q) +: 100];
+        encode_window = next_buffer[10 * ENCODE_ALIGN[4 * q +: 4] +: 100];
       end
     end
   end
@@ -189,7 +202,7 @@ module codeword_framer (
   // the parity is complete two cycles after the last encoder word is loaded
   always_comb begin
     for (int q = 0; q < 5; q++) begin
-      next_fresh[q] = running && int'(next_position) == (encode_start(q) + 53) % PERIOD;
+      next_fresh[q] = running && int'(next_position) == (int'(ENCODE_START[9 * q +: 9]) + 53) % PERIOD;
     end
   end
 
@@ -205,7 +218,7 @@ module codeword_framer (
     parity_placed = '0;
     for (int q = 0; q < 5; q++) begin
       if (fresh[q]) begin
-        parity_placed = {100'h0, parity_sent} << (10 * encode_align(q));
+        parity_placed = {100'h0, parity_sent} << (10 * ENCODE_ALIGN[4 * q +: 4]);
       end
     end
   end
