@@ -87,7 +87,8 @@
  "spec": "doc/interface.rst",
  "model": "model/ilkn_model.py",
  "macros": [
-  "fakeregfile_128x64"
+  "fakeregfile_128x64",
+  "ilkn_lane"
  ],
  "platform": "asap7",
  "flow": {
