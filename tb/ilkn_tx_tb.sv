@@ -35,7 +35,7 @@ module ilkn_tx_tb;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
 
   // latencies in core_clk cycles from a client input to the pma word that
-  // shows it; the pipeline needs about 30 cl_clk cycles, these allow twice that
+  // shows it. the pipeline needs about 30 cl_clk cycles and these allow twice that.
   localparam int XOFF_LATENCY = 240;
   localparam int FC_LATENCY = 240;
   localparam int DIAG_LATENCY = 240;
@@ -1113,7 +1113,7 @@ module ilkn_tx_tb;
     if (!history_allows(channel, 16'h0, word_cycle - XOFF_LATENCY, word_cycle))
       fail($sformatf("new burst on channel %0d while it is in XOFF", channel));
 
-    // round robin serves a waiting channel within one round; allow four
+    // round robin serves a waiting channel within one round, four are allowed
     for (int c = 0; c < CHANNELS; c++) begin
       bit waiting = expected[c].size() > 0 || (packet_open[c] && packet_word[c] < packet_words(packet_now[c]));
       bursts_waited[c] = c == channel || !waiting ? 0 : bursts_waited[c] + 1;
@@ -1564,7 +1564,7 @@ module ilkn_tx_tb;
     reg_expect(ADDRESS_XOFF_HI, 32'h0, "XOFF_HI");
     traffic_on = 1'b1;
 
-    // config with byte strobes; the marker period keeps its value
+    // config with byte strobes, marker period kept
     reg_write(ADDRESS_CONFIG, 32'hFFFC_FFFF);
     reg_expect(ADDRESS_CONFIG, config_value, "CONFIG");
     reg_write(ADDRESS_CONFIG, 32'hFFFF_0000, 4'b0100);
