@@ -23,9 +23,9 @@ open has no passing test or run yet.
      - high
      - One marker block in every ``AM_PERIOD + 1`` codewords a lane (4,096 by
        default); the lanes stop pulling for that block.
-     - Lane bench run ``test=marker`` (position and spacing at a short
-       period); top bench run ``test=marker``; workload run's
-       ``payload_gbps`` at the default period.
+     - Lane bench run ``test=marker`` (position and spacing at periods of
+       1, 3 and 7 codewords); top bench run ``test=markers``; the workload
+       run's ``payload_gbps`` at the default period.
    * - R2
      - A 1,024-byte packet ends in a 64-byte entry whose read costs a whole
        cycle; without read-ahead the workload mix gives about 186 Gb/s.
@@ -41,8 +41,9 @@ open has no passing test or run yet.
      - medium
      - The dropped positions hold known plaintext for each control word type;
        a receiver restores them as plaintext XOR its keystream.
-     - Model test of each word type first in a block; lane bench run
-       ``test=first_control``; top bench decoder.
+     - Model round trips with each word type first in a block; lane bench
+       run ``test=control``; top bench run ``test=mixed``, which fails unless
+       burst, idle, sync and diagnostic words each lead a block.
    * - R4
      - A vertical cut of the top strip is crossed by about 1,850 nets, and
        upright SRAMs leave too few M4 and M6 tracks in an 89 um strip.
@@ -58,7 +59,8 @@ open has no passing test or run yet.
      - Every lane pin is registered on core_clk inside the lane; the
        alignment depth is three registers to every divider; ``lane_phase``
        with a sticky mismatch bit.
-     - Lane bench runs ``test=align`` and ``test=phase``; top bench run
+     - Lane bench run ``test=align`` (alignment depth from the pins, a
+       forced phase mismatch and its clear); top bench run
        ``test=registers`` (``TEST.PHASE_SKEW``); flat timing (open).
    * - R6
      - SRAMs placed R0 then MY face their pins outward.
@@ -71,22 +73,24 @@ open has no passing test or run yet.
      - high
      - The client treats a low ``cl_ready`` as the loss of every credit and
        holds ENTRIES credits a channel when it rises.
-     - Murphi message model (ownership invariant); top bench run
-       ``test=reset_core``.
+     - Murphi message model (ownership invariant, seen to fail when the
+       client keeps its count over a reset); top bench run
+       ``test=core_reset``.
    * - R8
      - A later alignment pulse lands at any divider phase and shortens one
        ``cl_clk`` cycle.
      - medium
      - Glitch-free gates on ``cl_clk`` and ``s_axil_aclk``, closed from reset
        until the first divided rising edge after the pulse.
-     - Top bench run ``test=reset_phases`` (shortest forwarded period at each
-       of the four phases).
+     - Top bench run ``test=divider_phase`` (shortest forwarded high and
+       low phase, with a reset at each of the four divider phases).
    * - R9
      - ``cl_err`` had no place in the queue, so an errored packet left as a
        good EOP.
      - medium
      - One error bit per entry, carried to EOP_Format 0001.
-     - Top bench run ``test=errors``; model round trip.
+     - Top bench run ``test=mixed`` (12% errored packets decoded at the PMA
+       output); model round trip.
    * - R10
      - Rounded clock figures in the SDC break the specification's clock limits by more than
        0.01 ps.
@@ -100,7 +104,7 @@ open has no passing test or run yet.
      - The gate enables are core_clk registers fed by the synchronised reset,
        so the gates close on a timed edge; the alignment pulse waits until
        both gates are closed.
-     - Top bench run ``test=reset_phases``; gating check of the sign-off
+     - Top bench run ``test=divider_phase``; gating check of the sign-off
        timing (open).
    * - S2
      - SRAMs turned by 90 degrees cannot be built in a FinFET process, and
@@ -133,11 +137,13 @@ open has no passing test or run yet.
        packet as a drop entry, which is never sent and whose credit is
        returned.
      - Murphi message model (client resumes mid-packet); top bench run
-       ``test=reset_core``.
+       ``test=core_reset``.
    * - S6
      - An AXI master waiting for a response when ``rst_n`` falls waits
        forever, because nothing tells it of the reset.
      - medium
      - A registered ``s_axil_aresetn`` output, low while the slave is in
        reset and for 16 ``s_axil_aclk`` cycles after its clock reopens.
-     - Top bench run ``test=reset_core``.
+     - Top bench run ``test=core_reset`` (the master abandons what is open
+       while ``s_axil_aresetn`` is low, and accesses in the first cycle after
+       it rises are accepted).
