@@ -1,5 +1,5 @@
 module ilkn_tx #(
-  parameter int CHANNELS = 32
+  parameter int CHANNELS = 16
 ) (
   input  logic                        core_clk,
   input  logic                        rst_n,

@@ -4,7 +4,7 @@ module ilkn_tx_tb;
 
   import lane_stream_pkg::*;
 
-  localparam int CHANNELS = 32;
+  localparam int CHANNELS = 16;
   localparam int ENTRIES = 128 / CHANNELS;
   localparam int CHAN_WIDTH = $clog2(CHANNELS);
   localparam int BEAT_BYTES = 96;
@@ -388,7 +388,82 @@ module ilkn_tx_tb;
   logic [CHANNELS-1:0] xoff_target = '0;
   logic [10:0] status_expected = '0;
 
+  // queue model
+
+  // entries are added as beats are accepted and removed as their credits
+  // return. credits come back in read order, so every credit but the second
+  // of a two-entry burst is one grant of the round robin.
+  typedef struct packed {
+    bit drop;
+    bit sop;
+    bit eop;
+  } entry_t;
+
+  entry_t queue_entry[CHANNELS][ENTRIES];
+  int queue_head[CHANNELS];
+  int queue_count[CHANNELS];
+  bit second_owed[CHANNELS];
+  int grants_waited[CHANNELS];
+  bit starvation_check = 1'b0;
+  int granted[$];
+
+  function automatic void queue_clear();
+    for (int c = 0; c < CHANNELS; c++) begin
+      queue_head[c] = 0;
+      queue_count[c] = 0;
+      second_owed[c] = 1'b0;
+      grants_waited[c] = 0;
+    end
+  endfunction
+
+  function automatic void queue_write(int c, entry_t entry);
+    if (queue_count[c] >= ENTRIES) begin
+      fail($sformatf("bench queue model of channel %0d overflowed", c));
+      return;
+    end
+    queue_entry[c][(queue_head[c] + queue_count[c]) % ENTRIES] = entry;
+    queue_count[c]++;
+  endfunction
+
+  function automatic entry_t queue_read(int c);
+    entry_t entry = queue_entry[c][queue_head[c]];
+    queue_head[c] = (queue_head[c] + 1) % ENTRIES;
+    queue_count[c]--;
+    return entry;
+  endfunction
+
+  // two entries, an entry with eop, or a drop entry, which leaves in xoff too
+  function automatic bit holds_burst(int c, bit xoff);
+    entry_t head = queue_entry[c][queue_head[c]];
+    if (queue_count[c] == 0) return 1'b0;
+    if (head.drop) return 1'b1;
+    return !xoff && (head.eop || queue_count[c] > 1);
+  endfunction
+
+  function automatic void take_credit(int channel, logic [CHANNELS-1:0] xoff);
+    entry_t entry;
+    if (second_owed[channel]) begin
+      second_owed[channel] = 1'b0;
+      return;
+    end
+    entry = queue_read(channel);
+
+    // a burst never reaches into the next packet
+    if (!entry.drop && !entry.eop && queue_count[channel] > 0 && !queue_entry[channel][queue_head[channel]].sop) begin
+      void'(queue_read(channel));
+      second_owed[channel] = 1'b1;
+    end
+    if (!entry.drop) granted.push_back(channel);
+
+    // round robin serves a channel holding a burst within one round, four are allowed
+    for (int c = 0; c < CHANNELS; c++) begin
+      grants_waited[c] = c == channel || !holds_burst(c, xoff[c]) ? 0 : grants_waited[c] + 1;
+      if (starvation_check && grants_waited[c] > 4 * CHANNELS) fail($sformatf("channel %0d held a burst through %0d grants", c, grants_waited[c]));
+    end
+  endfunction
+
   function automatic void client_lost_credits();
+    queue_clear();
     for (int c = 0; c < CHANNELS; c++) begin
       credits[c] = 0;
       if (busy[c]) begin
@@ -477,6 +552,7 @@ module ilkn_tx_tb;
     if (beat.kind != BEAT_OVERFLOW) begin
       if (credits[c] <= 0) fail($sformatf("bench sent on channel %0d without credit", c));
       credits[c]--;
+      queue_write(c, '{drop: beat.kind == BEAT_DROP, sop: beat.sop, eop: beat.eop});
     end
     beats_accepted++;
     case (beat.kind)
@@ -552,7 +628,10 @@ module ilkn_tx_tb;
     if (credit_valid) begin
       if (credit_channel >= CHANNELS) fail($sformatf("credit returned for channel %0d", credit_channel));
       else if (credits[credit_channel] >= ENTRIES) fail($sformatf("credit returned on channel %0d with none outstanding", credit_channel));
-      else credits[credit_channel]++;
+      else begin
+        credits[credit_channel]++;
+        take_credit(credit_channel, client_sampled.cl_xoff);
+      end
       credits_returned++;
     end
 
@@ -567,6 +646,7 @@ module ilkn_tx_tb;
 
   initial begin : client
     presented = idle_beat();
+    queue_clear();
     for (int c = 0; c < CHANNELS; c++) begin
       credits[c] = 0;
       beats_done[c] = 0;
@@ -1000,9 +1080,6 @@ module ilkn_tx_tb;
   longint idle_words = 0;
   longint sop_in_open = 0;
 
-  bit starvation_check = 1'b0;
-  int bursts_waited[CHANNELS];
-
   longint window_start = -1;
   longint window_end = -1;
   longint window_bytes = 0;
@@ -1019,9 +1096,9 @@ module ilkn_tx_tb;
     for (int c = 0; c < CHANNELS; c++) begin
       packet_open[c] = 1'b0;
       packet_word[c] = 0;
-      bursts_waited[c] = 0;
       expected[c].clear();
     end
+    granted.delete();
     crc24 = '1;
     burst_open = 1'b0;
     burst_words = 0;
@@ -1113,11 +1190,12 @@ module ilkn_tx_tb;
     if (!history_allows(channel, 16'h0, word_cycle - XOFF_LATENCY, word_cycle))
       fail($sformatf("new burst on channel %0d while it is in XOFF", channel));
 
-    // round robin serves a waiting channel within one round, four are allowed
-    for (int c = 0; c < CHANNELS; c++) begin
-      bit waiting = expected[c].size() > 0 || (packet_open[c] && packet_word[c] < packet_words(packet_now[c]));
-      bursts_waited[c] = c == channel || !waiting ? 0 : bursts_waited[c] + 1;
-      if (starvation_check && bursts_waited[c] > 4 * CHANNELS) fail($sformatf("channel %0d waited %0d bursts", c, bursts_waited[c]));
+    // bursts leave in the order of their reads
+    if (granted.size() == 0) begin
+      fail($sformatf("burst on channel %0d with no read of its entries", channel));
+    end else begin
+      if (granted[0] != channel) fail($sformatf("burst on channel %0d, the next read was on channel %0d", channel, granted[0]));
+      void'(granted.pop_front());
     end
     if (payload[61]) begin
       if (packet_open[channel]) begin
@@ -1198,7 +1276,6 @@ module ilkn_tx_tb;
       packet_open[c] = 1'b0;
       packet_now[c] = empty_packet(c);
       packet_word[c] = 0;
-      bursts_waited[c] = 0;
     end
     for (int h = 0; h < HISTORIES; h++) history_count[h] = 0;
     for (int c = 0; c < CHANNELS; c++) history_record(c, 16'h0);
@@ -1460,7 +1537,7 @@ module ilkn_tx_tb;
     traffic_on = 1'b1;
     length_min = 256;
     length_max = 1536;
-    for (int c = 28; c < CHANNELS; c++) channel_enabled[c] = 1'b0;
+    for (int c = CHANNELS - 4; c < CHANNELS; c++) channel_enabled[c] = 1'b0;
     power_up();
     wait_until_started();
     core_cycles(1000);
@@ -1469,28 +1546,28 @@ module ilkn_tx_tb;
       begin
         for (int r = 0; r < 6; r++) begin
           logic [CHANNELS-1:0] pattern = '0;
-          for (int k = 0; k < 8; k++) pattern[$urandom_range(27)] = 1'b1;
-          xoff_target[27:0] = pattern[27:0];
+          for (int k = 0; k < 8; k++) pattern[$urandom_range(CHANNELS - 5)] = 1'b1;
+          xoff_target[CHANNELS-5:0] = pattern[CHANNELS-5:0];
           core_cycles($urandom_range(2800, 1600));
         end
-        xoff_target[27:0] = '0;
+        xoff_target[CHANNELS-5:0] = '0;
       end
       begin
         // a full channel in xoff discards further beats
-        xoff_target[30] = 1'b1;
+        xoff_target[CHANNELS - 2] = 1'b1;
         core_cycles(40);
-        for (int k = 0; k < ENTRIES; k++) forced.push_back(forced_beat(30, BEAT_GOOD, 1'b1, 1'b1, $urandom_range(BEAT_BYTES, 1)));
+        for (int k = 0; k < ENTRIES; k++) forced.push_back(forced_beat(CHANNELS - 2, BEAT_GOOD, 1'b1, 1'b1, $urandom_range(BEAT_BYTES, 1)));
         wait_forced_sent();
         core_cycles(400);
-        if (credits[30] != 0) fail("a credit came back from a channel in XOFF");
-        for (int k = 0; k < 3; k++) forced.push_back(forced_beat(30, BEAT_OVERFLOW, 1'b1, 1'b1, $urandom_range(BEAT_BYTES, 1)));
+        if (credits[CHANNELS - 2] != 0) fail("a credit came back from a channel in XOFF");
+        for (int k = 0; k < 3; k++) forced.push_back(forced_beat(CHANNELS - 2, BEAT_OVERFLOW, 1'b1, 1'b1, $urandom_range(BEAT_BYTES, 1)));
         wait_forced_sent();
         core_cycles(100);
         reg_read(ADDRESS_STATUS, data);
         if (!data[STATUS_OVERFLOW]) fail("STATUS.OVERFLOW not set by a beat on a full channel");
 
         // the clear meets a steady stream of overflows
-        for (int k = 0; k < 80; k++) forced.push_back(forced_beat(30, BEAT_OVERFLOW, 1'b1, 1'b1, $urandom_range(BEAT_BYTES, 1)));
+        for (int k = 0; k < 80; k++) forced.push_back(forced_beat(CHANNELS - 2, BEAT_OVERFLOW, 1'b1, 1'b1, $urandom_range(BEAT_BYTES, 1)));
         core_cycles(60);
         read_status = axi_plain(ADDRESS_STATUS);
         for (int k = 0; k < 5; k++) begin
@@ -1506,16 +1583,16 @@ module ilkn_tx_tb;
         if (data[STATUS_OVERFLOW]) fail("STATUS.OVERFLOW did not clear");
 
         // drop entries are read in xoff
-        xoff_target[29] = 1'b1;
+        xoff_target[CHANNELS - 3] = 1'b1;
         core_cycles(40);
-        forced.push_back(forced_beat(29, BEAT_DROP, 1'b0, 1'b0, BEAT_BYTES));
-        forced.push_back(forced_beat(29, BEAT_DROP, 1'b0, 1'b0, BEAT_BYTES));
-        forced.push_back(forced_beat(29, BEAT_DROP, 1'b0, 1'b1, $urandom_range(BEAT_BYTES, 1)));
+        forced.push_back(forced_beat(CHANNELS - 3, BEAT_DROP, 1'b0, 1'b0, BEAT_BYTES));
+        forced.push_back(forced_beat(CHANNELS - 3, BEAT_DROP, 1'b0, 1'b0, BEAT_BYTES));
+        forced.push_back(forced_beat(CHANNELS - 3, BEAT_DROP, 1'b0, 1'b1, $urandom_range(BEAT_BYTES, 1)));
         wait_forced_sent();
         core_cycles(300);
-        if (credits[29] != ENTRIES) fail("drop entries on a channel in XOFF did not return their credits");
-        xoff_target[29] = 1'b0;
-        xoff_target[30] = 1'b0;
+        if (credits[CHANNELS - 3] != ENTRIES) fail("drop entries on a channel in XOFF did not return their credits");
+        xoff_target[CHANNELS - 3] = 1'b0;
+        xoff_target[CHANNELS - 2] = 1'b0;
       end
     join
 
@@ -1540,7 +1617,7 @@ module ilkn_tx_tb;
     axi_request_t read;
     logic [11:0] unmapped[6] = '{12'h028, 12'h02C, 12'h040, 12'h3FC, 12'h800, 12'hFFC};
 
-    for (int c = 28; c < CHANNELS; c++) channel_enabled[c] = 1'b0;
+    for (int c = CHANNELS - 4; c < CHANNELS; c++) channel_enabled[c] = 1'b0;
     length_min = 64;
     length_max = 1200;
     gap_percent = 40;
