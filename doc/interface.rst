@@ -759,7 +759,7 @@ Register map
    * - 0x01C
      - CHANNELS
      - RO
-     - ``0x0000_0420`` at 32 channels
+     - ``0x0000_0810`` at 16 channels
      - [7:0] CHANNELS, [15:8] ENTRIES
    * - 0x020
      - XOFF_LO

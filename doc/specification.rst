@@ -8,7 +8,7 @@ ilkn_tx is a 200G Interlaken transmitter with integrated RS(544,514) forward
 error correction, built in ASAP7 for a core clock of 1.0625 GHz. It is one of
 two such ports on a network processor and faces an external traffic manager.
 Packets arrive as 768-bit beats on a valid/ready interface with per-channel
-credits. They are queued for 32 channels, cut into bursts with control words
+credits. They are queued for 16 channels, cut into bursts with control words
 and CRC24, striped as 64b/67b words over four lanes, and sent as 50-bit PMA
 words on four 53.125 Gb/s PAM4 lanes, one word per lane in each core_clk
 cycle. A 1,056-bit bus from the Ethernet MAC to the packet buffer crosses the
@@ -264,8 +264,10 @@ lane_latency_cycles``, the largest latency over its runs.
 Queue and channel count
 -----------------------
 
-``CHANNELS`` is the sizing parameter of the top, 16 to 64, planned at 32.
-Each channel owns ``ENTRIES = floor(128 / CHANNELS)`` rows. A burst needs two
+``CHANNELS`` is the sizing parameter of the top, 16 to 64. It was planned at
+32 and is 16 by default, the value whose first synthesis came nearest the
+estimate of 16,000 cells of the top's own (38,514 cells at 16 channels, 39,691
+at 32 and 44,262 at 64, with the lanes as black boxes). Each channel owns ``ENTRIES = floor(128 / CHANNELS)`` rows. A burst needs two
 entries, and two entries are always available, so the throughput does not
 depend on the channel count. The per-channel tables and the scheduler's
 arbiter grow with the channel count, which moves the size of the top more than
