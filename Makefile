@@ -82,3 +82,20 @@ clean:
 	rm -rf $(LANE) $(TOP)
 
 include flow/ilkn_tx/stages.mk
+
+include checks/checks.mk
+
+# landing checks, the test command of the README
+.PHONY: check model
+check:
+	bash checks/ci.sh
+
+# protocol models, outside continuous integration
+RUMUR_FLAGS := --deadlock-detection stuck
+model:
+	@mkdir -p build/model
+	for name in credit_messages queue_pipeline; do \
+	  rumur $(RUMUR_FLAGS) --output build/model/$$name.c model/murphi/$$name.m && \
+	  cc -O2 -mcx16 -o build/model/$$name build/model/$$name.c -lpthread && \
+	  timeout 300 build/model/$$name || exit 1; \
+	done

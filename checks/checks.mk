@@ -1,0 +1,38 @@
+.PHONY: four-state floorplan-check-lane floorplan-check-top floorplan-check-lane-routed floorplan-check-top-routed \
+  cell-share-lane cell-share-top channels
+
+CHECK_OPENROAD = $(OPENROAD) -no_init -exit -threads 4
+
+four-state:
+	checks/four_state.sh
+
+floorplan-check-lane: $(LANE)/4_place.odb
+	@mkdir -p build/checks
+	LEVEL=ilkn_lane DATABASE=$< $(CHECK_OPENROAD) checks/floorplan_check.tcl | tee build/checks/floorplan_ilkn_lane.log
+
+floorplan-check-top: $(TOP)/4_place.odb
+	@mkdir -p build/checks
+	LEVEL=ilkn_tx DATABASE=$< $(CHECK_OPENROAD) checks/floorplan_check.tcl | tee build/checks/floorplan_ilkn_tx.log
+
+# the routed databases add the check of every wire's layer
+floorplan-check-lane-routed: $(LANE)/6_route.odb
+	@mkdir -p build/checks
+	LEVEL=ilkn_lane DATABASE=$< ROUTED=1 $(CHECK_OPENROAD) checks/floorplan_check.tcl \
+	  | tee build/checks/floorplan_ilkn_lane_routed.log
+
+floorplan-check-top-routed: $(TOP)/5_route.odb
+	@mkdir -p build/checks
+	LEVEL=ilkn_tx DATABASE=$< ROUTED=1 $(CHECK_OPENROAD) checks/floorplan_check.tcl \
+	  | tee build/checks/floorplan_ilkn_tx_routed.log
+
+cell-share-lane: $(LANE)/4_place.odb
+	@mkdir -p build/checks
+	LEVEL=ilkn_lane DATABASE=$< $(CHECK_OPENROAD) checks/cell_share.tcl | tee build/checks/cell_share_ilkn_lane.log
+
+cell-share-top: $(TOP)/4_place.odb
+	@mkdir -p build/checks
+	LEVEL=ilkn_tx DATABASE=$< $(CHECK_OPENROAD) checks/cell_share.tcl | tee build/checks/cell_share_ilkn_tx.log
+
+channels: $(TOP)/4_place.odb
+	@mkdir -p build/checks
+	DATABASE=$< $(CHECK_OPENROAD) checks/channels.tcl | tee build/checks/channels.log

@@ -1,0 +1,60 @@
+#!/usr/bin/env bash
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/ci
+mkdir -p "$out"
+passed=0
+failed=0
+
+record() {
+  if [ "$2" -eq 0 ]; then
+    passed=$((passed + 1))
+    echo "PASS $1"
+  else
+    failed=$((failed + 1))
+    echo "FAIL $1 (see $out/$1.log)"
+  fi
+}
+
+step() {
+  local name=$1
+  shift
+  "$@" > "$out/$name.log" 2>&1
+  record "$name" $?
+}
+
+# signoff exits 0 on PARTIAL, so a run also fails here when its verdict says FAIL or ERROR
+signoff_step() {
+  local name=$1
+  shift
+  signoff run "$@" > "$out/$name.log" 2>&1
+  local status=$?
+  if [ $status -eq 0 ] && ! tail -1 "$out/$name.log" | grep -q "^SIGNOFF PARTIAL"; then
+    status=1
+  fi
+  tail -1 "$out/$name.log"
+  record "$name" $status
+}
+
+# lane flow in the background, pinned to eight threads
+( make lane-place NUM_CORES=8 > "$out/lane_flow.log" 2>&1; echo $? > "$out/lane_flow.status" ) &
+flow=$!
+
+step model_tests python3 -m pytest -q -p no:cacheprovider tests
+signoff_step lane_function signoff/ilkn_lane.toml --only lock,design,bench,coverage,mutants -j 3 --out build/signoff/ci_lane
+signoff_step top_function signoff/ilkn_tx.toml --only lock,design,bench,coverage,mutants -j 3 --out build/signoff/ci_top
+
+wait $flow
+record lane_flow "$(cat "$out/lane_flow.status")"
+signoff_step lane_early signoff/ilkn_lane.toml --early build/ilkn_lane/4_place.odb -j 8 --out build/signoff/ci_lane_early
+step lane_scan_shift bash checks/scan_shift.sh ilkn_lane build/ilkn_lane/4_place.odb
+step lane_floorplan openroad -no_init -exit -threads 8 -log "$out/lane_floorplan.openroad.log" checks/floorplan_check.tcl -- ilkn_lane build/ilkn_lane/4_place.odb
+
+step top_synth make top-synth NUM_CORES=8
+signoff_step top_early signoff/ilkn_tx.toml --early build/ilkn_tx/1_synth.v -j 8 --out build/signoff/ci_top_early
+
+step four_state bash checks/four_state.sh
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

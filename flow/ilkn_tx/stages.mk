@@ -1,0 +1,51 @@
+.PHONY: lane-views top-floorplan top-grid top-place top-route
+
+LANE_LIBS := $(foreach corner,slow typical fast,$(LANE)/views/ilkn_lane_$(corner).lib)
+TOP_VIEWS := $(LANE)/views/ilkn_lane.lef $(LANE)/views/ilkn_lane_slow.lib $(LANE)/views/ilkn_lane_fast.lib
+TOP_TCL := flow/kit.tcl flow/ilkn_tx/macros.tcl
+
+lane-views: $(LANE)/views/ilkn_lane.lef $(LANE_LIBS)
+top-floorplan: $(TOP)/2_floorplan.odb
+top-grid: $(TOP)/3_grid.odb
+top-place: $(TOP)/4_place.odb
+top-route: $(TOP)/5_route.odb
+
+# lane views
+# one corner a session, since write_timing_model with several corners loaded gives every view the slow clock-to-output
+$(LANE)/views/ilkn_lane.inputs: $(LANE)/4_place.odb flow/kit.tcl flow/ilkn_tx/views.tcl constraints/ilkn_lane.func.sdc FORCE
+	$(call hash_inputs)
+
+$(LANE)/views/ilkn_lane.lef $(LANE)/views/ilkn_lane_slow.lib &: $(LANE)/views/ilkn_lane.inputs
+	VIEW_CORNER=slow $(call openroad_stage,flow/ilkn_tx/views.tcl)
+
+$(LANE)/views/ilkn_lane_typical.lib $(LANE)/views/ilkn_lane_fast.lib: $(LANE)/views/ilkn_lane_%.lib: $(LANE)/views/ilkn_lane.inputs
+	VIEW_CORNER=$* $(call openroad_stage,flow/ilkn_tx/views.tcl)
+
+# top floorplan, grid, placement and global route
+$(TOP)/2_floorplan.inputs: $(TOP)/1_synth.v $(TOP_VIEWS) $(TOP_TCL) flow/scan.tcl flow/ilkn_tx/floorplan.tcl \
+    constraints/ilkn_tx.func.sdc FORCE
+	$(call hash_inputs)
+
+$(TOP)/2_floorplan.odb: $(TOP)/2_floorplan.inputs
+	$(call openroad_stage,flow/ilkn_tx/floorplan.tcl)
+
+$(TOP)/3_grid.inputs: $(TOP)/2_floorplan.odb flow/kit.tcl flow/ilkn_tx/grid.tcl FORCE
+	$(call hash_inputs)
+
+$(TOP)/3_grid.odb: $(TOP)/3_grid.inputs
+	$(call openroad_stage,flow/ilkn_tx/grid.tcl)
+
+$(TOP)/4_place.inputs: $(TOP)/3_grid.odb $(TOP_VIEWS) $(TOP_TCL) flow/scan.tcl flow/ilkn_tx/report.tcl \
+    flow/ilkn_tx/place.tcl constraints/ilkn_tx.func.sdc FORCE
+	$(call hash_inputs)
+
+$(TOP)/4_place.odb: $(TOP)/4_place.inputs
+	$(call openroad_stage,flow/ilkn_tx/place.tcl)
+
+$(TOP)/5_route.inputs: $(TOP)/4_place.odb $(TOP_VIEWS) $(TOP_TCL) flow/ilkn_tx/report.tcl flow/ilkn_tx/route.tcl \
+    flow/ilkn_tx/images.tcl constraints/ilkn_tx.func.sdc FORCE
+	$(call hash_inputs)
+
+# the route stage draws the layout and congestion pictures in an offscreen GUI session
+$(TOP)/5_route.odb: $(TOP)/5_route.inputs
+	QT_QPA_PLATFORM=offscreen $(call openroad_stage,flow/ilkn_tx/route.tcl)
