@@ -36,3 +36,17 @@ cell-share-top: $(TOP)/4_place.odb
 channels: $(TOP)/4_place.odb
 	@mkdir -p build/checks
 	DATABASE=$< $(CHECK_OPENROAD) checks/channels.tcl | tee build/checks/channels.log
+
+# scan shift
+# every chain of a level is shifted on the netlist of its database, the top's together with the lane's
+.PHONY: scan-shift scan-shift-lane scan-shift-top
+SCAN_LANE_ODB ?= $(LANE)/4_place.odb
+SCAN_TOP_ODB ?= $(TOP)/4_place.odb
+
+scan-shift: scan-shift-lane scan-shift-top
+
+scan-shift-lane: $(SCAN_LANE_ODB)
+	checks/scan_shift.sh ilkn_lane $<
+
+scan-shift-top: $(SCAN_TOP_ODB) $(SCAN_LANE_ODB)
+	checks/scan_shift.sh ilkn_tx $^

@@ -49,7 +49,7 @@ wait $flow
 record lane_flow "$(cat "$out/lane_flow.status")"
 signoff_step lane_early signoff/ilkn_lane.toml --early build/ilkn_lane/4_place.odb -j 8 --out build/signoff/ci_lane_early
 step lane_scan_shift bash checks/scan_shift.sh ilkn_lane build/ilkn_lane/4_place.odb
-step lane_floorplan openroad -no_init -exit -threads 8 -log "$out/lane_floorplan.openroad.log" checks/floorplan_check.tcl -- ilkn_lane build/ilkn_lane/4_place.odb
+step lane_floorplan env LEVEL=ilkn_lane DATABASE=build/ilkn_lane/4_place.odb openroad -no_init -exit -threads 4 checks/floorplan_check.tcl
 
 step top_synth make top-synth NUM_CORES=8
 signoff_step top_early signoff/ilkn_tx.toml --early build/ilkn_tx/1_synth.v -j 8 --out build/signoff/ci_top_early
