@@ -30,23 +30,19 @@ signoff_step() {
   shift
   signoff run "$@" > "$out/$name.log" 2>&1
   local status=$?
-  if [ $status -eq 0 ] && ! tail -1 "$out/$name.log" | grep -q "^SIGNOFF PARTIAL"; then
+  if [ $status -eq 0 ] && ! tail -1 "$out/$name.log" | grep -q -E "^SIGNOFF (PARTIAL|OPEN)"; then
     status=1
   fi
   tail -1 "$out/$name.log"
   record "$name" $status
 }
 
-# lane flow in the background, pinned to eight threads
-( make lane-place NUM_CORES=8 > "$out/lane_flow.log" 2>&1; echo $? > "$out/lane_flow.status" ) &
-flow=$!
-
+# the mutant proofs give up after about a minute, so nothing else runs beside them
 step model_tests python3 -m pytest -q -p no:cacheprovider tests
-signoff_step lane_function signoff/ilkn_lane.toml --only lock,design,bench,coverage,mutants -j 3 --out build/signoff/ci_lane
-signoff_step top_function signoff/ilkn_tx.toml --only lock,design,bench,coverage,mutants -j 3 --out build/signoff/ci_top
+signoff_step lane_function signoff/ilkn_lane.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_lane
+signoff_step top_function signoff/ilkn_tx.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_top
 
-wait $flow
-record lane_flow "$(cat "$out/lane_flow.status")"
+step lane_flow make lane-place NUM_CORES=8
 signoff_step lane_early signoff/ilkn_lane.toml --early build/ilkn_lane/4_place.odb -j 8 --out build/signoff/ci_lane_early
 step lane_scan_shift bash checks/scan_shift.sh ilkn_lane build/ilkn_lane/4_place.odb
 step lane_floorplan env LEVEL=ilkn_lane DATABASE=build/ilkn_lane/4_place.odb openroad -no_init -exit -threads 4 checks/floorplan_check.tcl

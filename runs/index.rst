@@ -1,0 +1,52 @@
+Runs
+====
+
+Each row is a run that decided something. Slack is setup at the slow corner
+(SS, 5% derate, 3% uncertainty) and hold at the fast corner (FF). Area is the
+standard cell area placed, taps aside.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 16 12 10 10 10 8 12
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - Lane trial placement
+     - ilkn_lane
+     - global placement
+     - +262 ps
+     - 0
+     - not timed
+     - not routed
+     - not run
+     - 4,452
+   * - Channel count from the first synthesis
+     - ilkn_tx
+     - synthesis
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - 5,094 to 5,878
+   * - Top trial placement and global route
+     - ilkn_tx
+     - global route
+     - -38.1 ps
+     - -90.7 ps
+     - not timed
+     - 0
+     - not run
+     - 6,507
+
+Records: *Lane trial placement*, *Channel count from the first
+synthesis*, *Top trial placement and global route*. Pictures:
+``ilkn_lane_place.png`` (lane at placement), ``ilkn_tx_place.png`` and
+``ilkn_tx_congestion.png`` (top after global route).
