@@ -1,0 +1,57 @@
+Own checks on bad inputs
+========================
+
+Each check that the project writes was run once on a damaged input, made in
+a scratch folder from the real one, to show that it fails. None of the
+damaged inputs is kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 44 30
+
+   * - Check
+     - Damaged input
+     - Result
+   * - ``checks/four_state.sh``
+     - the lane's alignment register removed
+     - 29 passed, 21 failed (every lane divider out of phase)
+   * - ``checks/four_state.sh``
+     - the ``cl_clk`` gate enable tied high
+     - 1 failed (a 941.2 ps ``cl_clk`` phase)
+   * - ``checks/four_state.sh``
+     - no reset on ``cl_credit_valid``
+     - 1 failed (``cl_credit_valid`` unknown after reset)
+   * - ``checks/scan_shift.sh``
+     - lane chain 1 cut at flop 300
+     - 3 passed, 1 failed
+   * - ``checks/scan_shift.sh``
+     - two flops of lane chain 2 swap their outputs
+     - failed: the chains hold 2,334 of the 2,634 scan flops
+   * - ``checks/scan_shift.sh``
+     - two flops of chains 0 and 3 swap their scan inputs
+     - chains 0 and 3 failed
+   * - ``checks/floorplan_check.tcl``
+     - top with one SRAM turned R90 and ``cl_valid`` moved east
+     - 5 failed (pin side, halo, orientation, facing pairs, scan)
+   * - ``checks/floorplan_check.tcl``
+     - lane with a scan input cut and ``pma_data[0]`` moved north
+     - 3 failed
+   * - ``checks/floorplan_check.tcl``
+     - lane with a wire on M7
+     - the routing layer check failed
+   * - ``checks/cell_share.tcl``
+     - a netlist edited to about 50% SLVT
+     - failed
+   * - ``checks/channels.tcl``
+     - one lane moved 8 um east (a 14.264 um channel)
+     - failed
+   * - Murphi credit message model
+     - the client keeps its credit count over a reset
+     - the ownership invariant failed
+   * - Murphi pipeline model
+     - a channel with one entry of an open packet made eligible
+     - the scheduler's queued count went below zero
+
+A shift test cannot see two flops swapped within one chain, since the chain
+still shifts the same way, and Verilator models no unknown or floating
+value, so a scan net with two drivers would go unnoticed.
