@@ -82,6 +82,7 @@ clean:
 	rm -rf $(LANE) $(TOP)
 
 include flow/ilkn_tx/stages.mk
+include flow/ilkn_lane/backend.mk
 
 include checks/checks.mk
 

@@ -27,6 +27,15 @@ standard cell area placed, taps aside.
      - not routed
      - not run
      - 4,452
+   * - Lane clock tree and routing
+     - ilkn_lane
+     - detailed route
+     - +191.5 ps
+     - 0
+     - +7 ps
+     - 0
+     - 0
+     - 4,576
    * - Channel count from the first synthesis
      - ilkn_tx
      - synthesis
@@ -46,7 +55,9 @@ standard cell area placed, taps aside.
      - not run
      - 6,507
 
-Records: *Lane trial placement*, *Channel count from the first
-synthesis*, *Top trial placement and global route*. Pictures:
+Records: *Lane trial placement*, *Lane clock tree and routing*, *Channel
+count from the first synthesis*, *Top trial placement and global route*,
+*Own checks on bad inputs*. The lane's WNS after routing is the one timed at
+global route; its DRC figure is the detailed router's own count. Pictures:
 ``ilkn_lane_place.png`` (lane at placement), ``ilkn_tx_place.png`` and
 ``ilkn_tx_congestion.png`` (top after global route).
