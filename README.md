@@ -12,9 +12,10 @@ register rank.
 
 ![ilkn_tx after global route](runs/ilkn_tx_place.png)
 
-The design is **not signed off**. No level has been routed to GDS and no full
-`signoff` run has been made; the figures below come from the benches, the
-trial placements and the project's own checks. The specification is in
+The design is **not signed off**. The lane is routed but has no GDS yet, the
+top is placed and globally routed, and no full `signoff` run has been made.
+The figures below come from the benches, the trial runs, the flow's own
+reports and the project's own checks. The specification is in
 doc/ (*Specification*, *Interface specification*, *Integration notes*,
 *Design review*) and the run records in runs/.
 
@@ -31,13 +32,13 @@ records say which commit each run used.
 | Equal latency on all lanes | equal | codewords start in the same cycle on every lane | top bench, every run |
 | Dividers in phase after alignment | all five | 50 passed, 0 failed | `checks/four_state.sh` |
 | Forwarded clock phases at reset | never short | shortest cl_clk phase 1,882 ps, s_axil_aclk 941 ps | `checks/four_state.sh` |
-| Setup at SS, lane | no negative slack | +262 ps, ideal clocks | lane trial placement |
+| Setup at SS, lane | no negative slack | +191.5 ps with the clock tree, after global route | lane clock tree and routing |
 | Setup at SS, top | no negative slack | -38.1 ps core_clk, ideal clocks | top trial, global route |
-| Hold at FF | no negative slack | not timed | open |
+| Hold at FF | no negative slack | lane at least +7 ps after repair, top not timed | lane clock tree and routing |
 | Periods, uncertainty, port budgets in the SDC | the specification's | sdc and constrained pass | `signoff run --early`, both levels |
-| Insertion, lane 350 / 420 ps, block 595 / 714 ps | at most | not measured | open |
-| Skew, 80 ps a domain, 100 ps through the hierarchy | at most | not measured | open |
-| Crossing skew, 80 ps in a lane, 100 ps top to lane | at most | not measured | open |
+| Insertion, lane 350 / 420 ps, block 595 / 714 ps | at most | lane 338 ps core_clk, 332 and 315 ps divided (means); block not measured | lane clock tree and routing |
+| Skew, 80 ps a domain, 100 ps through the hierarchy | at most | lane 15, 20 and 31 ps; hierarchy not measured | lane clock tree and routing |
+| Crossing skew, 80 ps in a lane, 100 ps top to lane | at most | lane 37 ps; top to lane not measured | lane clock tree and routing |
 | SLVT share | at most 35% of cells | 0% at both levels | `checks/cell_share.tcl` |
 | Static IR drop | 1% lane, 2% top, 3% together | not run | open |
 | Channels between lanes | at most 12 um | 6.264 um | `checks/channels.tcl` |
@@ -47,8 +48,8 @@ records say which commit each run used.
 | Coverage | 90% of lines and branches | lane 100% / 98.7%, top 100% / 99.1% | `signoff run --only coverage` |
 | Mutants | 85% of 30, 70% of 20 in control | pass at both levels | `signoff run --only mutants` |
 
-Open, beyond the rows marked above: clock trees, routing, fill and GDS of
-both levels, the lane's final views, gate-level simulation, equivalence,
+Open, beyond the rows marked above: the top's clock tree and routing, fill and
+GDS of both levels, the lane's final views, gate-level simulation, equivalence,
 crossings, power and IR drop, DRC and LVS, flat timing across the hierarchy,
 and the top's scan chains, which cannot hold the 169 flops with an
 asynchronous reset (ASAP7 has no scan flop with one).
