@@ -50,7 +50,8 @@ open has no passing test or run yet.
      - high
      - The cut budget is part of the specification and sets the strip
        height; SRAMs in facing pairs; supply straps in the strip on M8.
-     - Global route of the top, overflow and congestion map in runs/.
+     - Global route of the top: no overflow, M4 at 36% and M6 at 29% of
+       their tracks (run record *Top trial placement and global route*).
    * - R5
      - The lane's divided-rate pins would have no timing arcs in its model,
        would be timed in 941 ps against 3,765 ps, and an extra register puts
@@ -66,7 +67,8 @@ open has no passing test or run yet.
      - SRAMs placed R0 then MY face their pins outward.
      - medium
      - Facing pairs, MY on the west and R0 on the east of each pair.
-     - Floorplan check in CI (open).
+     - Floorplan check, which finds each SRAM's pin edge by query and was
+       seen to fail on a database with an SRAM turned the wrong way.
    * - R7
      - A mid-traffic ``rst_n`` empties the queue while the client holds no
        credits, so traffic never restarts.
@@ -112,8 +114,8 @@ open has no passing test or run yet.
      - high
      - Only R0, MX, MY and R180 are allowed; upright facing pairs with M8
        straps; the strip height is set from that cut.
-     - Floorplan check (orientation query) and global route of the top
-       (open).
+     - Floorplan check, seen to fail on an SRAM turned R90; global route
+       of the top with upright pairs, no overflow.
    * - S3
      - The top's IR-drop run sees no current for the four lanes, which hold
        most of the cells.
