@@ -48,12 +48,12 @@ standard cell area placed, taps aside.
    * - Top trial placement and global route
      - ilkn_tx
      - global route
-     - -38.1 ps
-     - -90.7 ps
+     - -79.2 ps
+     - -105.9 ps
      - not timed
      - 0
      - not run
-     - 6,507
+     - 6,508
 
 Records: *Lane trial placement*, *Lane clock tree and routing*, *Channel
 count from the first synthesis*, *Top trial placement and global route*,

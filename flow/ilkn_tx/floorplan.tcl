@@ -17,20 +17,12 @@ set db [ord::get_db]
 set tech [$db getTech]
 set block [ord::get_db_block]
 
-proc microns {value} {
-  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
-}
-
-proc dbu {value} {
-  return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
-}
-
 proc cell_area {pattern} {
   set area 0.0
   foreach inst [[ord::get_db_block] getInsts] {
     if {[string match $pattern [$inst getName]]} {
       set master [$inst getMaster]
-      set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+      set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
     }
   }
   return $area
@@ -62,11 +54,11 @@ set lanes [lmap entry [lsort -dictionary -index 0 $lanes] {lindex $entry 1}]
 set srams [lmap entry [lsort -integer -decreasing -index 0 $srams] {lindex $entry 1}]
 
 set lane_master [[lindex $lanes 0] getMaster]
-set lane_width [microns [$lane_master getWidth]]
-set lane_height [microns [$lane_master getHeight]]
+set lane_width [ord::dbu_to_microns [$lane_master getWidth]]
+set lane_height [ord::dbu_to_microns [$lane_master getHeight]]
 set sram_master [[lindex $srams 0] getMaster]
-set sram_width [microns [$sram_master getWidth]]
-set sram_height [microns [$sram_master getHeight]]
+set sram_width [ord::dbu_to_microns [$sram_master getWidth]]
+set sram_height [ord::dbu_to_microns [$sram_master getHeight]]
 
 # outline
 # macros sit on a 0.432 um grid, a multiple of both the site width and the M5 pitch, so their pins land on tracks
@@ -88,7 +80,7 @@ set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
   } else {
@@ -98,9 +90,9 @@ foreach inst [$block getInsts] {
 set area_height [expr {($cell_area + $macro_area) / 0.54 / $core_width}]
 
 # strip height from the cut budget
-# A vertical cut through an SRAM near the centre is crossed by the whole pass-through bus, the buses of the two lanes
-# and the read data of the six SRAMs on one side, all on M4 and M6, and the SRAM blocks M4 over its height. The
-# global router keeps a quarter of each layer back, and 15% of the rest is left for the strip's local nets.
+# a vertical cut through an SRAM near the centre carries the whole pass-through bus, the buses of two lanes and
+# the read data of six SRAMs on M4 and M6, while the SRAM blocks M4 over its height
+# the global router keeps a quarter of each layer back, and 15% of what is left goes to local nets
 set lane_bus 0
 foreach mterm [$lane_master getMTerms] {
   if {[string match st_* [$mterm getName]]} {
@@ -114,8 +106,8 @@ foreach mterm [$sram_master getMTerms] {
   }
 }
 set crossing [expr {[llength [get_ports pass_in*]] + [llength $lanes] / 2 * $lane_bus + [llength $srams] / 2 * $read_data}]
-set m4_pitch [microns [[$tech findLayer M4] getPitch]]
-set m6_pitch [microns [[$tech findLayer M6] getPitch]]
+set m4_pitch [ord::dbu_to_microns [[$tech findLayer M4] getPitch]]
+set m6_pitch [ord::dbu_to_microns [[$tech findLayer M6] getPitch]]
 set tracks [expr {$crossing / (0.75 * 0.85) + $sram_height / $m4_pitch}]
 set track_strip [expr {$tracks / (1.0 / $m4_pitch + 1.0 / $m6_pitch)}]
 set track_height [expr {$track_strip + $lane_y + $lane_height - 2 * $margin}]
@@ -151,7 +143,7 @@ set rank_east [expr {$rank_west + $rank_width}]
 
 set region [odb::dbRegion_create $block pass_rank]
 $region setRegionType INCLUSIVE
-odb::dbBox_create $region [dbu $rank_west] [dbu $strip_bottom] [dbu $rank_east] [dbu $strip_top]
+odb::dbBox_create $region {*}[lmap value [list $rank_west $strip_bottom $rank_east $strip_top] {ord::microns_to_dbu $value}]
 set group [odb::dbGroup_create $region pass_rank]
 foreach inst [$block getInsts] {
   if {[string match u_pass_rank/* [$inst getName]]} {
@@ -160,8 +152,8 @@ foreach inst [$block getInsts] {
 }
 
 # SRAM row
-# The ingress band above the row and the scheduler, framer and striper below it share the strip by cell area. The
-# pairs face their channels, MY on the west and R0 on the east, and the rank column splits the row in two halves.
+# the ingress band above the row and the scheduler, framer and striper below it share the strip by cell area
+# each pair faces its channel, MY on the west and R0 on the east, and the rank column splits the row in two
 set ingress [cell_area u_packet_path/u_ingress/*]
 set egress [expr {[cell_area u_packet_path/u_scheduler/*] + [cell_area u_packet_path/u_framer/*] \
   + [cell_area u_packet_path/u_striper/*]}]
@@ -192,7 +184,8 @@ set control_south [expr {$strip_top - $control_side}]
 
 set region [odb::dbRegion_create $block control_registers]
 $region setRegionType INCLUSIVE
-odb::dbBox_create $region [dbu $control_west] [dbu $control_south] [dbu [expr {$margin + $core_width}]] [dbu $strip_top]
+set control_east [expr {$margin + $core_width}]
+odb::dbBox_create $region {*}[lmap value [list $control_west $control_south $control_east $strip_top] {ord::microns_to_dbu $value}]
 set group [odb::dbGroup_create $region control_registers]
 foreach inst [$block getInsts] {
   if {[string match u_control/* [$inst getName]]} {
@@ -204,12 +197,12 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
   -halo_width_x 1.08 -halo_width_y 0.54
 
 # pins
-# Pins are spread evenly over a stretch of one edge, each on the nearest track of its layer, in the order given.
+# pins are spread evenly over a stretch of one edge, each on the nearest track of its layer, in the order given
 proc place_edge_pins {names edge layer_name from to} {
   set block [ord::get_db_block]
   set layer [[ord::get_db_tech] findLayer $layer_name]
   set grid [$block findTrackGrid $layer]
-  set width [microns [$layer getWidth]]
+  set width [ord::dbu_to_microns [$layer getWidth]]
   set die [$block getDieArea]
   if {$edge in {north south}} {
     lassign [$grid getGridPatternX 0] origin count spacing
@@ -218,17 +211,17 @@ proc place_edge_pins {names edge layer_name from to} {
     lassign [$grid getGridPatternY 0] origin count spacing
     set size [list [expr {4 * $width}] $width]
   }
-  set origin [microns $origin]
-  set spacing [microns $spacing]
+  set origin [ord::dbu_to_microns $origin]
+  set spacing [ord::dbu_to_microns $spacing]
   set pitch [expr {($to - $from) / [llength $names]}]
   set position [expr {$from + $pitch / 2}]
   foreach name $names {
     set track [expr {$origin + round(($position - $origin) / $spacing) * $spacing}]
     switch $edge {
-      north {set location [list $track [microns [$die yMax]]]}
+      north {set location [list $track [ord::dbu_to_microns [$die yMax]]]}
       south {set location [list $track 0]}
       west {set location [list 0 $track]}
-      east {set location [list [microns [$die xMax]] $track]}
+      east {set location [list [ord::dbu_to_microns [$die xMax]] $track]}
     }
     place_pin -pin_name $name -layer $layer_name -location $location -pin_size $size -force_to_die_boundary
     set position [expr {$position + $pitch}]
@@ -253,7 +246,7 @@ foreach lane $lanes {
     if {![string match pma_data* [[$iterm getMTerm] getName]]} {
       continue
     }
-    set x [microns [expr {([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2}]]
+    set x [ord::dbu_to_microns [expr {([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2}]]
     foreach port [[$iterm getNet] getBTerms] {
       place_edge_pins [list [$port getName]] south M5 $x $x
     }
@@ -263,7 +256,7 @@ foreach lane $lanes {
 # core clock in the channel between the two middle lanes
 set west_lane [[lindex $lanes [expr {[llength $lanes] / 2 - 1}]] getBBox]
 set east_lane [[lindex $lanes [expr {[llength $lanes] / 2}]] getBBox]
-set clock_x [microns [expr {([$west_lane xMax] + [$east_lane xMin]) / 2}]]
+set clock_x [ord::dbu_to_microns [expr {([$west_lane xMax] + [$east_lane xMin]) / 2}]]
 place_edge_pins core_clk south M5 $clock_x $clock_x
 
 # client data above the SRAM that stores it
@@ -274,7 +267,7 @@ foreach sram $srams {
     lappend bits "cl_data\[$bit\]"
   }
   set box [$sram getBBox]
-  place_edge_pins $bits north M5 [microns [$box xMin]] [microns [$box xMax]]
+  place_edge_pins $bits north M5 [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]
 }
 
 # client control above the rank column, between the two halves of the SRAM row

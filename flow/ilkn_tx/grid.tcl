@@ -10,8 +10,8 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# The strip's horizontal straps are on M8, which leaves M4 and M6 to the buses that cross the strip. No M8 strap
-# crosses the SRAM row, where M4 is already blocked, and the SRAMs reach M8 through the M5 straps above and below.
+# the strip's horizontal straps are on M8, which leaves M4 and M6 to the buses that cross the strip
+# no M8 strap crosses the SRAM row, where M4 is already blocked, and the SRAMs reach M8 through the M5 straps
 set row_box {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {

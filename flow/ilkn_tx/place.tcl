@@ -9,13 +9,13 @@ source $platform/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
-# the generated clocks start on the divider buffers. The clock gates stay free, because the timing-driven placer
-# stops on a dont_touch load (RSZ-3006) when it buffers their enable.
+# only the divider buffers that the generated clocks start on are held, because the timing-driven placer
+# stops with RSZ-3006 on a held clock gate when it buffers the gate's enable
 set_dont_touch [get_cells -hierarchical *_buf/u_cell]
 
 # scan chains
-# A first placement orders the chains. The pass-through rank is a chain of its own, so that no shift path joins
-# pass_clk to the core clocks.
+# a first placement orders the chains, and the pass-through rank takes a chain of its own so that no shift path
+# joins pass_clk to the core clocks
 global_placement -density 0.6
 stitch_scan_chains 19 u_pass_rank/*
 stitch_scan_chains {16 17 18}

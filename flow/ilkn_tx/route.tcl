@@ -14,6 +14,8 @@ global_route -allow_congestion -verbose \
   -congestion_report_file build/ilkn_tx/logs/5_route_congestion.rpt
 
 write_db build/ilkn_tx/5_route.odb
+write_guides build/ilkn_tx/5_route.guide
+report_cut_demand build/ilkn_tx/5_route.guide
 
 estimate_parasitics -global_routing
 report_clock_slack slow

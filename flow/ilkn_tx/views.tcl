@@ -13,7 +13,13 @@ estimate_parasitics -placement
 file mkdir build/ilkn_lane/views
 write_timing_model -library_name ilkn_lane_$corner -cell_name ilkn_lane build/ilkn_lane/views/ilkn_lane_$corner.lib
 
-# the lane routes every layer up to M6, so each layer that it uses is blocked whole
+# the top may use only M7 over the lane, so its empty side margins are blocked in this session as well, which
+# stretches the abstract's M1 to M6 obstructions over the whole outline
 if {$corner eq "slow"} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  foreach layer {M1 M2 M3 M4 M5 M6} {
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] [$die xMin] [$die yMin] [$die xMax] [$die yMax]
+  }
   write_abstract_lef -bloat_occupied_layers build/ilkn_lane/views/ilkn_lane.lef
 }

@@ -33,7 +33,7 @@ records say which commit each run used.
 | Dividers in phase after alignment | all five | 50 passed, 0 failed | `checks/four_state.sh` |
 | Forwarded clock phases at reset | never short | shortest cl_clk phase 1,882 ps, s_axil_aclk 941 ps | `checks/four_state.sh` |
 | Setup at SS, lane | no negative slack | +191.5 ps with the clock tree, after global route | lane clock tree and routing |
-| Setup at SS, top | no negative slack | -38.1 ps core_clk, ideal clocks | top trial, global route |
+| Setup at SS, top | no negative slack | core_clk -21.8 ps placed, -79.2 ps after global route (lane 3 scan outputs), ideal clocks | top trial placement and global route |
 | Hold at FF | no negative slack | lane at least +7 ps after repair, top not timed | lane clock tree and routing |
 | Periods, uncertainty, port budgets in the SDC | the specification's | sdc and constrained pass | `signoff run --early`, both levels |
 | Insertion, lane 350 / 420 ps, block 595 / 714 ps | at most | lane 338 ps core_clk, 332 and 315 ps divided (means); block not measured | lane clock tree and routing |
