@@ -69,7 +69,12 @@ violation and 251,689 um of wire:
    [INFO ANT-0002] Found 0 net violations.
    [INFO ANT-0001] Found 0 pin violations.
 
+The finishing stage then streamed a GDS of this run with every cell found.
+Two faults of the stages showed there and were fixed for the next run: the
+tree's inserted net and buffer had the same name, which broke the SPEF's node
+names and so the extracted timing, and the hold margin drops from 15 to
+10 ps, because 15 ps took 1,529 hold buffers.
+
 Not done in this run: timing after detailed routing with extracted
-parasitics, fill, GDS, the lane's views from the routed database, and a
-sign-off run. The run used the lane's trial placement, from the RTL of commit
+parasitics, the lane's views from the routed database, and a sign-off run. The run used the lane's trial placement, from the RTL of commit
 27b310f.

@@ -36,7 +36,8 @@ foreach pin [get_pins -of_objects [get_nets core_clk] -filter "direction == inpu
     lappend core_loads $pin
   }
 }
-# insert_buffer appends a number to the names it is given, so the new objects are found from what it returns
+# insert_buffer appends a number to the names it is given, so the new objects are found from what it returns.
+# Nets and buffers take different names, since a net named like an instance breaks the SPEF's node names.
 set root [get_full_name [insert_buffer -net core_clk -load_pins $core_loads -buffer_cell BUFx16f_ASAP7_75t_L \
   -location [list $root_x [expr {$root_y - 1.0}]] -buffer_name core_clk_root -net_name core_clk_leaves]]
 set leaves [get_full_name [get_nets -of_objects [get_pins $root/Y]]]
@@ -58,7 +59,7 @@ proc add_delay {} {
   global delays root root_x root_y
   lappend delays [get_full_name [insert_buffer -net [get_nets -of_objects [get_pins $root/A]] \
     -load_pins [get_pins $root/A] -buffer_cell BUFx2_ASAP7_75t_L -location [list $root_x [expr {$root_y - 1.0}]] \
-    -buffer_name core_clk_delay -net_name core_clk_delay]]
+    -buffer_name core_clk_delay -net_name core_clk_delayed]]
   estimate_parasitics -placement
 }
 set divider_arrival [get_property [get_pins u_clocking/u_divider/u_div2_buf/u_cell/A] arrival_max_rise]

@@ -50,11 +50,12 @@ report_checks -path_delay min -group_path_count 3 -format end
 set picture {
   gui::fit
   gui::set_display_controls "*" visible false
+  gui::set_display_controls "Layers/*" visible true
+  gui::set_display_controls "Nets/*" visible true
   gui::set_display_controls "Instances/*" visible true
   gui::set_display_controls "Instances/Physical/*" visible false
-  gui::set_display_controls "Layers/*" visible true
-  gui::set_display_controls "Shape Types/Pins" visible true
+  gui::set_display_controls "Shape Types/*" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
-  save_image -width 800 build/ilkn_lane/layout.png
+  save_image -width 600 build/ilkn_lane/layout.png
 }
 gui::show $picture false

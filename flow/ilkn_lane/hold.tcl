@@ -19,7 +19,7 @@ report_clock_slack fast
 
 # hold repair
 # the margin covers flat timing at the top, where hold inside the lane reads a few ps worse than alone
-repair_timing -hold -hold_margin 15
+repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement
 
