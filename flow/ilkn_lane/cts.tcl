@@ -28,16 +28,25 @@ detailed_placement
 check_placement
 
 # core_clk root
-# the divider flops stay on the pin net. Every other core_clk register hangs below one root buffer,
-# which is delayed after the tree until it matches the divided clocks.
+# the divider flops take the pin through a buffer of their own, so that no register sits on the pin net.
+# Every other core_clk register hangs below one root buffer, which is delayed after the tree until it
+# matches the divided clocks.
+set divider_loads {}
 set core_loads {}
 foreach pin [get_pins -of_objects [get_nets core_clk] -filter "direction == input"] {
-  if {[get_property $pin is_register_clock] && ![string match *u_divider/div* [get_full_name $pin]]} {
+  if {![get_property $pin is_register_clock]} {
+    continue
+  }
+  if {[string match *u_divider/div* [get_full_name $pin]]} {
+    lappend divider_loads $pin
+  } else {
     lappend core_loads $pin
   }
 }
 # insert_buffer appends a number to the names it is given, so the new objects are found from what it returns.
 # Nets and buffers take different names, since a net named like an instance breaks the SPEF's node names.
+insert_buffer -net core_clk -load_pins $divider_loads -buffer_cell BUFx4f_ASAP7_75t_L \
+  -location [list $root_x $root_y] -buffer_name core_clk_divider -net_name core_clk_divided
 set root [get_full_name [insert_buffer -net core_clk -load_pins $core_loads -buffer_cell BUFx16f_ASAP7_75t_L \
   -location [list $root_x [expr {$root_y - 1.0}]] -buffer_name core_clk_root -net_name core_clk_leaves]]
 set leaves [get_full_name [get_nets -of_objects [get_pins $root/Y]]]
@@ -80,12 +89,19 @@ foreach iterm [[$block findNet core_clk] getITerms] {
 }
 estimate_parasitics -placement
 
-while {[mean_insertion core_clk] < max([mean_insertion clk_div2], [mean_insertion clk_div4]) - 10.0
+while {[mean_insertion core_clk] < max([mean_insertion clk_div2], [mean_insertion clk_div4]) - 20.0
     && [llength $delays] < 30} {
   add_delay
 }
 puts "core_clk delay buffers: [llength $delays], bypass muxes on $tap"
 report_clock_tree slow
+
+# design rules
+# the functional constraints hold scan_en by case analysis, which keeps repair_design off its tree,
+# so the case analysis is lifted here and comes back with the constraints that follow. The margin
+# covers the routed wires, which gave the SE pins 40 ps more slew than the estimate.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design -slew_margin 20
 
 # constraints on the built tree
 set clock_tree_built 1
@@ -93,9 +109,11 @@ read_sdc constraints/ilkn_lane.func.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# setup repair
-repair_design
+# timing repair at the slow corner
+# hold gets a repair of its own here too, since the fast-corner repair that follows leaves crossings
+# within a few ps at this corner
 repair_timing -setup -setup_margin 20
+repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement
 

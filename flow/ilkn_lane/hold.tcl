@@ -18,8 +18,9 @@ report_clock_tree fast
 report_clock_slack fast
 
 # hold repair
-# the margin covers flat timing at the top, where hold inside the lane reads a few ps worse than alone
-repair_timing -hold -hold_margin 10
+# the margin covers the extracted wires, which took about 7 ps from the estimate, and flat timing at
+# the top, where hold inside the lane reads a few ps worse than alone
+repair_timing -hold -hold_margin 15
 detailed_placement
 check_placement
 

@@ -2,13 +2,14 @@ set corner $::env(VIEW_CORNER)
 set corners [list $corner]
 source flow/kit.tcl
 
-read_db build/ilkn_lane/4_place.odb
+read_db build/ilkn_lane/6_final.odb
 
 # the model leaves out the port drivers, because write_timing_model would add the clock port's driver to every arc
 set timing_views 1
+set clock_tree_built 1
 read_sdc constraints/ilkn_lane.func.sdc
-source $platform/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef build/ilkn_lane/6_final.spef
 
 file mkdir build/ilkn_lane/views
 write_timing_model -library_name ilkn_lane_$corner -cell_name ilkn_lane build/ilkn_lane/views/ilkn_lane_$corner.lib
