@@ -78,6 +78,8 @@ module control_registers #(
   logic [31:0]         read_value;
 
   // write channel
+  // only the handshake flops clear asynchronously, so that no ready or valid is high while rst is; the
+  // register contents take a synchronous reset, because ASAP7 has no scan flop with an asynchronous one
   assign write_fire = write_ready && s_axil_awvalid && s_axil_wvalid;
   assign write_index = s_axil_awaddr[11:2];
   assign write_mapped = write_index <= XOFF_HI_INDEX;
@@ -96,12 +98,18 @@ module control_registers #(
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       s_axil_bvalid <= 1'b0;
-      s_axil_bresp <= OKAY;
     end else if (write_fire) begin
       s_axil_bvalid <= 1'b1;
-      s_axil_bresp <= write_mapped ? OKAY : SLVERR;
     end else if (s_axil_bready) begin
       s_axil_bvalid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s_axil_bresp <= OKAY;
+    end else if (write_fire) begin
+      s_axil_bresp <= write_mapped ? OKAY : SLVERR;
     end
   end
 
@@ -120,7 +128,7 @@ module control_registers #(
   assign test_value = {30'd0, phase_skew};
   assign test_next = (test_value & ~write_mask) | write_bits;
 
-  always_ff @(posedge clk or posedge rst) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       am_period <= 12'hFFF;
       diag_status <= 2'b11;
@@ -130,7 +138,7 @@ module control_registers #(
     end
   end
 
-  always_ff @(posedge clk or posedge rst) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       phase_skew <= 2'd0;
     end else if (write_fire && write_index == TEST_INDEX) begin
@@ -143,7 +151,7 @@ module control_registers #(
   assign status_write = write_fire && write_index == STATUS_INDEX;
   assign clear_bits = status_write ? write_bits : 32'd0;
 
-  always_ff @(posedge clk or posedge rst) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       status_clear <= 1'b0;
     end else begin
@@ -151,7 +159,7 @@ module control_registers #(
     end
   end
 
-  always_ff @(posedge clk or posedge rst) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       sticky <= 3'd0;
     end else begin
@@ -165,7 +173,7 @@ module control_registers #(
 
   // event counters
   // an event lasts one clk_div4 cycle, which is two cycles here, so it is counted only while count_slot is high
-  always_ff @(posedge clk or posedge rst) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       count_slot <= 1'b0;
     end else begin
@@ -173,7 +181,7 @@ module control_registers #(
     end
   end
 
-  always_ff @(posedge clk or posedge rst) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       packets <= 32'd0;
     end else if (count_slot && event_packet) begin
@@ -181,7 +189,7 @@ module control_registers #(
     end
   end
 
-  always_ff @(posedge clk or posedge rst) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       errored <= 32'd0;
     end else if (count_slot && event_errored) begin
@@ -189,7 +197,7 @@ module control_registers #(
     end
   end
 
-  always_ff @(posedge clk or posedge rst) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       drops <= 32'd0;
     end else if (count_slot && event_drop) begin
@@ -238,14 +246,20 @@ module control_registers #(
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       s_axil_rvalid <= 1'b0;
+    end else if (read_fire) begin
+      s_axil_rvalid <= 1'b1;
+    end else if (s_axil_rready) begin
+      s_axil_rvalid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
       s_axil_rresp <= OKAY;
       s_axil_rdata <= 32'd0;
     end else if (read_fire) begin
-      s_axil_rvalid <= 1'b1;
       s_axil_rresp <= read_mapped ? OKAY : SLVERR;
       s_axil_rdata <= read_value;
-    end else if (s_axil_rready) begin
-      s_axil_rvalid <= 1'b0;
     end
   end
 
