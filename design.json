@@ -48,7 +48,7 @@
   },
   {
    "port": "scan_clk",
-   "period_ns": null,
+   "period_ns": 10.0,
    "target_ns": 10.0
   }
  ],
@@ -81,7 +81,8 @@
    "+test=mixed",
    "+test=xoff",
    "+test=registers",
-   "+test=markers"
+   "+test=markers",
+   "+test=scan"
   ]
  },
  "spec": "doc/interface.rst",

@@ -48,7 +48,9 @@
    "+test=align +lane=3",
    "+test=reset +lane=1",
    "+test=diag +lane=2",
-   "+test=buffer +lane=3"
+   "+test=buffer +lane=3",
+   "+test=startup +lane=2",
+   "+test=scan +lane=1"
   ]
  },
  "spec": "doc/interface.rst",

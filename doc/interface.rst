@@ -830,9 +830,11 @@ Requests that meet
    * - A write of 1 to a bit of STATUS[10:8] in the cycle in which its event
        occurs.
      - The bit stays set.
-   * - A clear of STATUS[7:0] and a lane fault in the clearing cycles at the
-       lane.
-     - The lane's bit stays set.
+   * - A clear of STATUS[7:0] and a lane fault in the same cycles at the
+       lane pins.
+     - A fault in the first cycle of ``cfg_status_clear`` at the pin is
+       cleared with the bit. A fault from the second cycle of the pulse on
+       keeps the bit set.
    * - A read of STATUS[10:8] after a clear.
      - A read accepted at the next edge or later returns the cleared bits,
        unless the event has occurred again.
@@ -1054,8 +1056,11 @@ is set when the pull schedule cannot cover a block, when the word buffer would
 hold more than four words, or when the two-block queue ahead of the codeword
 framer overflows or runs empty. A word that the top fails to deliver shows as
 the last of these. A
-pulse on ``cfg_status_clear`` clears both bits, except a bit whose fault occurs
-in the clearing cycles. ``lane_rst`` clears both.
+pulse on ``cfg_status_clear`` clears both bits. A fault in the pulse's first
+cycle at the pin is cleared with them, and a fault from its second cycle on
+keeps its bit set. A lasting fault therefore always shows again, and only a
+fault of a single cycle that meets the clear can be lost. ``lane_rst`` clears
+both.
 
 Lane reset and start-up
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1066,7 +1071,10 @@ the end of phase 0. While ``lane_rst`` is high, ``st_pull``, ``sts_*`` and
 ``pma_data`` are 0 from the second cycle after the pin rises. The lane divider
 is not reset and keeps running. It takes a new phase only from ``lane_align``.
 
-The top lets ``lane_rst`` fall at the pin in a phase 3 cycle, so the registered
+``lane_rst`` must stay high for at least two core_clk cycles at the pin. A
+pulse of one cycle can leave a stale ``st_pull`` count and PMA word behind and
+misframe the stream that follows. The top never gives one, because it holds
+``lane_rst`` from ``rst_n`` until the start-up below. The top lets ``lane_rst`` fall at the pin in a phase 3 cycle, so the registered
 copy falls at the start of phase 0. With R the first cycle in which
 ``lane_rst`` is low at the pin, the lane starts in fixed cycles, equal on all
 lanes.

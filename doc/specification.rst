@@ -369,6 +369,14 @@ divider output is bypassed, so all flip-flops shift on scan_clk. In a lane,
 scan_clk arrives on the core_clk pin, and the lane's shift constraints name the
 clock on that pin scan_clk.
 
+Every flip-flop is a scan flip-flop except those with an asynchronous set or
+clear, because ASAP7 has no scan flip-flop with one. Only the flip-flops that
+must act while a clock may not be running keep it: the reset synchronisers,
+the valid bit of the pass-through rank and the handshake flip-flops of the
+client, credit and AXI ports, which must be low as soon as ``rst_n`` is
+asserted. The top has 18 of them and the lane none. All other registers,
+including the AXI register contents, take a synchronous reset.
+
 Crossings among core_clk, clk_div2 and clk_div4 are synchronous and timed as
 built. The design has no multicycle path. A divided clock leaves a core_clk
 register, so it reaches its sinks one divider stage later than core_clk at the

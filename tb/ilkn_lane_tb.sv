@@ -5,6 +5,8 @@ module ilkn_lane_tb;
   import lane_stream_pkg::*;
 
   localparam int PULL_LATENCY_CYCLES = 12;
+  localparam int FIRST_PULL_CYCLES = 237;
+  localparam int FIRST_CODEWORD_CYCLES = 264;
   localparam int LATENCY_LIMIT = 32;
   localparam int STATUS_SET_LIMIT = 12;
   localparam int STATUS_CLEAR_LIMIT = 12;
@@ -223,7 +225,9 @@ module ilkn_lane_tb;
   bit rst_pin;
   bit top_running;
   bit aligned;
+  bit reset_realign;
   longint reset_cycle;
+  longint release_at;
   longint pending_align;
   longint align_cycle;
   longint previous_align_cycle;
@@ -234,10 +238,16 @@ module ilkn_lane_tb;
   int skew;
   bit glitch;
   bit clear_request;
-  int clear_left;
+  longint clear_at;
+  longint glitch_at;
   logic [1:0] diag_value;
+  logic [1:0] diag_driven;
   logic [11:0] am_value;
   setting_t diag_history[$];
+
+  // scan capture
+  bit scan_active;
+  longint scan_first_pull;
 
   // error injection
   int starve_left;
@@ -298,29 +308,36 @@ module ilkn_lane_tb;
     int pull;
     logic [66:0] words[3];
     logic [66:0] word;
+    int phase;
 
     cycle = cycle + 1;
 
-    // reset sequence
-    if (reset_request) begin
+    // reset sequence, a short reset keeps the divider and starts in phase 3
+    if (reset_request && (reset_realign || phase_at(cycle) == 3)) begin
       reset_request = 0;
       rst_pin = 1;
       top_running = 0;
       reset_cycle = cycle;
-      pending_align = cycle + 6 + ((reset_shift - (cycle + 6 - align_cycle)) % 4 + 4) % 4;
+      if (reset_realign) begin
+        pending_align = cycle + 6 + ((reset_shift - (cycle + 6 - align_cycle)) % 4 + 4) % 4;
+        release_at = pending_align + 21 + 4 * reset_extra;
+      end else begin
+        release_at = cycle + 4 + 4 * reset_extra;
+      end
       decoder.lane_reset(cycle);
       decoder.am_period = int'(am_value);
       source.restart();
       stream_crc.restart();
       expected.delete();
       pulls.delete();
-      monitor_pma = 1;
+      monitor_pma = !scan_active;
       extra_answers = 0;
       starve_left = 0;
       phase_error_target = 0;
       phase_error_deadline = cycle + STATUS_RESET_LIMIT;
       buffer_error_target = 0;
       buffer_error_deadline = cycle + STATUS_RESET_LIMIT;
+      scan_first_pull = -1;
       resets++;
     end
     if (cycle == pending_align) begin
@@ -328,19 +345,20 @@ module ilkn_lane_tb;
       align_cycle = cycle;
       aligned = 1;
     end
-    if (rst_pin && cycle == pending_align + 18 + 4 * reset_extra)
+    if (rst_pin && cycle == release_at - 3)
       top_running = 1;
-    if (rst_pin && cycle == pending_align + 21 + 4 * reset_extra) begin
+    if (rst_pin && cycle == release_at) begin
       rst_pin = 0;
       release_cycle = cycle;
       decoder.lane_released(cycle);
     end
     lane_rst <= rst_pin;
     lane_align <= cycle == pending_align;
+    phase = phase_at(cycle);
 
     // lane_phase carries the divider phase of the next cycle
-    lane_phase <= 2'(phase_at(cycle + 1) + skew);
-    if (skew != 0 && !rst_pin && !phase_error_target) begin
+    lane_phase <= 2'(phase_at(cycle + 1) + skew + (cycle == glitch_at ? 1 : 0));
+    if ((skew != 0 || cycle == glitch_at) && !rst_pin && !phase_error_target) begin
       phase_error_target = 1;
       phase_error_deadline = cycle + STATUS_SET_LIMIT;
     end
@@ -349,27 +367,30 @@ module ilkn_lane_tb;
       skew = 0;
     end
 
-    // clk_div2 settings
-    if (phase_at(cycle) == 0 || phase_at(cycle) == 2) begin
-      cfg_am_period <= am_value;
-      if (cfg_diag_status !== diag_value)
-        diag_history.push_back('{cycle: cycle, value: diag_value});
-      cfg_diag_status <= diag_value;
+    // clk_div2 settings, with noise between the samples at the end of phases 0 and 2
+    if (phase == 0 || phase == 2) begin
       if (clear_request && !rst_pin) begin
         clear_request = 0;
-        clear_left = 2;
+        clear_at = cycle;
         if (phase_error_target && skew == 0) begin
           phase_error_target = 0;
           phase_error_deadline = cycle + STATUS_CLEAR_LIMIT;
         end
       end
+      if (diag_driven !== diag_value)
+        diag_history.push_back('{cycle: cycle, value: diag_value});
+      diag_driven = diag_value;
+      cfg_am_period <= am_value;
+      cfg_diag_status <= diag_value;
+      cfg_status_clear <= cycle == clear_at;
+    end else begin
+      cfg_am_period <= 12'(noise_word());
+      cfg_diag_status <= 2'(noise_word());
+      cfg_status_clear <= 1'(noise_word());
     end
-    cfg_status_clear <= clear_left > 0;
-    if (clear_left > 0)
-      clear_left--;
 
     // answer the pull of three pin cycles ago
-    if (phase_at(cycle) == 0) begin
+    if (phase == 0) begin
       pull = 0;
       while (pulls.size() > 0 && pulls[0].cycle < cycle - PULL_LATENCY_CYCLES)
         void'(pulls.pop_front());
@@ -402,6 +423,10 @@ module ilkn_lane_tb;
       end
       st_word <= {words[2], words[1], words[0]};
       st_count <= 2'(pull);
+    end else begin
+      // the lane takes st_word and st_count only at the end of phase 0
+      st_word <= {noise_word(), noise_word(), noise_word()};
+      st_count <= 2'(noise_word());
     end
   end
 
@@ -419,7 +444,7 @@ module ilkn_lane_tb;
     end
 
     // outputs of the divided domains move only on their own edges, except as a reset takes hold
-    if (aligned && cycle >= align_cycle + 2 && cycle >= reset_cycle + 8) begin
+    if (aligned && !scan_active && cycle >= align_cycle + 2 && cycle >= reset_cycle + 8) begin
       if (phase_at(cycle) != 0 && st_pull !== previous_pull)
         fail($sformatf("st_pull changed to %0d in phase %0d", st_pull, phase_at(cycle)));
       if ((phase_at(cycle) % 2) != 0 && (sts_phase_error !== previous_phase_error || sts_buffer_error !== previous_buffer_error))
@@ -429,14 +454,22 @@ module ilkn_lane_tb;
     previous_phase_error = sts_phase_error;
     previous_buffer_error = sts_buffer_error;
 
-    // no pull while the lane is in reset
-    if (resets > 0 && cycle >= reset_cycle + 8 && (rst_pin || cycle <= release_cycle + 4) && st_pull !== 2'd0)
-      fail($sformatf("st_pull %0d during lane reset", st_pull));
+    // reset and start-up
+    if (resets > 0 && cycle >= reset_cycle + 2 && rst_pin && (st_pull !== 2'd0 || sts_phase_error !== 1'b0 || sts_buffer_error !== 1'b0))
+      fail($sformatf("st_pull %0d, status %b%b during lane reset", st_pull, sts_phase_error, sts_buffer_error));
+    if (resets > 0 && !scan_active && !rst_pin) begin
+      if (cycle < release_cycle + FIRST_PULL_CYCLES && st_pull !== 2'd0)
+        fail($sformatf("st_pull %0d, %0d cycles after lane_rst fell", st_pull, cycle - release_cycle));
+      if (cycle == release_cycle + FIRST_PULL_CYCLES && st_pull === 2'd0)
+        fail($sformatf("no pull %0d cycles after lane_rst fell", FIRST_PULL_CYCLES));
+    end
+    if (scan_active && !rst_pin && scan_first_pull < 0 && st_pull !== 2'd0)
+      scan_first_pull = cycle;
 
     // sticky status
-    if (resets > 0 && cycle >= phase_error_deadline && sts_phase_error !== phase_error_target)
+    if (resets > 0 && !scan_active && cycle >= phase_error_deadline && sts_phase_error !== phase_error_target)
       fail($sformatf("sts_phase_error %b, expected %b", sts_phase_error, phase_error_target));
-    if (resets > 0 && cycle >= buffer_error_deadline && sts_buffer_error !== buffer_error_target)
+    if (resets > 0 && !scan_active && cycle >= buffer_error_deadline && sts_buffer_error !== buffer_error_target)
       fail($sformatf("sts_buffer_error %b, expected %b", sts_buffer_error, buffer_error_target));
 
     // stream
@@ -485,6 +518,8 @@ module ilkn_lane_tb;
         diagnostics_checked++;
       end
 
+      if (decoder.running() && decoder.first_cycle == cycle && decoder.startup_cycles != FIRST_CODEWORD_CYCLES)
+        fail($sformatf("first codeword %0d cycles after lane_rst fell", decoder.startup_cycles));
       if (decoder.running() && startup_cycles < 0) begin
         startup_cycles = decoder.startup_cycles;
         startup_phase = phase_at(decoder.first_cycle);
@@ -515,8 +550,19 @@ module ilkn_lane_tb;
   task automatic start_reset(int shift, int extra);
     reset_shift = shift;
     reset_extra = extra;
+    reset_realign = 1;
     reset_request = 1;
     wait_cycles(1);
+  endtask
+
+  // lane_rst high for 1 + extra pin cycles with no alignment pulse
+  task automatic short_reset(int extra);
+    reset_extra = extra;
+    reset_realign = 0;
+    reset_request = 1;
+    while (reset_request)
+      wait_cycles(1);
+    wait_release();
   endtask
 
   task automatic wait_release();
@@ -528,6 +574,28 @@ module ilkn_lane_tb;
   task automatic reset_lane(int shift, int extra);
     start_reset(shift, extra);
     wait_release();
+  endtask
+
+  // one cycle of wrong lane_phase, offset cycles from the first cycle of a clear pulse, with the
+  // sticky bit already set
+  task automatic clear_race(int start_phase, int offset);
+    longint start;
+
+    if (!phase_error_target) begin
+      glitch_at = cycle + 2;
+      wait_cycles(STATUS_SET_LIMIT + 4);
+    end
+
+    start = cycle + 8;
+    while (phase_at(start) != start_phase)
+      start++;
+    phase_error_deadline = start + STATUS_CLEAR_LIMIT;
+    clear_at = start;
+    glitch_at = start + offset;
+    while (cycle <= start + offset || cycle <= start)
+      wait_cycles(1);
+    phase_error_target = offset > 0;
+    wait_cycles(STATUS_CLEAR_LIMIT + 4);
   endtask
 
   task automatic finish_run();
@@ -594,8 +662,10 @@ module ilkn_lane_tb;
     errors = 0;
     max_cycles = 20000;
     reset_request = 1;
+    reset_realign = 1;
     reset_shift = 0;
     reset_extra = 0;
+    release_at = -1;
     rst_pin = 1;
     top_running = 0;
     aligned = 0;
@@ -608,8 +678,12 @@ module ilkn_lane_tb;
     skew = 0;
     glitch = 0;
     clear_request = 0;
-    clear_left = 0;
+    clear_at = -1;
+    glitch_at = -1;
     diag_value = 2'b10;
+    diag_driven = diag_value;
+    scan_active = 0;
+    scan_first_pull = -1;
     am_value = 12'd4095;
     starve_left = 0;
     extra_answers = 0;
@@ -703,6 +777,15 @@ module ilkn_lane_tb;
         wait_release();
         wait_cycles(1500);
 
+        // a fault before the clear pulse or in its first cycle is cleared, and one from its second
+        // cycle on is kept
+        for (int start_phase = 0; start_phase <= 2; start_phase += 2) begin
+          for (int offset = -3; offset <= 3; offset++)
+            clear_race(start_phase, offset);
+        end
+        clear_request = 1;
+        wait_cycles(100);
+
         // realignment at every divider phase
         for (int shift = 2; shift <= 4; shift++) begin
           reset_lane(shift % 4, shift - 2);
@@ -724,6 +807,55 @@ module ilkn_lane_tb;
           reset_lane(source.pick(0, 3), source.pick(0, 3));
         end
         wait_cycles(3000);
+      end
+
+      "startup": begin
+        max_cycles = 20000;
+        am_value = 12'd5;
+        reset_lane(3, 0);
+
+        // two pin cycles of lane_rst without realignment, landing at every step of the start-up. A
+        // single pin cycle is not used, because the lane then shows a stale pull and PMA word after
+        // the release.
+        for (int step = 50; step <= 72; step++) begin
+          wait_cycles(4 * step - 1);
+          short_reset(1);
+        end
+        wait_cycles(1500);
+
+        // the same while running
+        for (int i = 0; i < 12; i++) begin
+          wait_cycles(source.pick(300, 700));
+          short_reset(i % 3 + 1);
+        end
+        wait_cycles(2500);
+      end
+
+      "scan": begin
+        max_cycles = 12000;
+        reset_lane(0, 0);
+        wait_cycles(1500);
+
+        // capture, entered once the divided domains hold their reset. The divided clocks then run at
+        // the core_clk rate, so the first pull comes sooner than in function.
+        start_reset(1, 0);
+        wait_cycles(16);
+        scan_active = 1;
+        monitor_pma = 0;
+        scan_mode = 1;
+        wait_release();
+        wait_cycles(FIRST_PULL_CYCLES);
+        if (scan_first_pull < 0)
+          fail($sformatf("no pull within %0d cycles of lane_rst falling in capture", FIRST_PULL_CYCLES));
+        wait_cycles(300);
+
+        // back to function
+        start_reset(2, 1);
+        scan_mode = 0;
+        scan_active = 0;
+        monitor_pma = 1;
+        wait_release();
+        wait_cycles(2500);
       end
 
       "diag": begin

@@ -128,6 +128,14 @@ module ilkn_tx_tb;
 
   always #0.8 pass_clk = ~pass_clk;
 
+  // scan_clk runs only in the scan test and stops low
+  bit scan_clock_on = 1'b0;
+
+  initial forever begin
+    #5.0;
+    if (scan_clock_on || scan_clk) scan_clk = ~scan_clk;
+  end
+
   // sampling as an outside device sees the ports
 
   clocking core_sampled @(posedge core_clk);
@@ -1578,9 +1586,10 @@ module ilkn_tx_tb;
         end
         wait_forced_sent();
         core_cycles(100);
-        reg_write(ADDRESS_STATUS, 32'h1 << STATUS_OVERFLOW);
-        reg_read(ADDRESS_STATUS, data);
-        if (data[STATUS_OVERFLOW]) fail("STATUS.OVERFLOW did not clear");
+        read_status.address_delay = 1;
+        write_and_read(axi_plain(ADDRESS_STATUS, 32'h1 << STATUS_OVERFLOW), read_status, write_out, read_out);
+        if (read_out.accept_edge != write_out.accept_edge + 1) fail("STATUS read was not accepted at the edge after the clear");
+        if (read_out.data[STATUS_OVERFLOW]) fail("STATUS.OVERFLOW read set at the edge after the clear");
 
         // drop entries are read in xoff
         xoff_target[CHANNELS - 3] = 1'b1;
@@ -1676,6 +1685,20 @@ module ilkn_tx_tb;
     reg_expect(ADDRESS_STATUS, 32'h0000_000F, "STATUS after the skew ends");
     reg_write(ADDRESS_STATUS, 32'h0000_00F0);
     reg_expect(ADDRESS_STATUS, 32'h0000_0000, "STATUS after clearing lane bits");
+
+    // a clear of the lane bits is read back at the fourth edge after its write, from either divider phase
+    read = axi_plain(ADDRESS_STATUS);
+    read.address_delay = 4;
+    for (int p = 0; p < 4; p++) begin
+      reg_write(ADDRESS_TEST, 32'h0000_0003);
+      core_cycles(60);
+      reg_write(ADDRESS_TEST, 32'h0000_0000);
+      core_cycles(60);
+      wait_divider_phase(p);
+      write_and_read(axi_plain(ADDRESS_STATUS, 32'h0000_000F), read, write_out, read_out);
+      if (read_out.accept_edge != write_out.accept_edge + 4) fail("STATUS read was not accepted at the fourth edge after the clear");
+      if (read_out.data[7:0] !== 8'h00) fail($sformatf("STATUS read 0x%08h at the fourth edge after the clear", read_out.data));
+    end
     reg_write(ADDRESS_TEST, 32'h0000_0002);
     core_cycles(100);
     reg_expect(ADDRESS_STATUS, 32'h0000_000F, "STATUS with PHASE_SKEW 2");
@@ -1757,7 +1780,10 @@ module ilkn_tx_tb;
     wait_forced_sent();
     core_cycles(200);
     check_counters();
-    reg_write(ADDRESS_STATUS, 32'h1 << STATUS_DROPPED);
+    read.address_delay = 1;
+    write_and_read(axi_plain(ADDRESS_STATUS, 32'h1 << STATUS_DROPPED), read, write_out, read_out);
+    if (read_out.accept_edge != write_out.accept_edge + 1) fail("STATUS read was not accepted at the edge after the clear");
+    if (read_out.data[STATUS_DROPPED]) fail("STATUS.DROPPED read set at the edge after the clear");
     check_counters();
     resume_traffic();
     core_cycles(3000);
@@ -1793,6 +1819,62 @@ module ilkn_tx_tb;
     check_counters();
   endtask
 
+  // scan capture, run before the functional monitors start
+
+  task automatic scan_edge_checks(int edges);
+    repeat (edges) begin
+      logic [1055:0] driven = pass_in;
+      bit pass_released = pass_rst_n;
+      @(scan_clk);
+      #1.0;
+      if (cl_clk !== scan_clk || s_axil_aclk !== scan_clk) fail($sformatf("cl_clk %b and s_axil_aclk %b do not follow scan_clk %b in scan mode", cl_clk, s_axil_aclk, scan_clk));
+      if (scan_clk) begin
+        if (pass_out[1054:0] !== driven[1054:0]) fail("pass_out data differs from pass_in at the last scan_clk edge");
+        if (pass_out[1055] !== (pass_released && pass_rst_n ? driven[1055] : 1'b0))
+          fail($sformatf("pass_out valid %b in scan mode, pass_in valid was %b, pass_rst_n %b", pass_out[1055], driven[1055], pass_rst_n));
+        for (int w = 0; w < 33; w++) pass_in[32 * w +: 32] = $urandom;
+      end
+    end
+  endtask
+
+  task automatic scan_checks();
+    clocks_judged_from = 1.0e9;
+    scan_mode = 1'b1;
+    scan_clock_on = 1'b1;
+    scan_edge_checks(16);
+
+    // the pass-through reset synchroniser passes its raw reset
+    #2.0;
+    pass_in[1055] = 1'b1;
+    pass_rst_n = 1'b1;
+    scan_edge_checks(16);
+    pass_rst_n = 1'b0;
+    #0.1;
+    if (pass_out[1055] !== 1'b0) fail("pass_out valid still high after pass_rst_n fell in scan mode");
+    scan_edge_checks(4);
+    pass_rst_n = 1'b1;
+    rst_n = 1'b1;
+    scan_edge_checks(120);
+    rst_n = 1'b0;
+    pass_rst_n = 1'b0;
+    scan_edge_checks(8);
+    scan_clock_on = 1'b0;
+    #10.0;
+    scan_mode = 1'b0;
+    clocks_judged_from = $realtime + 8.0 * period_ns;
+  endtask
+
+  task automatic test_scan();
+    traffic_on = 1'b1;
+    length_min = 64;
+    length_max = 1536;
+    power_up();
+    wait_until_started();
+    core_cycles(4000);
+    drain();
+    check_counters();
+  endtask
+
   // main sequence
 
   initial begin : main
@@ -1805,13 +1887,14 @@ module ilkn_tx_tb;
       run_core_clock();
     join_none
     #1;
-    judging = 1'b1;
     fork
       begin
         #(200000.0 * period_ns);
         fail("watchdog: the run did not finish");
       end
     join_none
+    if (test_name == "scan") scan_checks();
+    judging = 1'b1;
     case (test_name)
       "workload": test_workload();
       "core_reset": test_core_reset();
@@ -1821,6 +1904,7 @@ module ilkn_tx_tb;
       "xoff": test_xoff();
       "registers": test_registers();
       "markers": test_markers();
+      "scan": test_scan();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     for (int l = 0; l < LANES; l++) if (decoder[l].errors > 0) fail($sformatf("lane %0d decode errors", l));
