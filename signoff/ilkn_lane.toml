@@ -20,6 +20,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop for its scan twin at the floorplan and stitches the four chains by location after a first placement"
 
+[[allow]]
+what = "unread_input"
+names = ["st_word[66]", "st_word[133]", "st_word[200]"]
+reason = "bit 66 of each 67-bit word is never sent, because the transcoder drops it (Specification, coverage of each stage)"
+
 [[timing.port]]
 name = "pma_data*"
 modes = ["func"]
