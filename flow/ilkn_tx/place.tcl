@@ -1,6 +1,7 @@
 source flow/kit.tcl
 source flow/scan.tcl
 source flow/ilkn_tx/macros.tcl
+source flow/ilkn_lane/report.tcl
 source flow/ilkn_tx/report.tcl
 
 read_db build/ilkn_tx/3_grid.odb

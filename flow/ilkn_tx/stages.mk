@@ -1,4 +1,4 @@
-.PHONY: lane-views top-floorplan top-grid top-place top-route
+.PHONY: lane-views top-floorplan top-grid top-place top-cts top-route top-finish top-timing
 
 LANE_LIBS := $(foreach corner,slow typical fast,$(LANE)/views/ilkn_lane_$(corner).lib)
 TOP_VIEWS := $(LANE)/views/ilkn_lane.lef $(LANE)/views/ilkn_lane_slow.lib $(LANE)/views/ilkn_lane_fast.lib
@@ -8,7 +8,10 @@ lane-views: $(LANE)/views/ilkn_lane.lef $(LANE_LIBS)
 top-floorplan: $(TOP)/2_floorplan.odb
 top-grid: $(TOP)/3_grid.odb
 top-place: $(TOP)/4_place.odb
-top-route: $(TOP)/5_route.odb
+top-cts: $(TOP)/5_cts.odb
+top-route: $(TOP)/6_route.odb
+top-finish: $(TOP)/6_final.gds
+top-timing: $(TOP)/logs/6_timing_slow.log $(TOP)/logs/6_timing_fast.log
 
 # lane views
 # one corner a session, since write_timing_model with several corners loaded gives every view the slow clock-to-output
@@ -35,17 +38,44 @@ $(TOP)/3_grid.inputs: $(TOP)/2_floorplan.odb flow/kit.tcl flow/ilkn_tx/grid.tcl 
 $(TOP)/3_grid.odb: $(TOP)/3_grid.inputs
 	$(call openroad_stage,flow/ilkn_tx/grid.tcl)
 
-$(TOP)/4_place.inputs: $(TOP)/3_grid.odb $(TOP_VIEWS) $(TOP_TCL) flow/scan.tcl flow/ilkn_tx/report.tcl \
+$(TOP)/4_place.inputs: $(TOP)/3_grid.odb $(TOP_VIEWS) $(TOP_TCL) flow/scan.tcl flow/ilkn_lane/report.tcl flow/ilkn_tx/report.tcl \
     flow/ilkn_tx/place.tcl constraints/ilkn_tx.func.sdc FORCE
 	$(call hash_inputs)
 
 $(TOP)/4_place.odb: $(TOP)/4_place.inputs
 	$(call openroad_stage,flow/ilkn_tx/place.tcl)
 
-$(TOP)/5_route.inputs: $(TOP)/4_place.odb $(TOP_VIEWS) $(TOP_TCL) flow/ilkn_tx/report.tcl flow/ilkn_tx/route.tcl \
-    flow/ilkn_tx/images.tcl constraints/ilkn_tx.func.sdc FORCE
+# clock tree
+# the tree and setup repair run at the slow corner, hold repair in a session of its own at the fast corner
+TOP_REPORT := $(TOP_TCL) flow/ilkn_lane/report.tcl flow/ilkn_tx/report.tcl constraints/ilkn_tx.func.sdc
+
+$(TOP)/5_1_cts.inputs: $(TOP)/4_place.odb $(TOP_VIEWS) $(TOP_REPORT) flow/ilkn_tx/cts.tcl FORCE
 	$(call hash_inputs)
 
-# the route stage draws the layout and congestion pictures in an offscreen GUI session
-$(TOP)/5_route.odb: $(TOP)/5_route.inputs
+$(TOP)/5_1_cts.odb: $(TOP)/5_1_cts.inputs
+	$(call openroad_stage,flow/ilkn_tx/cts.tcl)
+
+$(TOP)/5_cts.inputs: $(TOP)/5_1_cts.odb $(TOP_VIEWS) $(TOP_REPORT) flow/ilkn_tx/hold.tcl FORCE
+	$(call hash_inputs)
+
+$(TOP)/5_cts.odb: $(TOP)/5_cts.inputs
+	$(call openroad_stage,flow/ilkn_tx/hold.tcl)
+
+# routing
+# the route stage draws the placement and congestion pictures in an offscreen GUI session
+$(TOP)/6_route.inputs: $(TOP)/5_cts.odb $(TOP_VIEWS) $(TOP_REPORT) flow/ilkn_tx/route.tcl flow/ilkn_tx/images.tcl FORCE
+	$(call hash_inputs)
+
+$(TOP)/6_route.odb: $(TOP)/6_route.inputs
 	QT_QPA_PLATFORM=offscreen $(call openroad_stage,flow/ilkn_tx/route.tcl)
+
+# fill, stream with the lanes' GDS, and extraction
+$(TOP)/6_final.inputs: $(TOP)/6_route.odb $(TOP_VIEWS) $(LANE)/6_final.gds $(TOP_REPORT) flow/ilkn_tx/finish.tcl FORCE
+	$(call hash_inputs)
+
+$(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.gds $(TOP)/6_final.spef &: $(TOP)/6_final.inputs
+	QT_QPA_PLATFORM=offscreen $(call openroad_stage,flow/ilkn_tx/finish.tcl)
+
+# extracted timing, one corner a session
+$(TOP)/logs/6_timing_%.log: $(TOP)/6_final.odb $(TOP)/6_final.spef $(TOP_REPORT) flow/ilkn_tx/timing.tcl
+	TIMING_CORNER=$* $(OPENROAD) -no_init -exit -threads $(NUM_CORES) flow/ilkn_tx/timing.tcl 2>&1 | tee $@

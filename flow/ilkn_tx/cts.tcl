@@ -1,0 +1,348 @@
+# one corner a session, as in the lane, so that the divided clocks keep their own corner's arrival
+set corners {slow}
+source flow/kit.tcl
+source flow/ilkn_tx/macros.tcl
+source flow/ilkn_lane/report.tcl
+source flow/ilkn_tx/report.tcl
+
+read_db build/ilkn_tx/4_place.odb
+read_sdc constraints/ilkn_tx.func.sdc
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+# only the divider buffers that the generated clocks start on are held, since the tree builder reconnects the gates
+set_dont_touch [get_cells -hierarchical *_buf/u_cell]
+
+set block [ord::get_db_block]
+
+# buffers left on the clock nets
+# placement repairs the nets behind the root multiplexers like any other net, so their buffers go before the tree
+set strays {}
+set nets {core_root clk_div2 clk_div4 pass_root}
+while {[llength $nets]} {
+  set next {}
+  foreach net $nets {
+    foreach pin [get_pins -quiet -of_objects [get_nets $net] -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      if {[get_property [get_lib_cells -of_objects $cell] is_buffer]} {
+        lappend strays [get_full_name $cell]
+        lappend next [get_full_name [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]]
+      }
+    }
+  }
+  set nets $next
+}
+puts "buffers removed from clock nets: [llength $strays]"
+if {[llength $strays]} {
+  remove_buffers {*}$strays
+}
+
+# root
+# the trunk runs from the core_clk port north through the channel between the middle lanes, and the root
+# multiplexer, the divider and the bypass multiplexers sit where it enters the strip
+set micron [$block getDbUnitsPerMicron]
+set lane_top 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ilkn_lane"} {
+    set lane_top [expr {max($lane_top, [[$inst getBBox] yMax])}]
+  }
+}
+set port_box [[$block findBTerm core_clk] getBBox]
+set root_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $micron}]
+set root_y [expr {$lane_top / double($micron) + 2.0}]
+foreach inst [$block getInsts] {
+  if {[string match u_clocking/u_core_root_mux/* [$inst getName]] || [string match u_clocking/u_divider/* [$inst getName]]
+      || [string match u_clocking/u_div?_mux/* [$inst getName]]} {
+    place_inst -name [$inst getName] -location [list $root_x $root_y] -status PLACED
+  }
+}
+
+# the pass-through root sits at the middle of the rank column
+set rank [[$block findRegion pass_rank] getBoundaries]
+set rank_box [lindex $rank 0]
+set rank_x [expr {([$rank_box xMin] + [$rank_box xMax]) / 2.0 / $micron}]
+set rank_y [expr {([$rank_box yMin] + [$rank_box yMax]) / 2.0 / $micron}]
+foreach inst [$block getInsts] {
+  if {[string match u_clocking/u_pass_root_mux/* [$inst getName]]} {
+    place_inst -name [$inst getName] -location [list $rank_x $rank_y] -status PLACED
+  }
+}
+detailed_placement
+check_placement
+
+# trunk
+# a strong buffer at the port drives the trunk wire up the channel, since the port's own driver is weak
+set port_y [expr {[$port_box yMax] / double($micron)}]
+insert_buffer -net core_clk -load_pins [get_pins -of_objects [get_nets core_clk] -filter "direction == input"] \
+  -buffer_cell BUFx12f_ASAP7_75t_L -location [list $root_x [expr {$port_y + 2.0}]] \
+  -buffer_name core_clk_trunk -net_name core_clk_strip
+
+# SRAM clocks
+# the SRAMs come off the divided tree before it is built and go back on its leaves afterwards, since the
+# tree builder would give them a macro tree of their own, clocked well ahead of the registers
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} {
+    continue
+  }
+  foreach name {rclk wclk} {
+    set iterm [$inst findITerm $name]
+    lappend sram_clocks $iterm [[$iterm getNet] getName]
+    $iterm disconnect
+  }
+}
+
+# core_clk branches
+# the divider takes the root through a buffer of its own, the four lane clock pins share one H-tree, and the
+# top's own registers hang below a root buffer that is delayed after the tree until they match the lanes'
+# registers
+set divider_loads {}
+set lane_loads {}
+set core_loads {}
+foreach pin [get_pins -of_objects [get_nets core_root] -filter "direction == input"] {
+  set name [get_full_name $pin]
+  if {[string match u_clocking/u_divider/* $name]} {
+    lappend divider_loads $pin
+  } elseif {[string match u_lane*/core_clk $name]} {
+    lappend lane_loads $pin
+  } elseif {[get_property $pin is_register_clock]} {
+    lappend core_loads $pin
+  }
+}
+set divider_buffer [get_full_name [insert_buffer -net core_root -load_pins $divider_loads \
+  -buffer_cell BUFx4f_ASAP7_75t_L -location [list $root_x $root_y] -buffer_name core_clk_divider \
+  -net_name core_clk_divided]]
+set lanes_buffer [get_full_name [insert_buffer -net core_root -load_pins $lane_loads \
+  -buffer_cell BUFx16f_ASAP7_75t_L -location [list $root_x [expr {$root_y + 1.0}]] \
+  -buffer_name core_clk_lanes -net_name core_clk_lane_pins]]
+set lanes_net [get_full_name [get_nets -of_objects [get_pins $lanes_buffer/Y]]]
+
+# lane H-tree
+# the lanes are symmetric about the root, so an H of two strong buffers, one between each pair of lanes,
+# reaches all four clock pins at the same time with fewer stages than the tree builder would use
+set lane_pins {}
+foreach pin $lane_loads {
+  lappend lane_pins [list [[[$block findITerm [get_full_name $pin]] getBBox] xMin] $pin]
+}
+set lane_pins [lmap entry [lsort -integer -index 0 $lane_pins] {lindex $entry 1}]
+foreach side {west east} pair [list [lrange $lane_pins 0 1] [lrange $lane_pins 2 3]] {
+  set x 0.0
+  foreach pin $pair {
+    set box [[$block findITerm [get_full_name $pin]] getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 4.0 / $micron}]
+    set pin_y [expr {[$box yMax] / double($micron)}]
+  }
+  insert_buffer -net $lanes_net -load_pins $pair -buffer_cell BUFx16f_ASAP7_75t_L \
+    -location [list $x [expr {$pin_y + 2.0}]] -buffer_name core_clk_lanes_$side -net_name core_clk_lanes_${side}_pins
+}
+set root [get_full_name [insert_buffer -net core_root -load_pins $core_loads -buffer_cell BUFx16f_ASAP7_75t_L \
+  -location [list $root_x [expr {$root_y + 2.0}]] -buffer_name core_clk_root -net_name core_clk_leaves]]
+set leaves [get_full_name [get_nets -of_objects [get_pins $root/Y]]]
+
+# divider outputs
+# synthesis shares a divider flop with the phase count that goes to the lanes, so those loads move behind
+# a buffer of their own and the flop drives only its clock buffer
+foreach clock {div2 div4} {
+  set clock_input [get_pins u_clocking/u_divider/u_${clock}_buf/u_cell/A]
+  set clock_cell [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $clock_input] -filter "direction == output"]]
+  set clock_master [get_lib_cells -of_objects $clock_cell]
+  if {![get_property $clock_master is_inverter] && ![get_property $clock_master is_buffer]} {
+    continue
+  }
+  set flop_net [get_nets -of_objects [get_pins -of_objects $clock_cell -filter "direction == input"]]
+  set others {}
+  foreach pin [get_pins -of_objects $flop_net -filter "direction == input"] {
+    if {[get_full_name [get_cells -of_objects $pin]] ne [get_full_name $clock_cell]} {
+      lappend others $pin
+    }
+  }
+  if {[llength $others]} {
+    insert_buffer -net [get_full_name $flop_net] -load_pins $others -buffer_cell BUFx2_ASAP7_75t_L \
+      -location [list $root_x $root_y] -buffer_name ${clock}_phase -net_name ${clock}_phase_net
+  }
+}
+
+# clock tree
+clock_tree_synthesis -clk_nets [list $leaves clk_div2 clk_div4 pass_root] \
+  -root_buf BUFx12f_ASAP7_75t_L -buf_list BUFx12f_ASAP7_75t_L -sink_clustering_enable -dont_use_dummy_load \
+  -sink_clustering_size 12 -sink_clustering_max_diameter 40 -balance_levels
+set_propagated_clock [all_clocks]
+
+# root cells back at the root
+# the tree builder moves the driver of each net it is given toward that net's sinks, which takes the bypass
+# multiplexers and the branch buffers away from the divider, so they go back beside it
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match u_clocking/u_div?_mux/* $name] || $name in [list $root $lanes_buffer $divider_buffer]} {
+    place_inst -name $name -location [list $root_x $root_y] -status PLACED
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+
+# SRAM clocks on the nearest leaf of their divided tree
+proc leaf_nets {net} {
+  set leaves {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set next {}
+    foreach name $nets {
+      set buffered 0
+      foreach pin [get_pins -quiet -of_objects [get_nets $name] -filter "direction == input"] {
+        set cell [get_cells -of_objects $pin]
+        if {[get_property [get_lib_cells -of_objects $cell] is_buffer]} {
+          lappend next [get_full_name [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]]
+        } elseif {[get_property $pin is_register_clock]} {
+          set buffered 1
+        }
+      }
+      if {$buffered} {
+        lappend leaves $name
+      }
+    }
+    set nets $next
+  }
+  return $leaves
+}
+
+foreach {iterm net} $sram_clocks {
+  set box [[$iterm getInst] getBBox]
+  set pin_x [[$iterm getBBox] xMin]
+  set pin_y [expr {([[$iterm getBBox] yMin] + [[$iterm getBBox] yMax]) / 2}]
+  set nearest {}
+  set distance inf
+  foreach leaf [leaf_nets $net] {
+    set driver [[[$block findNet $leaf] getFirstOutput] getBBox]
+    set gap [expr {abs([$driver xMin] - $pin_x) + abs([$driver yMin] - $pin_y)}]
+    if {$gap < $distance} {
+      set distance $gap
+      set nearest $leaf
+    }
+  }
+  $iterm connect [$block findNet $nearest]
+}
+estimate_parasitics -placement
+report_clock_tree slow
+
+# divided roots
+# the bypass multiplexer drives one strong buffer beside it, which carries the tree and the forwarded-clock gate
+foreach clock {clk_div2 clk_div4} {
+  set loads [get_pins -of_objects [get_nets $clock] -filter "direction == input"]
+  set head($clock) [get_full_name [insert_buffer -net $clock -load_pins $loads -buffer_cell BUFx12f_ASAP7_75t_L \
+    -location [list $root_x $root_y] -buffer_name ${clock}_head -net_name ${clock}_tree]]
+}
+estimate_parasitics -placement
+report_clock_tree slow
+
+# balance
+# the lanes' registers sit a lane insertion behind their clock pins, which the lane's timing view gives.
+# The later of those and the top's divided registers sets the time that every other branch is delayed to.
+set view [open build/ilkn_lane/views/ilkn_lane_slow.lib]
+set text [read $view]
+close $view
+if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> lane_insertion]
+    || $lane_insertion == 0.0} {
+  error "the lane's slow view gives no insertion from its clock pin"
+}
+# the view's figure carries no derate, so it takes the constraints' late derate of 5% here
+proc lane_registers {} {
+  global lane_loads lane_insertion
+  set total 0.0
+  foreach pin $lane_loads {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $lane_loads] + 1.05 * $lane_insertion}]
+}
+# the lanes' latest registers must stay within the 595 ps that the specification allows from the core_clk
+# port, which caps the time about 15 ps below it
+set target [expr {min(max([lane_registers], [mean_insertion clk_div2], [mean_insertion clk_div4]), 580.0)}]
+puts [format "lane insertion %.1f ps, lane registers at %.1f ps, balanced to %.1f ps" $lane_insertion [lane_registers] $target]
+
+# delay chains
+# buffers go in one at a time ahead of a branch's first buffer, the same way as in the lane
+proc add_delay {chain location} {
+  upvar $chain delays
+  set head [dict get $location root]
+  lappend delays [get_full_name [insert_buffer -net [get_nets -of_objects [get_pins $head/A]] \
+    -load_pins [get_pins $head/A] -buffer_cell BUFx2_ASAP7_75t_L -location [dict get $location xy] \
+    -buffer_name [dict get $location name] -net_name [dict get $location name]_net]]
+  estimate_parasitics -placement
+}
+
+set lane_chain {}
+set location [dict create root $lanes_buffer xy [list $root_x [expr {$root_y + 1.0}]] name core_clk_lane_delay]
+while {[lane_registers] < $target - 10.0 && [llength $lane_chain] < 30} {
+  add_delay lane_chain $location
+}
+
+foreach clock {clk_div2 clk_div4} {
+  set chain {}
+  set location [dict create root $head($clock) xy [list $root_x $root_y] name ${clock}_delay]
+  while {[mean_insertion $clock] < $target - 10.0 && [llength $chain] < 30} {
+    add_delay chain $location
+  }
+  puts "$clock delay buffers: [llength $chain]"
+}
+
+# the top's core_clk chain first reaches the divider's output, where the bypass multiplexers take core_clk
+# for shift mode so that the divided trees stay level with core_clk there, and then grows to the target
+set core_chain {}
+set location [dict create root $root xy [list $root_x [expr {$root_y + 2.0}]] name core_clk_delay]
+set divider_arrival [get_property [get_pins u_clocking/u_divider/u_div2_buf/u_cell/Y] arrival_max_rise]
+add_delay core_chain $location
+while {[get_property [get_pins [lindex $core_chain end]/Y] arrival_max_rise] < $divider_arrival
+    && [llength $core_chain] < 20} {
+  add_delay core_chain $location
+}
+
+# scan bypass tap
+set tap_net [[[$block findInst [lindex $core_chain end]] findITerm Y] getNet]
+foreach pin [get_pins u_clocking/u_div?_mux/*] {
+  set iterm [$block findITerm [get_full_name $pin]]
+  if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getName] eq "core_root"} {
+    $iterm disconnect
+    $iterm connect $tap_net
+  }
+}
+estimate_parasitics -placement
+
+while {[mean_insertion core_clk] < $target - 10.0 && [llength $core_chain] < 40} {
+  add_delay core_chain $location
+}
+puts "delay buffers: lanes [llength $lane_chain], core_clk [llength $core_chain]"
+puts [format "lane registers at %.1f ps" [lane_registers]]
+report_clock_tree slow
+
+# the branch and delay buffers are plain cells to the repair commands, so they are held from here on
+set_dont_touch [get_cells {core_clk_* clk_div2_* clk_div4_*}]
+set_dont_touch [get_nets -of_objects [get_pins -of_objects [get_cells {core_clk_* clk_div2_* clk_div4_*}] -filter "direction == output"]]
+
+# design rules
+# as in the lane, the scan enable's case analysis is lifted so that repair_design reaches its tree. The
+# estimate judges a net's slew at its driver, so the wires that cross most of the strip, such as the lane
+# chains' scan inputs from the north-west corner, are buffered by length.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design -slew_margin 20 -max_wire_length 250
+
+# constraints on the built tree
+set clock_tree_built 1
+read_sdc constraints/ilkn_tx.func.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# timing repair at the slow corner
+# buffer removal stays off, because it took out the repeaters of the long scan input wires again
+repair_timing -setup -setup_margin 20 -skip_buffer_removal
+repair_timing -hold -hold_margin 10
+detailed_placement
+check_placement
+
+write_db build/ilkn_tx/5_1_cts.odb
+
+estimate_parasitics -placement
+report_cells
+report_clock_tree slow
+report_clock_slack slow
+report_checks -path_delay max -group_path_count 3 -format end
+report_checks -path_delay max -fields {slew cap fanout} -format full_clock_expanded
