@@ -87,9 +87,14 @@ include flow/ilkn_lane/backend.mk
 include checks/checks.mk
 
 # landing checks, the test command of the README
-.PHONY: check model
+.PHONY: check model signoff
 check:
 	bash checks/ci.sh
+
+# both levels from a clean checkout to GDS, their sign-off runs and the project's own checks, outside
+# continuous integration
+signoff:
+	bash checks/signoff.sh
 
 # protocol models, outside continuous integration
 RUMUR_FLAGS := --deadlock-detection stuck

@@ -50,3 +50,27 @@ scan-shift-lane: $(SCAN_LANE_ODB)
 
 scan-shift-top: $(SCAN_TOP_ODB) $(SCAN_LANE_ODB)
 	checks/scan_shift.sh ilkn_tx $^
+
+# checks across both levels
+# each reads the levels' signoff outputs, so the lane and the top must have been signed off first
+.PHONY: flat-timing ir-sum utilization-lane utilization-top
+LANE_SIGNOFF ?= build/signoff/ilkn_lane
+TOP_SIGNOFF ?= build/signoff/ilkn_tx
+
+flat-timing:
+	@mkdir -p build/checks
+	checks/flat_timing.sh $(LANE_SIGNOFF) $(TOP_SIGNOFF) | tee build/checks/flat_timing.log
+
+ir-sum:
+	@mkdir -p build/checks
+	python3 checks/ir_sum.py $(LANE_SIGNOFF)/report.json $(TOP_SIGNOFF)/report.json | tee build/checks/ir_sum.log
+
+utilization-lane:
+	@mkdir -p build/checks
+	LEVEL=ilkn_lane DATABASE=$(LANE)/6_final.odb $(CHECK_OPENROAD) checks/utilization.tcl \
+	  | tee build/checks/utilization_ilkn_lane.log
+
+utilization-top:
+	@mkdir -p build/checks
+	LEVEL=ilkn_tx DATABASE=$(TOP)/6_final.odb $(CHECK_OPENROAD) checks/utilization.tcl \
+	  | tee build/checks/utilization_ilkn_tx.log

@@ -14,6 +14,31 @@ sdc = ["constraints/ilkn_tx.func.sdc"]
 name = "shift"
 sdc = ["constraints/ilkn_tx.shift.sdc"]
 
+# supplies
+# the block is fed from bumps at a 50 um pitch for each rail, VDD and VSS staggered by 25 um in both
+# directions, each bump landing on the M9 strap of its rail beneath it
+[power]
+sources.VDD = [
+  ["M9", 18.66, 25.0], ["M9", 68.66, 25.0], ["M9", 118.66, 25.0], ["M9", 168.66, 25.0],
+  ["M9", 218.66, 25.0], ["M9", 268.66, 25.0], ["M9", 318.66, 25.0], ["M9", 368.66, 25.0],
+  ["M9", 18.66, 75.0], ["M9", 68.66, 75.0], ["M9", 118.66, 75.0], ["M9", 168.66, 75.0],
+  ["M9", 218.66, 75.0], ["M9", 268.66, 75.0], ["M9", 318.66, 75.0], ["M9", 368.66, 75.0],
+  ["M9", 18.66, 125.0], ["M9", 68.66, 125.0], ["M9", 118.66, 125.0], ["M9", 168.66, 125.0],
+  ["M9", 218.66, 125.0], ["M9", 268.66, 125.0], ["M9", 318.66, 125.0], ["M9", 368.66, 125.0],
+  ["M9", 18.66, 175.0], ["M9", 68.66, 175.0], ["M9", 118.66, 175.0], ["M9", 168.66, 175.0],
+  ["M9", 218.66, 175.0], ["M9", 268.66, 175.0], ["M9", 318.66, 175.0], ["M9", 368.66, 175.0],
+]
+sources.VSS = [
+  ["M9", 31.16, 50.0], ["M9", 81.16, 50.0], ["M9", 131.16, 50.0], ["M9", 181.16, 50.0],
+  ["M9", 231.16, 50.0], ["M9", 281.16, 50.0], ["M9", 331.16, 50.0], ["M9", 381.16, 50.0],
+  ["M9", 31.16, 100.0], ["M9", 81.16, 100.0], ["M9", 131.16, 100.0], ["M9", 181.16, 100.0],
+  ["M9", 231.16, 100.0], ["M9", 281.16, 100.0], ["M9", 331.16, 100.0], ["M9", 381.16, 100.0],
+  ["M9", 31.16, 150.0], ["M9", 81.16, 150.0], ["M9", 131.16, 150.0], ["M9", 181.16, 150.0],
+  ["M9", 231.16, 150.0], ["M9", 281.16, 150.0], ["M9", 331.16, 150.0], ["M9", 381.16, 150.0],
+  ["M9", 31.16, 200.0], ["M9", 81.16, 200.0], ["M9", 131.16, 200.0], ["M9", 181.16, 200.0],
+  ["M9", 231.16, 200.0], ["M9", 281.16, 200.0], ["M9", 331.16, 200.0], ["M9", 381.16, 200.0],
+]
+
 [[macro]]
 name = "ilkn_lane"
 lef = "build/ilkn_lane/views/ilkn_lane.lef"
