@@ -323,17 +323,26 @@ proc next_link {net} {
 }
 
 check "scan chains" {
+  # ASAP7 has no scan flop with an asynchronous set or clear, so the specification keeps those off the chains
   set plain {}
+  set asynchronous 0
   set scan_flops 0
   foreach inst $cells {
     switch [flop_kind $inst] {
       scan {incr scan_flops}
-      plain {dict incr plain [[$inst getMaster] getName]}
+      plain {
+        set master [$inst getMaster]
+        if {[$master findMTerm SETN] ne "NULL" || [$master findMTerm RESETN] ne "NULL"} {
+          incr asynchronous
+        } else {
+          dict incr plain [$master getName]
+        }
+      }
     }
   }
   set plain_count [tcl::mathop::+ 0 {*}[dict values $plain]]
   report [expr {$scan_flops > 0 && $plain_count == 0}] \
-    "every flop a scan flop: $scan_flops scan, $plain_count other[expr {$plain_count ? " ($plain)" : ""}]"
+    "every flop without an asynchronous set or clear a scan flop: $scan_flops scan, $plain_count other[expr {$plain_count ? " ($plain)" : ""}], $asynchronous with an asynchronous set or clear"
 
   set names [lsort -dictionary [lmap port [$block getBTerms] {
     if {[string match scan_in* [$port getName]]} {$port getName} else {continue}

@@ -120,17 +120,21 @@ open has no passing test or run yet.
      - The top's IR-drop run sees no current for the four lanes, which hold
        most of the cells.
      - medium
-     - Each lane's power from its own workload run is applied at its supply
-       pins in the top's drop analysis.
-     - Open: needs the routed lane and its power run.
+     - Each lane's power from its own sign-off run is applied to each lane
+       instance in the top's drop analysis, and the project's own check adds
+       the two levels' drops against 3%.
+     - Lane sign-off run (0.27% drop with 10.73 mW). Open: the top's drop
+       analysis has not run.
    * - S4
      - PMA outputs leave 583 ps after the 330 ps output delay and setup
        uncertainty, less than the 595 ps planned insertion to the PMA
        register.
      - medium
-     - The lane constrains its PMA path against its own share; the insertion
-       to the PMA registers is budgeted below the general 595 ps target.
-     - Open: timing of the top with the lane's views.
+     - The port budget counts from the mean core_clk arrival at the top's
+       registers, as for every port, and the lanes' registers are balanced
+       to the top's. The integration notes require the SerDes clock to
+       arrive with that mean.
+     - Open: timing of the top with extracted parasitics.
    * - S5
      - After a reset a client may resume a packet in its middle, and the far
        end would receive a tail without a start.

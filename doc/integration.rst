@@ -28,7 +28,11 @@ Clocks
      - Port PLL, lane rate / 50
      - 1.0625 GHz
      - The clock on which the SerDes takes the PMA words. It must run
-       whenever ``rst_n`` is low or the block is in use.
+       whenever ``rst_n`` is low or the block is in use. The PMA output delay
+       counts from the mean arrival of ``core_clk`` at the block's own
+       registers, so the SerDes must take the words on a clock that arrives
+       at that time (about 0.6 ns after the port at SS in the current
+       layout).
    * - ``pass_clk``
      - in
      - Ethernet MAC
@@ -239,9 +243,8 @@ its figure. Results are recorded in the README and in ``runs/``.
 
    * - Item
      - Checked by
-   * - PMA output path, with the 275 ps insertion budget to the PMA
-       registers
-     - Timing of the top with the lane's views.
+   * - PMA output path against the mean core_clk arrival
+     - Timing of the top with the lane's views and extracted parasitics.
    * - Lane pin paths at both levels
      - Flat timing across the hierarchy.
    * - Static IR drop of the top with each lane's power at its supply pins

@@ -414,49 +414,52 @@ The targets hold at SS, 0.63 V, 100 C with OCV, and hold is also checked at FF.
      - 100 from top to lane
 
 The top's share of insertion to a lane's clock pin is 595 - 350 = 245 ps. The
-core_clk port is placed in the channel between lanes 1 and 2. Its trunk runs
-north and splits into an H-tree to the four lane clock pins and the top
-divider, so the lane pins and the top's core_clk registers beside them are
-leaves of the same level. The SRAM clock pins are hung on the clk_div4 register
-tree after clock tree synthesis. The project's scripts measure insertion,
-skew and crossing skew at both levels, since the sign-off counts only the
-registers of each level.
-
-The PMA outputs are the tightest path of the block, and the insertion to the
-PMA registers is budgeted below the general targets. The port budget is counted
-from the mean core_clk arrival at the top's registers.
+core_clk port is placed in the channel between lanes 1 and 2. A strong buffer
+at the port drives the trunk north through the channel to the strip, where the
+root multiplexer, the top divider and the bypass multiplexers sit together. From
+there the tree has four branches:
 
 .. list-table::
    :header-rows: 1
-   :widths: 75 25
+   :widths: 22 78
 
-   * - Share
-     - ps
-   * - core_clk period
-     - 941.2
-   * - PMA output delay
-     - -330.0
-   * - setup uncertainty
-     - -28.2
-   * - left for the path
-     - 583.0
-   * - top's wire and PMA port buffer
-     - -40.0
-   * - lag of a lane's clock pin behind the top's mean arrival, at most the
-       skew from top to lane
-     - -100.0
-   * - PMA register clock-to-output, lane output buffer and wire (estimate,
-       RVT at SS with derate)
-     - -165.0
-   * - insertion from the lane's core_clk pin to its PMA registers
-     - 278.0
+   * - Branch
+     - Structure
+   * - lane clock pins
+     - A two-buffer H-tree. One buffer between lanes 0 and 1 and one between
+       lanes 2 and 3 each drive two lane clock pins, so all four pins see the
+       same wire and load.
+   * - divider
+     - A buffer of its own, so that the divider flops are the earliest sinks
+       and no other register sits on the root net.
+   * - top core_clk registers
+     - A tree from the tree builder below a root buffer.
+   * - clk_div2, clk_div4
+     - A strong buffer beside each bypass multiplexer, then a tree from the
+       tree builder. The SRAM clock pins are taken off before the tree is
+       built and hung on the nearest clk_div4 leaf afterwards, so that they
+       are clocked with the registers that drive and read them.
 
-The PMA registers therefore get an insertion target of 275 ps from the lane's
-core_clk pin, against 350 ps for the rest of the lane, or 520 ps from the block
-port against 595 ps. The lane's constraints give its PMA pins 370 ps (the
-330 ps of the port and the 40 ps of the top), counted from the lane's
-registers, so only the top's timing run with the lane's views checks the whole
-path.
+A lane's registers sit one lane insertion behind its clock pin. That insertion
+comes from the lane's timing view and is about 300 ps. The top's divided
+registers are the later group, so delay chains are placed ahead of the lane
+H-tree, the top's core_clk root and any divided branch that is early, until
+all of them reach one time. That time is capped 15 ps under 595 ps, so that
+the lanes' latest core_clk registers stay inside the block target. The core_clk
+chain also provides the shift-mode tap. The bypass multiplexers take core_clk
+at the point where the chain reaches the divider's output time, so the
+divided trees stay level with core_clk in shift mode as in functional mode.
+The project's scripts measure insertion, skew and crossing skew at both
+levels, since the sign-off counts only the registers of each level.
+
+The PMA outputs have no forwarded clock. Their output delay of 330 ps is
+counted, as for every port of the block, from the mean core_clk arrival at the
+top's own registers. The SerDes must therefore sample ``pma_lN_data`` with a
+clock that arrives at the same time as the block's mean core_clk register
+clock, which the integration notes state. Because the lanes' registers are
+balanced to the top's registers, a lane's PMA registers are clocked within the
+top-to-lane skew of that reference, and the path holds clock-to-output, the
+lane's output buffer, the wire to the port and the port buffer.
 
 Port budgets
 ------------

@@ -55,9 +55,34 @@ standard cell area placed, taps aside.
      - not run
      - 6,508
 
-Records: *Lane trial placement*, *Lane clock tree and routing*, *Channel
+   * - Lane build to GDS and its sign-off run
+     - ilkn_lane
+     - GDS, SIGNOFF PASS
+     - +192.3 ps
+     - 0
+     - +8.7 ps (SS), +10.2 ps (FF)
+     - 0
+     - 0
+     - 4,593
+   * - Top clock tree and routing
+     - ilkn_tx
+     - global route, detailed route started
+     - +4.2 ps
+     - 0
+     - +13.5 ps
+     - 0
+     - not run
+     - 6,518
+
+Records: *Lane build to GDS and its sign-off run*, *Top clock tree and
+routing*, *Mutant survivors*, *Lane trial placement*, *Lane clock tree and routing*, *Channel
 count from the first synthesis*, *Top trial placement and global route*,
 *Own checks on bad inputs*. The lane's WNS after routing is the one timed at
-global route; its DRC figure is the detailed router's own count. Pictures:
-``ilkn_lane_place.png`` (lane at placement), ``ilkn_tx_place.png`` and
-``ilkn_tx_congestion.png`` (top after global route).
+global route; its DRC figure is the detailed router's own count. The lane's final
+figures are sign-off's (extracted parasitics, all corners); the top's are the
+flow's estimates after global route (setup) and after hold repair (hold).
+``signoff.csv`` holds the figures that sign-off recorded for the lane.
+Pictures: ``ilkn_lane_routed.png`` (routed lane), ``ilkn_lane_place.png``
+(lane at placement), ``ilkn_tx_cts.png`` and ``ilkn_tx_cts_congestion.png``
+(top after its clock tree and global route), ``ilkn_tx_place.png`` and
+``ilkn_tx_congestion.png`` (top trial after global route).

@@ -45,6 +45,16 @@ damaged inputs is kept.
    * - ``checks/channels.tcl``
      - one lane moved 8 um east (a 14.264 um channel)
      - failed
+   * - ``checks/flat_timing.sh``
+     - the lane's SPEF left out
+     - every session failed on the missing file and on 132,547 unannotated
+       drivers, ``FLAT FAIL``
+   * - ``checks/ir_sum.py``
+     - a level's report without the IR check
+     - ``IR FAIL`` (no ir check, VDD measured at one level only)
+   * - ``checks/utilization.tcl``
+     - a lane database with its core cut by an eighth
+     - failed at 59.6% against the 55% limit
    * - Murphi credit message model
      - the client keeps its credit count over a reset
      - the ownership invariant failed
@@ -55,3 +65,10 @@ damaged inputs is kept.
 A shift test cannot see two flops swapped within one chain, since the chain
 still shifts the same way, and Verilator models no unknown or floating
 value, so a scan net with two drivers would go unnoticed.
+
+The flat timing check was first run against a placed top with estimated
+parasitics, so its figures there were not results. It found that OpenSTA
+leaves a net that crosses a lane pin split when the lane's SPEF is read with
+``read_spef -path``: a net driven inside a lane got no wire at all. The
+script therefore writes each such net again as one net from both levels'
+SPEF, with coupling capacitors grounded, and reads it last.

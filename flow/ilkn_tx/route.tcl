@@ -13,11 +13,24 @@ source $platform/setRC.tcl
 # layers
 # the top routes to M7, and over the lanes it may use M7 alone, which the lanes' abstracts enforce
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+# the buses that cross the strip run straight on M4 and M6, whose long wires need less reserve than the
+# local layers. With 0.25 on every layer, 52 gcells along the edges of the rank column stayed one track
+# over after five rerouting passes.
+set_global_routing_layer_adjustment M2-M3 0.25
+set_global_routing_layer_adjustment M4-M7 0.15
 
 # global route
-global_route -congestion_iterations 50 -verbose \
+global_route -congestion_iterations 30 -verbose \
   -congestion_report_file build/ilkn_tx/logs/6_route_congestion.rpt
+
+# repair on the routed estimate
+# the long scan input wires to the lanes missed setup by up to 47 ps on the global route's wires, so
+# setup is repaired once more and the moved cells are routed again
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 10 -skip_buffer_removal
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file build/ilkn_tx/logs/6_route_congestion.rpt
 
 write_db build/ilkn_tx/6_1_global_route.odb
 write_guides build/ilkn_tx/6_route.guide

@@ -10,20 +10,25 @@ core_clk cycle. The lane partition `ilkn_lane` is hardened once and placed
 four times. A 1,056-bit pass-through bus crosses the block through one
 register rank.
 
-![ilkn_tx after global route](runs/ilkn_tx_place.png)
+![ilkn_lane routed](runs/ilkn_lane_routed.png)
 
-The design is **not signed off**. The lane is routed but has no GDS yet, the
-top is placed and globally routed, and no full `signoff` run has been made.
-The figures below come from the benches, the trial runs, the flow's own
-reports and the project's own checks. The specification is in
-doc/ (*Specification*, *Interface specification*, *Integration notes*,
-*Design review*) and the run records in runs/.
+The design is **not signed off**. The lane is signed off: `signoff run` of
+every check gives SIGNOFF PASS on the lane built from a clean state to GDS.
+The top has its clock tree, hold repair and a global route with no overflow,
+and its detailed routing, GDS and sign-off run are still to come, so the top
+and the block as a whole are open. The specification is in doc/
+(*Specification*, *Interface specification*, *Integration notes*, *Design
+review*) and the run records are in runs/.
+
+## RTL freeze
+
+The RTL is frozen at commit 0165cfb. After it, an RTL change needs a reason
+from a report, a review or a failing test.
 
 ## Targets and results
 
-The RTL and benches of both levels are those of commit 68d1a93. "Run" names
-the bench run, the record in runs/ or the check that gave the figure; the
-records say which commit each run used.
+"Run" names the bench run, the record in runs/ or the check that gave the
+figure; the records say which commit each run used.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -32,35 +37,39 @@ records say which commit each run used.
 | Equal latency on all lanes | equal | codewords start in the same cycle on every lane | top bench, every run |
 | Dividers in phase after alignment | all five | 50 passed, 0 failed | `checks/four_state.sh` |
 | Forwarded clock phases at reset | never short | shortest cl_clk phase 1,882 ps, s_axil_aclk 941 ps | `checks/four_state.sh` |
-| Setup at SS, lane | no negative slack | +191.5 ps with the clock tree, after global route | lane clock tree and routing |
-| Setup at SS, top | no negative slack | core_clk -21.8 ps placed, -79.2 ps after global route (lane 3 scan outputs), ideal clocks | top trial placement and global route |
-| Hold at FF | no negative slack | lane at least +7 ps after repair, top not timed | lane clock tree and routing |
-| Periods, uncertainty, port budgets in the SDC | the specification's | sdc and constrained pass | `signoff run --early`, both levels |
-| Insertion, lane 350 / 420 ps, block 595 / 714 ps | at most | lane 338 ps core_clk, 332 and 315 ps divided (means); block not measured | lane clock tree and routing |
-| Skew, 80 ps a domain, 100 ps through the hierarchy | at most | lane 15, 20 and 31 ps; hierarchy not measured | lane clock tree and routing |
-| Crossing skew, 80 ps in a lane, 100 ps top to lane | at most | lane 37 ps; top to lane not measured | lane clock tree and routing |
+| Lane sign-off | SIGNOFF PASS | PASS, 27 checks | lane build to GDS and its sign-off run |
+| Setup, lane, every corner and mode | no negative slack | +192 ps (func, SS) | lane sign-off run |
+| Hold, lane, every corner and mode | no negative slack | +8.7 ps (func, SS), +9.5 ps (shift, FF) | lane sign-off run |
+| Setup, top | no negative slack | +4.2 ps at SS after global route | top clock tree and routing |
+| Hold, top | no negative slack | +13.5 ps at FF after repair, placement parasitics | top clock tree and routing |
+| Insertion, lane 350 / 420 ps | at most | 318.6 ps core_clk, 335.5 and 330.6 ps divided (max, SS) | lane build to GDS |
+| Insertion, block 595 / 714 ps | at most | lanes' registers at 572 ps (mean, SS, estimate); top core_clk max 659 ps, clk_div4 max 658 ps after repair, placement parasitics | top clock tree and routing |
+| Skew in a domain, 80 ps (lane), 100 ps through the hierarchy | at most | lane 14, 16 and 26 ps; top clk_div4 75.6 ps; through the hierarchy not measured | lane build to GDS, top clock tree |
+| Crossing skew, 80 ps in a lane, 100 ps top to lane | at most | lane 28.6 ps; top to lane not measured | lane build to GDS |
 | SLVT share | at most 35% of cells | 0% at both levels | `checks/cell_share.tcl` |
-| Static IR drop | 1% lane, 2% top, 3% together | not run | open |
+| Static IR drop | 1% lane, 2% top, 3% together | lane 0.27% (VDD), 0.24% (VSS); top not run | lane sign-off run |
 | Channels between lanes | at most 12 um | 6.264 um | `checks/channels.tcl` |
-| Utilization at the start | 52% lane, 54% top | 50.0% lane, 53.9% top core | lane and top trials |
-| Top strip tracks | no global route overflow | 0 overflow | top trial, global route |
-| Cells, synthesis | at most 1.5 x 48,000 lane, 1.5 x 32,000 top | 32,829 lane, 39,092 top | lane trial, channel count record |
-| Coverage | 90% of lines and branches | lane 100% / 98.7%, top 100% / 99.1% | `signoff run --only coverage` |
-| Mutants | 85% of 30, 70% of 20 in control | pass at both levels | `signoff run --only mutants` |
+| Utilization | 52% lane, 54% top at the start | lane 52.0%; top 55.2% after global route | `checks/utilization.tcl` |
+| Macro keep-out | no cell within 1.08 um of a macro | the lane has no macro; top missed, 980 cells at placement | `checks/floorplan_check.tcl` |
+| Top strip tracks | no global route overflow | 0 overflow | top clock tree and routing |
+| Scan chains | 20 chains, every flop without an asynchronous clear | lane 4 chains of 2,634 flops, top 20 chains of 15,384, all shift | `checks/scan_shift.sh` |
+| Cells, synthesis | at most 1.5 x 48,000 lane, 1.5 x 32,000 top | 32,829 lane, 37,814 top | lane and top synthesis |
+| Coverage | 90% of lines and branches | lane 100% / 99.4%, top 100% / 99.7% | `signoff run --only coverage` |
+| Mutants | 26 of 30, 14 of 20 in control | lane 27 and 18, top 29 and 16 | *Mutant survivors* |
 
-Open, beyond the rows marked above: the top's clock tree and routing, fill and
-GDS of both levels, the lane's final views, gate-level simulation, equivalence,
-crossings, power and IR drop, DRC and LVS, flat timing across the hierarchy,
-and the top's scan chains, which cannot hold the 169 flops with an
-asynchronous reset (ASAP7 has no scan flop with one).
+Open: the top's detailed routing, GDS and sign-off run; flat timing across
+the hierarchy, which needs the top's final netlist and parasitics; the IR drop
+of the two levels added; the top's macro keep-out. Each open item stands in
+`signoff/pending` with its figure.
 
 ## Tools
 
 The project needs the installed `signoff` command, which is its sign-off; only
 SIGNOFF PASS at both levels signs the design off. It also needs
-OpenROAD-flow-scripts (`FLOW_HOME`), OpenROAD, Yosys with its built-in
-read_slang, Verilator, Icarus Verilog, KLayout, Python 3 with numpy and
-pytest, and, for `make model` only, Debian's `rumur` package.
+OpenROAD-flow-scripts (`FLOW_HOME`), OpenROAD, OpenSTA (`sta`), Yosys with
+its built-in read_slang, Verilator, Icarus Verilog, KLayout, ImageMagick for
+the pictures, Python 3 with numpy and pytest, and, for `make model` only,
+Debian's `rumur` package.
 
 ## Use
 
@@ -74,13 +83,22 @@ at both levels, the lane flow through global placement with
 lane, the top's synthesis with `signoff run --early` on its netlist, and the
 four-state simulation. It ends with a line of passed and failed checks.
 
+    make signoff
+
+rebuilds both levels from a clean checkout to GDS, runs `signoff` on each and
+then the project's own checks (flat timing and clock figures across the
+hierarchy, the IR drop of both levels added, utilization, SLVT share,
+floorplan, channels, scan shift and the four-state simulation). It takes
+hours and counts only SIGNOFF PASS.
+
 | Target | Does |
 |---|---|
 | `make lane` | lane synthesis, floorplan, grid and placement |
-| `make lane-views` | the lane's abstract LEF and one Liberty view per corner |
-| `make top-synth`, `make top-route` | top synthesis, then floorplan, grid, placement and global route |
+| `make lane-timing`, `make lane-views` | lane clock tree, routing, GDS and extracted timing; its LEF and one Liberty view a corner |
+| `make top-synth`, `make top-place` | top synthesis, then floorplan, grid and placement |
+| `make top-cts`, `make top-timing` | top clock tree and hold repair; routing, GDS and extracted timing |
 | `make model` | both Murphi models of the credit and queue protocol |
-| `make four-state`, `make scan-shift-lane`, `make floorplan-check-lane`, `make channels` | the project's own checks |
+| `make four-state`, `make scan-shift`, `make flat-timing`, `make ir-sum`, `make channels` | the project's own checks |
 
 A stage runs again only when the content of one of its inputs changes.
 Outputs go to build/, which may be a link to a cache folder.
@@ -95,7 +113,7 @@ Outputs go to build/, which may be a link to a cache folder.
 | tests/ | the model's tests; tests/cases/ holds inputs the project wrote |
 | constraints/ | SDC of each level in func and shift mode |
 | flow/ | synthesis settings and the project's own Tcl stages |
-| checks/ | the project's own checks and the landing script |
+| checks/ | the project's own checks, the landing script and the sign-off script |
 | signoff/ | sign-off configurations and the specification's limits |
 | doc/ | specification, interface, integration notes and design review |
-| runs/ | run table, run records and layout pictures |
+| runs/ | run table, run records, recorded sign-off figures and layout pictures |
