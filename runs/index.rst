@@ -66,12 +66,12 @@ standard cell area placed, taps aside.
      - 4,593
    * - Top clock tree and routing
      - ilkn_tx
-     - global route, detailed route started
-     - +4.2 ps
+     - GDS
+     - +29.1 ps
      - 0
-     - +13.5 ps
+     - -35.4 ps (SS), -25.3 ps (FF)
      - 0
-     - not run
+     - 0
      - 6,518
 
 Records: *Lane build to GDS and its sign-off run*, *Top clock tree and
@@ -80,7 +80,7 @@ count from the first synthesis*, *Top trial placement and global route*,
 *Own checks on bad inputs*. The lane's WNS after routing is the one timed at
 global route; its DRC figure is the detailed router's own count. The lane's final
 figures are sign-off's (extracted parasitics, all corners); the top's are the
-flow's estimates after global route (setup) and after hold repair (hold).
+finishing stage's, with extracted parasitics.
 ``signoff.csv`` holds the figures that sign-off recorded for the lane.
 Pictures: ``ilkn_lane_routed.png`` (routed lane), ``ilkn_lane_place.png``
 (lane at placement), ``ilkn_tx_cts.png`` and ``ilkn_tx_cts_congestion.png``

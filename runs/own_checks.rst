@@ -39,6 +39,10 @@ damaged inputs is kept.
    * - ``checks/floorplan_check.tcl``
      - lane with a wire on M7
      - the routing layer check failed
+   * - ``checks/floorplan_check.tcl``
+     - lane with one plain flop added, after the check learned to count the
+       flops with an asynchronous set or clear apart
+     - the scan flop item failed (1 other)
    * - ``checks/cell_share.tcl``
      - a netlist edited to about 50% SLVT
      - failed

@@ -59,7 +59,14 @@ ahead of the lane H-tree, 16 on the top's core_clk root and one on clk_div2.
 
 The core_clk minimum of 111.5 ps belongs to the two phase flops of the top
 divider, which sit on the divider's own early branch; the reported core_clk
-skew includes them. Hold repair at the fast corner alone found 2,096
+skew includes them. After the design and timing repairs the top's core_clk
+registers read 615.5 ps mean and 658.8 ps max, over the 595 ps block target.
+The latest are the lane port registers beside lane 0: their leaf buffer
+drives 17 sinks spread along the lane's edge, and the last wire arrives with
+a 130 ps slew (``u_lane_ports0/pull[1]`` at 661.9 ps with hold buffers in
+place). The 116 top core_clk registers are spread over the whole width of
+the die, and the tree builder's clusters for them are too wide. This is
+listed in the pending list as a miss. Hold repair at the fast corner alone found 2,096
 endpoints under the 15 ps margin (worst -63.8 ps), inserted 3,741 buffers and
 ended at +15 ps. Where those buffers went was not analysed.
 
@@ -89,11 +96,87 @@ overflow:
    M6             1083446        312473           28.84%             0 /  0 /  0
    Total          7999226       1806296           22.58%             0 /  0 /  0
 
+The route stage counts the nets whose M4 and M6 guides cross a vertical line
+through each SRAM, against the tracks of the strip. The worst cut, at the
+west edge of the rank column, uses 67% of the M4 tracks and 56% of the M6
+tracks:
+
+::
+
+   cut at x  174.82 um: M4  1148 nets of  1707 tracks, M6  1013 nets of  1805 tracks
+   cut at x  183.46 um: M4  1105 nets of  1707 tracks, M6   973 nets of  1805 tracks
+   cut at x  200.74 um: M4  1033 nets of  1707 tracks, M6   967 nets of  1805 tracks
+
 That route's estimate missed setup by 47.3 ps on the lane 3 scan inputs and
 by 32.3 ps on the scan input of a divider phase flop, whose clock is the
 divider's early branch. Setup repair on the global route's wires, with the
 moved cells routed again, brought core_clk to +4.2 ps, and detailed routing
 started from there.
+
+Detailed route and GDS
+----------------------
+
+Detailed routing took 111 minutes on eight threads and ended with no
+violation after eight iterations. The first iterations left mostly M2
+end-of-line keep-out and spacing markers (2,289 and 564 after the third), in
+the dense middle of the strip:
+
+::
+
+   violations by iteration: 23292 5773 4863 441 48 10 10 0
+   [INFO ANT-0002] Found 0 net violations.
+   [INFO ANT-0001] Found 0 pin violations.
+   Total wire length = 1045796 um.
+
+The finishing stage filled the rows, streamed the GDS with the four lanes'
+GDS merged (the SRAM abstract has no layout and stays an empty cell) and
+extracted the parasitics. Its timing at SS with the extracted wires:
+
+::
+
+   slow core_clk  sinks   116  insertion min   97.5 mean  602.5 max  652.5 ps  skew 555.0 ps
+   slow clk_div2  sinks   157  insertion min  493.2 mean  498.4 max  505.6 ps  skew  12.4 ps
+   slow clk_div4  sinks  3549  insertion min  546.0 mean  569.8 max  622.8 ps  skew  76.8 ps
+   slow core_clk  setup wns     29.1 ps  tns        0.0 ps  failing     0
+   slow core_clk  hold  wns    -32.1 ps  tns      -70.0 ps  failing     4
+   slow clk_div4  hold  wns      3.1 ps  tns        0.0 ps  failing     0
+   slow cl_clk    hold  wns    -35.4 ps  tns      -69.0 ps  failing     2
+
+At FF (``logs/6_timing_fast.log``, a session of its own):
+
+::
+
+   fast core_clk  setup wns    249.2 ps  tns        0.0 ps  failing     0
+   fast core_clk  hold  wns    -25.3 ps  tns     -100.1 ps  failing    10
+   fast clk_div4  hold  wns    -10.7 ps  tns      -11.7 ps  failing     2
+
+Setup is met on every clock at both corners. Hold misses at SS on four
+core_clk endpoints (32.1 ps, among them the scan input of a sequencer flop
+and the lane 3 configuration registers, which clk_div2 registers launch)
+and on two cl_clk outputs, ``cl_ready`` and ``cl_credit_chan[1]`` (35.4 ps),
+and at FF on ten core_clk and two clk_div4 endpoints. After routing the
+clk_div2 registers arrive at 498 ps and the top's core_clk registers at
+603 ps (means), so the crossing between them reads 154 ps against the 100 ps
+target; the balance made at the clock tree stage (565 and 570 ps) did not
+survive repair and routing. The hold repair ran at FF on the
+placement estimate, and the routed clock and data wires moved these paths
+after it. They are left for a hold ECO on the routed database, which was not
+written in this run.
+
+On the same estimate the PMA ports meet their budget. The latest PMA bit
+leaves lane 3 at 719 ps and the port at 764 ps after the core_clk port's
+edge, against a required time of 1,222 ps (the mean core_clk register arrival
+of the top, 639 ps at that endpoint's reference, plus the period, less
+330 ps and the uncertainty), so setup has +457.7 ps and hold +73.6 ps at SS.
+The lane 3 scan outputs, 400 um from their ports, keep +26.9 ps.
+
+::
+
+   u_lane3/core_clk (ilkn_lane)           271.81
+   u_lane3/pma_data[49] (ilkn_lane)       719.41
+   pma_l3_data[49] (out)                  764.40   data arrival time
+                                         1222.11   data required time
+                                          457.71   slack (MET)
 
 ``ilkn_tx_cts.png`` shows the placement after the clock tree, each unit
 highlighted in its own colour by ``flow/ilkn_tx/images.tcl``. The SRAM row

@@ -57,6 +57,22 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop for its scan twin at the floorplan and stitches chains 16 to 19 by location after a first placement; chains 0 to 15 run through the lanes"
 
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the slave answers only OKAY (00) and SLVERR (10), whose low bit is 0 (Interface specification, AXI4-Lite slave)"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_wdata[12]",
+  "s_axil_wdata[13]", "s_axil_wdata[14]", "s_axil_wdata[15]", "s_axil_wdata[18]", "s_axil_wdata[19]",
+  "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]",
+  "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]",
+  "s_axil_wdata[30]", "s_axil_wdata[31]", "s_axil_wstrb[3]",
+]
+reason = "registers are 32 bits wide and word addressed, so address bits 1:0 are not decoded, and no register has a writable field in write data bits 12 to 15 and 18 to 31, which also leaves byte strobe 3 unused (Interface specification, register map)"
+
 [[crossing]]
 scheme = "other"
 from = ["rst_n", "pass_rst_n"]

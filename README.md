@@ -10,15 +10,17 @@ core_clk cycle. The lane partition `ilkn_lane` is hardened once and placed
 four times. A 1,056-bit pass-through bus crosses the block through one
 register rank.
 
-![ilkn_lane routed](runs/ilkn_lane_routed.png)
+![ilkn_tx routed, the four lanes along the south edge](runs/ilkn_tx_routed.png)
 
 The design is **not signed off**. The lane is signed off: `signoff run` of
 every check gives SIGNOFF PASS on the lane built from a clean state to GDS.
-The top has its clock tree, hold repair and a global route with no overflow,
-and its detailed routing, GDS and sign-off run are still to come, so the top
-and the block as a whole are open. The specification is in doc/
-(*Specification*, *Interface specification*, *Integration notes*, *Design
-review*) and the run records are in runs/.
+The top is built to GDS with the lanes' views and routes with no violation,
+and its setup is met with extracted parasitics, but hold misses at SS on six
+endpoints, its clock insertion and top-to-lane crossing skew miss their
+targets, and its sign-off run is partial, so the top and the block as a whole
+are open. The specification is in doc/ (*Specification*, *Interface
+specification*, *Integration notes*, *Design review*) and the run records are
+in runs/.
 
 ## RTL freeze
 
@@ -40,27 +42,28 @@ figure; the records say which commit each run used.
 | Lane sign-off | SIGNOFF PASS | PASS, 27 checks | lane build to GDS and its sign-off run |
 | Setup, lane, every corner and mode | no negative slack | +192 ps (func, SS) | lane sign-off run |
 | Hold, lane, every corner and mode | no negative slack | +8.7 ps (func, SS), +9.5 ps (shift, FF) | lane sign-off run |
-| Setup, top | no negative slack | +4.2 ps at SS after global route | top clock tree and routing |
-| Hold, top | no negative slack | +13.5 ps at FF after repair, placement parasitics | top clock tree and routing |
+| Setup, top | no negative slack | +29.1 ps at SS, extracted | top clock tree and routing |
+| Hold, top | no negative slack | -35.4 ps at SS, extracted (cl_ready and cl_credit_chan[1] against cl_clk, four core_clk endpoints) | top clock tree and routing |
 | Insertion, lane 350 / 420 ps | at most | 318.6 ps core_clk, 335.5 and 330.6 ps divided (max, SS) | lane build to GDS |
-| Insertion, block 595 / 714 ps | at most | lanes' registers at 572 ps (mean, SS, estimate); top core_clk max 659 ps, clk_div4 max 658 ps after repair, placement parasitics | top clock tree and routing |
-| Skew in a domain, 80 ps (lane), 100 ps through the hierarchy | at most | lane 14, 16 and 26 ps; top clk_div4 75.6 ps; through the hierarchy not measured | lane build to GDS, top clock tree |
-| Crossing skew, 80 ps in a lane, 100 ps top to lane | at most | lane 28.6 ps; top to lane not measured | lane build to GDS |
+| Insertion, block 595 / 714 ps | at most | top core_clk 602.5 ps mean, 652.5 ps max; clk_div4 569.8 ps mean, 622.8 ps max (SS, extracted); lanes' registers not measured flat | top clock tree and routing |
+| Skew in a domain, 80 ps (lane), 100 ps through the hierarchy | at most | lane 14, 16 and 26 ps; top clk_div2 12.4 ps, clk_div4 76.8 ps (SS, extracted); through the hierarchy not measured | lane build to GDS, top clock tree and routing |
+| Crossing skew, 80 ps in a lane, 100 ps top to lane | at most | lane 28.6 ps; top clk_div2 to core_clk 154 ps; top to lane not measured | lane build to GDS, top clock tree and routing |
 | SLVT share | at most 35% of cells | 0% at both levels | `checks/cell_share.tcl` |
 | Static IR drop | 1% lane, 2% top, 3% together | lane 0.27% (VDD), 0.24% (VSS); top not run | lane sign-off run |
 | Channels between lanes | at most 12 um | 6.264 um | `checks/channels.tcl` |
-| Utilization | 52% lane, 54% top at the start | lane 52.0%; top 55.2% after global route | `checks/utilization.tcl` |
+| Utilization | 52% lane, 54% top at the start | lane 52.0%; top 55.2% after global route, 55% routed | `checks/utilization.tcl` |
 | Macro keep-out | no cell within 1.08 um of a macro | the lane has no macro; top missed, 980 cells at placement | `checks/floorplan_check.tcl` |
-| Top strip tracks | no global route overflow | 0 overflow | top clock tree and routing |
+| Top strip tracks | no global route overflow | 0 overflow, worst cut 67% of M4 and 56% of M6 tracks | top clock tree and routing |
 | Scan chains | 20 chains, every flop without an asynchronous clear | lane 4 chains of 2,634 flops, top 20 chains of 15,384, all shift | `checks/scan_shift.sh` |
 | Cells, synthesis | at most 1.5 x 48,000 lane, 1.5 x 32,000 top | 32,829 lane, 37,814 top | lane and top synthesis |
 | Coverage | 90% of lines and branches | lane 100% / 99.4%, top 100% / 99.7% | `signoff run --only coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | lane 27 and 18, top 29 and 16 | *Mutant survivors* |
 
-Open: the top's detailed routing, GDS and sign-off run; flat timing across
-the hierarchy, which needs the top's final netlist and parasitics; the IR drop
-of the two levels added; the top's macro keep-out. Each open item stands in
-`signoff/pending` with its figure.
+Open: the top's hold misses (a hold ECO on the routed database), its core_clk
+insertion (652.5 ps against 595 ps) and the skew between its clk_div2 and
+core_clk registers, the top's macro keep-out, the rest of the top's sign-off
+run, flat timing across the hierarchy and the IR drop of the two levels added.
+Each open item stands in `signoff/pending` with its figure.
 
 ## Tools
 
