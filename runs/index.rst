@@ -75,14 +75,16 @@ standard cell area placed, taps aside.
      - 6,518
 
 Records: *Lane build to GDS and its sign-off run*, *Top clock tree and
-routing*, *Mutant survivors*, *Lane trial placement*, *Lane clock tree and routing*, *Channel
+routing*, *Flat timing and clock figures across the hierarchy*, *Mutant
+survivors*, *Lane trial placement*, *Lane clock tree and routing*, *Channel
 count from the first synthesis*, *Top trial placement and global route*,
 *Own checks on bad inputs*. The lane's WNS after routing is the one timed at
 global route; its DRC figure is the detailed router's own count. The lane's final
 figures are sign-off's (extracted parasitics, all corners); the top's are the
 finishing stage's, with extracted parasitics.
 ``signoff.csv`` holds the figures that sign-off recorded for the lane.
-Pictures: ``ilkn_lane_routed.png`` (routed lane), ``ilkn_lane_place.png``
+Pictures: ``ilkn_lane_routed.png`` (routed lane), ``ilkn_tx_routed.png``
+(routed top), ``ilkn_lane_place.png``
 (lane at placement), ``ilkn_tx_cts.png`` and ``ilkn_tx_cts_congestion.png``
 (top after its clock tree and global route), ``ilkn_tx_place.png`` and
 ``ilkn_tx_congestion.png`` (top trial after global route).

@@ -1,0 +1,63 @@
+Flat timing and clock figures across the hierarchy
+==================================================
+
+``checks/flat_timing.sh`` ran on the lane's sign-off output and on the top's
+partial sign-off output of the routed top (both levels' final netlists, the
+top's SPEF and each lane copy's SPEF), one OpenSTA session for each mode and
+corner, four threads, about 20 minutes. It ended ``FLAT FAIL`` with 26
+failures and ``CLOCKS FAIL`` with 11.
+
+The lane boundary paths, which design review R5 asked for on the real
+divided clocks, pass in every copy. At SS in functional mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Worst setup
+     - Worst hold
+   * - top registers into the lanes (clk_div4 striper to lane core_clk)
+     - +161.7 ps (lane 0)
+     - +143.5 ps (lane 3)
+   * - lanes out to the top's lane port registers
+     - +592.3 ps (lane 0)
+     - +15.5 ps (lane 1)
+   * - lanes to the PMA ports
+     - +396.9 ps (lane 0)
+     - +96.5 ps (lane 2)
+   * - lane-internal crossings, every copy
+     - skew 17.2 to 28.6 ps against 80 ps
+     -
+
+The failures, as the script printed them:
+
+::
+
+   func slow  FAIL  core_clk setup wns -11.2 tns -11.2, 1 failing endpoints
+   func slow  FAIL  u_lane3 scan_in setup -11.2 from scan_in[13] (core_clk) to u_lane3/u_input/pin_words[0][132]$_DFFE_PP_/SI (core_clk)
+   func slow  FAIL  core_clk hold wns -32.1 tns -70.0, 4 failing endpoints
+   func slow  FAIL  cl_clk hold wns -35.4 tns -69.0, 2 failing endpoints
+   func fast  FAIL  core_clk hold wns -25.3 tns -100.1, 10 failing endpoints
+   shift slow  FAIL  scan_clk hold wns -146.0 tns -16728.5, 635 failing endpoints
+   shift fast  FAIL  scan_clk hold wns -82.3 tns -34879.9, 1037 failing endpoints
+   func slow  FAIL  clock top core_clk insertion from the port mean 615.1 max 652.5 ps, target 595 ps, 112 registers
+   func slow  FAIL  clock block clk_div2 skew 110.1 ps, target 100 ps
+   func slow  FAIL  clock crossing top clk_div2 to core_clk skew 154.0 ps, target 100 ps, 69 paths
+   func slow  FAIL  parasitics: 305 drivers unannotated, 0 partially, s_axil_araddr[0], ...
+   func slow  FAIL  13114 register clock pins with several clocks, u_control/_2075_/CLK, ...
+
+The largest miss is hold in shift mode at the top. The top's clock tree
+stage taps the bypass multiplexers so that the divided trees stay level with
+core_clk in shift mode, but the top's chains also run through the divider's
+early branch and between branches that the delay chains put hundreds of
+picoseconds apart, and no stage repairs hold with the shift constraints. The
+functional misses are the ones the top's own timing showed (hold at SS and
+FF, the clock insertion and the clk_div2 to core_clk crossing), plus the lane
+3 scan input, which reads 11.2 ps short flat and met at the top's own run.
+
+Two of the script's failures were not analysed further. The 305 unannotated
+drivers are input ports that drive nothing (the undecoded AXI address and
+write data bits among them), and the 13,114 clock pins with several clocks
+may come from the way the session names the lanes' divided clocks; both may
+be faults of the script rather than of the design. The "top core_clk skew" of
+555 ps includes the top divider's own flops on its early branch.

@@ -46,8 +46,8 @@ figure; the records say which commit each run used.
 | Hold, top | no negative slack | -35.4 ps at SS, extracted (cl_ready and cl_credit_chan[1] against cl_clk, four core_clk endpoints) | top clock tree and routing |
 | Insertion, lane 350 / 420 ps | at most | 318.6 ps core_clk, 335.5 and 330.6 ps divided (max, SS) | lane build to GDS |
 | Insertion, block 595 / 714 ps | at most | top core_clk 602.5 ps mean, 652.5 ps max; clk_div4 569.8 ps mean, 622.8 ps max (SS, extracted); lanes' registers not measured flat | top clock tree and routing |
-| Skew in a domain, 80 ps (lane), 100 ps through the hierarchy | at most | lane 14, 16 and 26 ps; top clk_div2 12.4 ps, clk_div4 76.8 ps (SS, extracted); through the hierarchy not measured | lane build to GDS, top clock tree and routing |
-| Crossing skew, 80 ps in a lane, 100 ps top to lane | at most | lane 28.6 ps; top clk_div2 to core_clk 154 ps; top to lane not measured | lane build to GDS, top clock tree and routing |
+| Skew in a domain, 80 ps (lane), 100 ps through the hierarchy | at most | lane 14, 16 and 26 ps; top clk_div4 76.8 ps; block clk_div2 110.1 ps through the hierarchy | lane build to GDS, flat timing |
+| Crossing skew, 80 ps in a lane, 100 ps top to lane | at most | lane copies 17.2 to 28.6 ps; top clk_div2 to core_clk 154 ps | flat timing |
 | SLVT share | at most 35% of cells | 0% at both levels | `checks/cell_share.tcl` |
 | Static IR drop | 1% lane, 2% top, 3% together | lane 0.27% (VDD), 0.24% (VSS); top not run | lane sign-off run |
 | Channels between lanes | at most 12 um | 6.264 um | `checks/channels.tcl` |
@@ -59,11 +59,14 @@ figure; the records say which commit each run used.
 | Coverage | 90% of lines and branches | lane 100% / 99.4%, top 100% / 99.7% | `signoff run --only coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | lane 27 and 18, top 29 and 16 | *Mutant survivors* |
 
-Open: the top's hold misses (a hold ECO on the routed database), its core_clk
-insertion (652.5 ps against 595 ps) and the skew between its clk_div2 and
-core_clk registers, the top's macro keep-out, the rest of the top's sign-off
-run, flat timing across the hierarchy and the IR drop of the two levels added.
-Each open item stands in `signoff/pending` with its figure.
+Open: the top's hold misses in functional mode (six endpoints at SS, twelve
+at FF) and in shift mode (635 endpoints at SS, worst 146 ps, in flat timing),
+its core_clk insertion (652.5 ps against 595 ps) and the skew between its
+clk_div2 and core_clk registers, supply pins of 27 clock buffers left off the
+grid, the top's macro keep-out, the rest of the top's sign-off run and the IR
+drop of the two levels added. Flat timing across the hierarchy ran and fails
+on those misses; every lane boundary path passes in it. Each open item stands
+in `signoff/pending` with its figure.
 
 ## Tools
 
