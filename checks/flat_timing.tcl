@@ -314,12 +314,45 @@ set unannotated unknown
 set partial unknown
 regexp {Found (\d+) unannotated drivers} $annotation -> unannotated
 regexp {Found (\d+) partially unannotated drivers} $annotation -> partial
-set listed [lrange [lmap line [split $annotation \n] {
-  if {![regexp {^ \S} $line]} continue
-  string trim $line
-}] 0 4]
-report [expr {$unannotated == 0 && $partial == 0}] \
-  "parasitics: $unannotated drivers unannotated, $partial partially[expr {[llength $listed] ? ", [join $listed {, }]" : ""}]"
+# a driver whose net has no load, such as an unread input port, an unused adder output or a spare tie cell, has
+# no wire and so no parasitics; only drivers with a load count
+set loaded {}
+set idle 0
+foreach line [split $annotation \n] {
+  if {![regexp {^ (\S+)} $line -> name]} {
+    continue
+  }
+  set net ""
+  set pin [get_pins -quiet $name]
+  if {$pin ne ""} {
+    set net [get_nets -quiet -of_objects $pin]
+  } elseif {[get_ports -quiet $name] ne ""} {
+    # a port's net carries the port's name
+    set net [get_nets -quiet $name]
+  }
+  if {$net eq ""} {
+    lappend loaded "$name (not found)"
+    continue
+  }
+  set loads 0
+  foreach pin [get_pins -quiet -of_objects $net] {
+    if {[get_property $pin direction] eq "input"} {
+      incr loads
+    }
+  }
+  foreach port [get_ports -quiet -of_objects $net] {
+    if {[get_property $port direction] eq "output"} {
+      incr loads
+    }
+  }
+  if {$loads} {
+    lappend loaded $name
+  } else {
+    incr idle
+  }
+}
+report [expr {$unannotated ne "unknown" && $partial == 0 && [llength $loaded] == 0}] \
+  "parasitics: $unannotated drivers unannotated, [llength $loaded] of them with a load[expr {[llength $loaded] ? " ([join [lrange $loaded 0 4] {, }])" : ""}], $idle without, $partial partially"
 
 # slack by clock
 puts "note  slack in ps, tns over failing endpoints"
@@ -360,7 +393,6 @@ report [expr {$violations == 0}] "$violations pulse width and period violations"
 foreach {flag label} {
   -unconstrained_endpoints "unconstrained endpoints"
   -no_clock "register clock pins without a clock"
-  -multiple_clock "register clock pins with several clocks"
   -loops "combinational loops"
   -generated_clocks "generated clocks without a master"
 } {
@@ -374,6 +406,18 @@ foreach {flag label} {
   }] 0 2]
   report [expr {$count == 0}] "$count $label[expr {[llength $first] ? ", [join $first {, }]" : ""}]"
 }
+
+# register clock pins with several clocks, counted from the clocks that the timer propagates to each pin:
+# check_setup -multiple_clock counted 13,114 pins behind the clock multiplexers, each of which carries one
+# clock once case analysis has closed the multiplexer's other input
+set several {}
+foreach pin [all_registers -clock_pins] {
+  if {[llength [get_property $pin clocks]] > 1} {
+    lappend several [get_full_name $pin]
+  }
+}
+report [expr {[llength $several] == 0}] \
+  "[llength $several] register clock pins with several clocks[expr {[llength $several] ? ", [join [lrange $several 0 2] {, }]" : ""}]"
 
 # lane boundary
 # worst paths through each group of lane pins, and every hold path in and out of a lane for the crossing skew

@@ -430,8 +430,11 @@ there the tree has four branches:
        lanes 2 and 3 each drive two lane clock pins, so all four pins see the
        same wire and load.
    * - divider
-     - A buffer of its own, so that the divider flops are the earliest sinks
-       and no other register sits on the root net.
+     - A buffer of its own for the two flops that launch clk_div2 and
+       clk_div4, so that they are the earliest sinks and no other register
+       sits on the root net. The divider's phase count goes to the lanes and
+       to the top's divided registers, so its two flops hang on the top's
+       core_clk tree with the other registers.
    * - top core_clk registers
      - A tree from the tree builder below a root buffer.
    * - clk_div2, clk_div4
@@ -449,8 +452,20 @@ the lanes' latest core_clk registers stay inside the block target. The core_clk
 chain also provides the shift-mode tap. The bypass multiplexers take core_clk
 at the point where the chain reaches the divider's output time, so the
 divided trees stay level with core_clk in shift mode as in functional mode.
-The project's scripts measure insertion, skew and crossing skew at both
-levels, since the sign-off counts only the registers of each level.
+In shift mode the pass-through root multiplexer takes scan_clk straight from
+its port, while every other register waits behind the core_clk delay chains,
+so the rank's registers would arrive about 260 ps early at the fast corner and
+pull down the mean arrival that every shift-mode port budget counts from. A
+delay chain on the multiplexer's scan_clk input, which carries no clock in
+functional mode, brings the rank level with the other registers in shift
+mode; the first shift-mode hold session sets its length.
+
+The tree stage sets the chains on the placement estimate with the clock wires
+on M5. The routed wires moved the branches apart by up to 67 ps in the first
+routed top, so the global route stage sets the chains again on the global
+route's wires, in two rounds, before detailed routing. The project's scripts
+measure insertion, skew and crossing skew at both levels, since the sign-off
+counts only the registers of each level.
 
 The PMA outputs have no forwarded clock. Their output delay of 330 ps is
 counted, as for every port of the block, from the mean core_clk arrival at the
@@ -662,7 +677,9 @@ SRAM 0 in the east, so the client data pins of each SRAM lie straight above
 it. Three pairs sit on each side of the pass-through rank column. The row's
 height in the strip divides the free height between the ingress band above it
 and the scheduler, framer and striper below it in proportion to their cell
-area. Each SRAM has a 1.08 um halo, and the SRAMs are placed on the same
+area. Each SRAM and each lane has a 1.08 um keep-out, held by hard placement
+blockages from the placement stage on and by the tap cells' halo, and the
+SRAMs are placed on the same
 0.432 um grid as the lanes, a multiple of the site width and the M5 pitch, so
 their pins land on tracks. The floorplan check in CI finds each SRAM by query
 and confirms that its pins face its pair's channel.

@@ -94,15 +94,16 @@ foreach inst [$block getInsts] {
 }
 
 # core_clk branches
-# the divider takes the root through a buffer of its own, the four lane clock pins share one H-tree, and the
-# top's own registers hang below a root buffer that is delayed after the tree until they match the lanes'
-# registers
+# the divider's two clock flops take the root through a buffer of its own, the four lane clock pins share one
+# H-tree, and the top's own registers hang below a root buffer that is delayed after the tree until they match
+# the lanes' registers. The divider's phase count goes to the lanes and the top's divided registers, so its
+# flops hang on the balanced tree with the other registers rather than on the divider's early branch.
 set divider_loads {}
 set lane_loads {}
 set core_loads {}
 foreach pin [get_pins -of_objects [get_nets core_root] -filter "direction == input"] {
   set name [get_full_name $pin]
-  if {[string match u_clocking/u_divider/* $name]} {
+  if {[string match u_clocking/u_divider/div* $name]} {
     lappend divider_loads $pin
   } elseif {[string match u_lane*/core_clk $name]} {
     lappend lane_loads $pin
@@ -297,13 +298,23 @@ while {[get_property [get_pins [lindex $core_chain end]/Y] arrival_max_rise] < $
 }
 
 # scan bypass tap
+# the multiplexers' gates are found in the database, since their module's name is no instance to the timer
 set tap_net [[[$block findInst [lindex $core_chain end]] findITerm Y] getNet]
-foreach pin [get_pins u_clocking/u_div?_mux/*] {
-  set iterm [$block findITerm [get_full_name $pin]]
-  if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getName] eq "core_root"} {
-    $iterm disconnect
-    $iterm connect $tap_net
+set tapped 0
+foreach inst [$block getInsts] {
+  if {![string match u_clocking/u_div?_mux/* [$inst getName]]} {
+    continue
   }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getName] eq "core_root"} {
+      $iterm disconnect
+      $iterm connect $tap_net
+      incr tapped
+    }
+  }
+}
+if {$tapped != 2} {
+  error "the scan bypass tap reached $tapped multiplexer inputs, not 2"
 }
 estimate_parasitics -placement
 
@@ -314,9 +325,25 @@ puts "delay buffers: lanes [llength $lane_chain], core_clk [llength $core_chain]
 puts [format "lane registers at %.1f ps" [lane_registers]]
 report_clock_tree slow
 
-# the branch and delay buffers are plain cells to the repair commands, so they are held from here on
+# the branch and delay buffers are plain cells to the repair commands, so they are held from here on. A held
+# cell is passed over by global_connect, so their supply pins are connected first.
+global_connect
 set_dont_touch [get_cells {core_clk_* clk_div2_* clk_div4_*}]
 set_dont_touch [get_nets -of_objects [get_pins -of_objects [get_cells {core_clk_* clk_div2_* clk_div4_*}] -filter "direction == output"]]
+estimate_parasitics -placement
+
+# the earliest and latest registers of each domain, for the record
+foreach clock {core_clk clk_div2 clk_div4} {
+  set pins {}
+  foreach pin [all_registers -clock_pins] {
+    if {[get_name [get_property $pin clocks]] eq $clock} {
+      lappend pins [list [get_property $pin arrival_max_rise] [get_full_name $pin]]
+    }
+  }
+  set pins [lsort -real -index 0 $pins]
+  puts "$clock earliest: [lrange $pins 0 4]"
+  puts "$clock latest: [lrange $pins end-4 end]"
+}
 
 # design rules
 # as in the lane, the scan enable's case analysis is lifted so that repair_design reaches its tree. The

@@ -14,6 +14,13 @@ foreach vt $thresholds {
   lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
 filler_placement $fillers
+# global_connect passes over held cells, so the clock branch buffers are released first and their supply
+# pins joined with every other cell's
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+  }
+}
 global_connect
 check_placement
 

@@ -193,8 +193,10 @@ foreach inst [$block getInsts] {
   }
 }
 
+# the tap cells keep the 1.08 um keep-out of the macros, which the placement stage's blockages hold for every
+# other cell
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
-  -halo_width_x 1.08 -halo_width_y 0.54
+  -halo_width_x 1.08 -halo_width_y 1.08
 
 # pins
 # pins are spread evenly over a stretch of one edge, each on the nearest track of its layer, in the order given

@@ -31,6 +31,22 @@ foreach port {scan_mode scan_en} {
 global_placement -density 0.3 -timing_driven -routability_driven
 estimate_parasitics -placement
 
+# macro keep-outs
+# no cell may stand within 1.08 um of a lane or an SRAM. Hard placement blockages hold that through the
+# legalisation below and every later one; they come after global placement, which diverged at its first
+# iteration with them in place (GPL-0304).
+set block [ord::get_db_block]
+set keep_out [ord::microns_to_dbu 1.08]
+set core_box [$block getCoreArea]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    odb::dbBlockage_create $block [expr {max([$box xMin] - $keep_out, [$core_box xMin])}] \
+      [expr {max([$box yMin] - $keep_out, [$core_box yMin])}] [expr {min([$box xMax] + $keep_out, [$core_box xMax])}] \
+      [expr {min([$box yMax] + $keep_out, [$core_box yMax])}]
+  }
+}
+
 # repair_design passes over nets held constant by case analysis, which would leave the scan enable unbuffered
 unset_case_analysis [get_ports scan_en]
 repair_design

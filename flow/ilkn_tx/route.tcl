@@ -10,27 +10,125 @@ read_sdc constraints/ilkn_tx.func.sdc
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 
-# layers
-# the top routes to M7, and over the lanes it may use M7 alone, which the lanes' abstracts enforce
-set_routing_layers -signal M2-M7 -clock M4-M7
-# the buses that cross the strip run straight on M4 and M6, whose long wires need less reserve than the
-# local layers. With 0.25 on every layer, 52 gcells along the edges of the rank column stayed one track
-# over after five rerouting passes.
-set_global_routing_layer_adjustment M2-M3 0.25
-set_global_routing_layer_adjustment M4-M7 0.15
+source flow/ilkn_tx/layers.tcl
 
 # global route
 global_route -congestion_iterations 30 -verbose \
   -congestion_report_file build/ilkn_tx/logs/6_route_congestion.rpt
 
-# repair on the routed estimate
-# the long scan input wires to the lanes missed setup by up to 47 ps on the global route's wires, so
-# setup is repaired once more and the moved cells are routed again
+# clock balance on the routed estimate
+# the tree stage balanced the branches on the placement estimate with M5 clock wires, and the routed top then
+# had its core_clk registers 33 ps later and its clk_div2 registers 67 ps earlier than there. The delay chains
+# ahead of the top's core_clk root, the clk_div2 head and the lanes' branch are therefore set again on the
+# global route's wires, each by as many buffers as its distance from the target takes, in two rounds.
+set view [open build/ilkn_lane/views/ilkn_lane_slow.lib]
+set text [read $view]
+close $view
+if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> lane_insertion]
+    || $lane_insertion == 0.0} {
+  error "the lane's slow view gives no insertion from its clock pin"
+}
+set lane_pins [get_pins u_lane*/core_clk]
+proc lane_registers {} {
+  global lane_pins lane_insertion
+  set total 0.0
+  foreach pin $lane_pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $lane_pins] + 1.05 * $lane_insertion}]
+}
+
+# the chain ahead of a branch's head buffer, nearest the head first, as far as the first net with other loads
+proc removable_chain {head prefix} {
+  set block [ord::get_db_block]
+  set chain {}
+  set net [[[$block findInst $head] findITerm A] getNet]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match $prefix* [[$driver getInst] getName]] || [llength [$net getITerms]] != 2} {
+      break
+    }
+    lappend chain [[$driver getInst] getName]
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $chain
+}
+
+proc stage_delay {cell} {
+  return [expr {[get_property [get_pins $cell/Y] arrival_max_rise] - [get_property [get_pins $cell/A] arrival_max_rise]}]
+}
+
+proc set_chain {head prefix arrival target} {
+  set block [ord::get_db_block]
+  set chain [removable_chain $head $prefix]
+  set step [expr {[llength $chain] ? [stage_delay [lindex $chain 0]] : 18.0}]
+  set change [expr {round(($target - $arrival) / $step)}]
+  if {$change < 0} {
+    # remove_buffers refuses the buffer next to a held head (RSZ-0097), so the head is released for it. With the
+    # buffers taken out in the database instead, the repair below stopped with EST-0104 (inconsistent
+    # parasitics state) twice, once after a fresh global route; with remove_buffers it ran.
+    set removed [lrange $chain 0 [expr {min(-$change, [llength $chain]) - 1}]]
+    if {[llength $removed]} {
+      unset_dont_touch [get_cells [list $head {*}$removed]]
+      unset_dont_touch [get_nets -of_objects [get_pins -of_objects [get_cells $removed]]]
+      remove_buffers {*}$removed
+      set_dont_touch [get_cells $head]
+    }
+    set change [expr {-[llength $removed]}]
+  }
+  set location [list [ord::dbu_to_microns [[[$block findInst $head] getBBox] xMin]] \
+    [ord::dbu_to_microns [[[$block findInst $head] getBBox] yMin]]]
+  for {set n 0} {$n < $change} {incr n} {
+    set cell [insert_buffer -net [get_nets -of_objects [get_pins $head/A]] -load_pins [get_pins $head/A] \
+      -buffer_cell BUFx2_ASAP7_75t_L -location $location -buffer_name $prefix -net_name ${prefix}_net]
+    set_dont_touch $cell
+  }
+  puts [format "%-20s at %6.1f ps, target %6.1f ps, %d buffers of %.1f ps" $prefix $arrival $target $change $step]
+}
+
+set core_root [get_full_name [get_cells core_clk_root*]]
+set lanes_root [lsearch -inline -not -glob [lmap cell [get_cells core_clk_lanes*] {get_full_name $cell}] core_clk_lanes_*]
+set div2_head [get_full_name [get_cells clk_div2_head*]]
+
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 10 -skip_buffer_removal
+report_clock_tree slow
+for {set round 1} {$round <= 2} {incr round} {
+  set target [expr {min(max([lane_registers], [mean_insertion clk_div2], [mean_insertion clk_div4]), 575.0)}]
+  puts [format "balance round %d: lanes %.1f, core_clk %.1f, clk_div2 %.1f, clk_div4 %.1f ps, target %.1f ps" $round \
+    [lane_registers] [mean_insertion core_clk] [mean_insertion clk_div2] [mean_insertion clk_div4] $target]
+  set core_arrival [mean_insertion core_clk]
+  set div2_arrival [mean_insertion clk_div2]
+  set lanes_arrival [lane_registers]
+  global_route -start_incremental
+  set_chain $core_root core_clk_delay $core_arrival $target
+  set_chain $div2_head clk_div2_delay $div2_arrival $target
+  set_chain $lanes_root core_clk_lane_delay $lanes_arrival $target
+  detailed_placement
+  global_route -end_incremental -congestion_report_file build/ilkn_tx/logs/6_route_congestion.rpt
+  estimate_parasitics -global_routing
+  report_clock_tree slow
+}
+
+# repair on the routed estimate
+# the long scan input wires to the lanes missed setup by up to 47 ps on the global route's wires, and the
+# routed top missed hold at SS by up to 35 ps where only the placement estimate had been repaired, so setup
+# and hold are repaired once more and the moved cells are routed again
+# the repair runs first and an incremental block then legalises and routes the changes, as in the first
+# routed top. Should the estimate still be inconsistent (EST-0104), the repair falls back to the placement
+# estimate, and the log says so.
+if {[catch {
+  repair_timing -setup -setup_margin 10 -skip_buffer_removal
+  repair_timing -hold -hold_margin 10
+} message]} {
+  puts "repair on the global route's wires failed ($message); repairing on the placement estimate"
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin 10 -skip_buffer_removal
+  repair_timing -hold -hold_margin 10
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file build/ilkn_tx/logs/6_route_congestion.rpt
+global_connect
 
 write_db build/ilkn_tx/6_1_global_route.odb
 write_guides build/ilkn_tx/6_route.guide
@@ -52,12 +150,3 @@ if {$worst_slack < -20.0} {
   report_checks -path_delay max -format full_clock_expanded
   error [format "setup at global route is %.1f ps, too far from closure for detailed routing" $worst_slack]
 }
-
-# detailed route
-detailed_route -output_drc build/ilkn_tx/logs/6_route_drc.rpt -drc_report_iter_step 5 -verbose 1
-
-# antennas
-# as in the lane, the kit has no antenna rules or diode, so antennas are only checked
-check_antennas -report_file build/ilkn_tx/logs/6_route_antennas.rpt
-
-write_db build/ilkn_tx/6_route.odb

@@ -3,6 +3,7 @@
 LANE_LIBS := $(foreach corner,slow typical fast,$(LANE)/views/ilkn_lane_$(corner).lib)
 TOP_VIEWS := $(LANE)/views/ilkn_lane.lef $(LANE)/views/ilkn_lane_slow.lib $(LANE)/views/ilkn_lane_fast.lib
 TOP_TCL := flow/kit.tcl flow/ilkn_tx/macros.tcl
+ROUTE_CORES ?= 14
 
 lane-views: $(LANE)/views/ilkn_lane.lef $(LANE_LIBS)
 top-floorplan: $(TOP)/2_floorplan.odb
@@ -46,7 +47,7 @@ $(TOP)/4_place.odb: $(TOP)/4_place.inputs
 	$(call openroad_stage,flow/ilkn_tx/place.tcl)
 
 # clock tree
-# the tree and setup repair run at the slow corner, hold repair in a session of its own at the fast corner
+# the tree and setup repair run at the slow corner, and hold repair follows in sessions of its own
 TOP_REPORT := $(TOP_TCL) flow/ilkn_lane/report.tcl flow/ilkn_tx/report.tcl constraints/ilkn_tx.func.sdc
 
 $(TOP)/5_1_cts.inputs: $(TOP)/4_place.odb $(TOP_VIEWS) $(TOP_REPORT) flow/ilkn_tx/cts.tcl FORCE
@@ -55,19 +56,45 @@ $(TOP)/5_1_cts.inputs: $(TOP)/4_place.odb $(TOP_VIEWS) $(TOP_REPORT) flow/ilkn_t
 $(TOP)/5_1_cts.odb: $(TOP)/5_1_cts.inputs
 	$(call openroad_stage,flow/ilkn_tx/cts.tcl)
 
-$(TOP)/5_cts.inputs: $(TOP)/5_1_cts.odb $(TOP_VIEWS) $(TOP_REPORT) flow/ilkn_tx/hold.tcl FORCE
+# hold repair in three sessions: functional mode at the fast corner, then shift mode at the fast and the slow
+# corner, since the shift constraints put every register on scan_clk through the bypass multiplexers
+$(TOP)/5_2_hold.inputs: $(TOP)/5_1_cts.odb $(TOP_VIEWS) $(TOP_REPORT) constraints/ilkn_tx.shift.sdc flow/ilkn_tx/hold.tcl FORCE
+	$(call hash_inputs)
+
+$(TOP)/5_2_hold.odb: $(TOP)/5_2_hold.inputs
+	HOLD_CORNER=fast HOLD_MODE=func HOLD_INPUT=$(TOP)/5_1_cts.odb HOLD_OUTPUT=$@ \
+	  $(call openroad_stage,flow/ilkn_tx/hold.tcl)
+
+$(TOP)/5_3_hold.inputs: $(TOP)/5_2_hold.odb $(TOP_VIEWS) $(TOP_REPORT) constraints/ilkn_tx.shift.sdc flow/ilkn_tx/hold.tcl FORCE
+	$(call hash_inputs)
+
+$(TOP)/5_3_hold.odb: $(TOP)/5_3_hold.inputs
+	HOLD_CORNER=fast HOLD_MODE=shift HOLD_BALANCE=1 HOLD_INPUT=$(TOP)/5_2_hold.odb HOLD_OUTPUT=$@ \
+	  $(call openroad_stage,flow/ilkn_tx/hold.tcl)
+
+$(TOP)/5_cts.inputs: $(TOP)/5_3_hold.odb $(TOP_VIEWS) $(TOP_REPORT) constraints/ilkn_tx.shift.sdc flow/ilkn_tx/hold.tcl FORCE
 	$(call hash_inputs)
 
 $(TOP)/5_cts.odb: $(TOP)/5_cts.inputs
-	$(call openroad_stage,flow/ilkn_tx/hold.tcl)
+	HOLD_CORNER=slow HOLD_MODE=shift HOLD_INPUT=$(TOP)/5_3_hold.odb HOLD_OUTPUT=$@ \
+	  $(call openroad_stage,flow/ilkn_tx/hold.tcl)
 
 # routing
-# the route stage draws the placement and congestion pictures in an offscreen GUI session
-$(TOP)/6_route.inputs: $(TOP)/5_cts.odb $(TOP_VIEWS) $(TOP_REPORT) flow/ilkn_tx/route.tcl flow/ilkn_tx/images.tcl FORCE
+# the global route stage balances the clock branches and repairs the slow corner, and draws the placement and
+# congestion pictures in an offscreen GUI session; the detailed route stage repairs hold at the fast corner first
+$(TOP)/6_1_global_route.inputs: $(TOP)/5_cts.odb $(TOP_VIEWS) $(TOP_REPORT) flow/ilkn_tx/layers.tcl flow/ilkn_tx/route.tcl \
+    flow/ilkn_tx/images.tcl FORCE
 	$(call hash_inputs)
 
-$(TOP)/6_route.odb: $(TOP)/6_route.inputs
+$(TOP)/6_1_global_route.odb: $(TOP)/6_1_global_route.inputs
 	QT_QPA_PLATFORM=offscreen $(call openroad_stage,flow/ilkn_tx/route.tcl)
+
+$(TOP)/6_route.inputs: $(TOP)/6_1_global_route.odb $(TOP_VIEWS) $(TOP_REPORT) flow/ilkn_tx/layers.tcl flow/ilkn_tx/detail.tcl FORCE
+	$(call hash_inputs)
+
+# detailed routing is most of the build, and runs on a fixed thread count of its own
+$(TOP)/6_route.odb: $(TOP)/6_route.inputs
+	$(OPENROAD) -no_init -exit -threads $(ROUTE_CORES) flow/ilkn_tx/detail.tcl 2>&1 | tee $(@D)/logs/$(basename $(@F)).log
 
 # fill, stream with the lanes' GDS, and extraction
 $(TOP)/6_final.inputs: $(TOP)/6_route.odb $(TOP_VIEWS) $(LANE)/6_final.gds $(TOP_REPORT) flow/ilkn_tx/finish.tcl FORCE
