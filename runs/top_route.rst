@@ -178,11 +178,13 @@ The lane 3 scan outputs, 400 um from their ports, keep +26.9 ps.
                                          1222.11   data required time
                                           457.71   slack (MET)
 
-``ilkn_tx_cts.png`` shows the placement after the clock tree, each unit
-highlighted in its own colour by ``flow/ilkn_tx/images.tcl``. The SRAM row
+``ilkn_tx_cts.png`` showed the placement after the clock tree, each unit
+highlighted in its own colour by ``flow/ilkn_tx/images.tcl``; the pictures of
+that name in runs/ now come from the second pass (run record: Top route and
+sign-off, second pass), whose placement differs only by the keep-outs. The SRAM row
 lies near the top of the strip, the pass-through rank is the column at the
 centre, and the control registers fill the north-east corner.
-``ilkn_tx_cts_congestion.png`` shows the horizontal routing demand of this
+``ilkn_tx_cts_congestion.png`` showed the horizontal routing demand of this
 global route, which is highest in the middle of the strip between the SRAM
 row and the lanes.
 

@@ -14,13 +14,15 @@ register rank.
 
 The design is **not signed off**. The lane is signed off: `signoff run` of
 every check gives SIGNOFF PASS on the lane built from a clean state to GDS.
-The top is built to GDS with the lanes' views and routes with no violation,
-and its setup is met with extracted parasitics, but hold misses at SS on six
-endpoints, its clock insertion and top-to-lane crossing skew miss their
-targets, and its sign-off run is partial, so the top and the block as a whole
-are open. The specification is in doc/ (*Specification*, *Interface
-specification*, *Integration notes*, *Design review*) and the run records are
-in runs/.
+The top is built to GDS with the lanes' views, routes with no violation and
+has had a full `signoff run` of every check (run record: *Top route and
+sign-off, second pass*). It fails on a 640 nm width rule that the M6 pads of
+the grid's M5-to-M8 via stacks break, on pin slew at 99 pins, on the
+equivalence of its final netlist with the RTL, on shift-mode hold at the
+pass-through inputs and on four single endpoints that miss by 1 to 56 ps, so
+the top and the block as a whole are open. The specification is in doc/
+(*Specification*, *Interface specification*, *Integration notes*, *Design
+review*) and the run records are in runs/.
 
 ## RTL freeze
 
@@ -42,31 +44,33 @@ figure; the records say which commit each run used.
 | Lane sign-off | SIGNOFF PASS | PASS, 27 checks | lane build to GDS and its sign-off run |
 | Setup, lane, every corner and mode | no negative slack | +192 ps (func, SS) | lane sign-off run |
 | Hold, lane, every corner and mode | no negative slack | +8.7 ps (func, SS), +9.5 ps (shift, FF) | lane sign-off run |
-| Setup, top | no negative slack | +29.1 ps at SS, extracted | top clock tree and routing |
-| Hold, top | no negative slack | -35.4 ps at SS, extracted (cl_ready and cl_credit_chan[1] against cl_clk, four core_clk endpoints) | top clock tree and routing |
+| Setup, top | no negative slack | -1.0 ps at SS on the lane 3 scan_out[1] to scan_out[13] port path, every register path met; flat -42.4 ps on the lane 3 scan input | top sign-off run, second pass; flat timing |
+| Hold, top | no negative slack | functional -4.9 ps at FF on one endpoint; shift -50.8 ps at SS on 641 pass-through inputs, -56.0 ps on the s_axil_aclk output | top sign-off run, second pass |
 | Insertion, lane 350 / 420 ps | at most | 318.6 ps core_clk, 335.5 and 330.6 ps divided (max, SS) | lane build to GDS |
-| Insertion, block 595 / 714 ps | at most | top core_clk 602.5 ps mean, 652.5 ps max; clk_div4 569.8 ps mean, 622.8 ps max (SS, extracted); lanes' registers not measured flat | top clock tree and routing |
-| Skew in a domain, 80 ps (lane), 100 ps through the hierarchy | at most | lane 14, 16 and 26 ps; top clk_div4 76.8 ps; block clk_div2 110.1 ps through the hierarchy | lane build to GDS, flat timing |
-| Crossing skew, 80 ps in a lane, 100 ps top to lane | at most | lane copies 17.2 to 28.6 ps; top clk_div2 to core_clk 154 ps | flat timing |
+| Insertion, block 595 / 714 ps | at most | met through the hierarchy at SS; top core_clk registers 561.6 ps max, clk_div4 650.4 ps max (extracted) | flat timing; top route and sign-off, second pass |
+| Skew in a domain, 80 ps (lane), 100 ps through the hierarchy | at most | lane 14, 16 and 26 ps; top clk_div4 116.7 ps; through the hierarchy clk_div2 100.6 ps and clk_div4 116.7 ps | lane build to GDS, flat timing |
+| Crossing skew, 80 ps in a lane, 100 ps top to lane | at most | met at every crossing in flat timing; top clk_div2 to core_clk 66.6 ps | flat timing |
 | SLVT share | at most 35% of cells | 0% at both levels | `checks/cell_share.tcl` |
 | Static IR drop | 1% lane, 2% top, 3% together | lane 0.27% (VDD), 0.24% (VSS); top not run | lane sign-off run |
 | Channels between lanes | at most 12 um | 6.264 um | `checks/channels.tcl` |
-| Utilization | 52% lane, 54% top at the start | lane 52.0%; top 55.2% after global route, 55% routed | `checks/utilization.tcl` |
-| Macro keep-out | no cell within 1.08 um of a macro | the lane has no macro; top missed, 980 cells at placement | `checks/floorplan_check.tcl` |
-| Top strip tracks | no global route overflow | 0 overflow, worst cut 67% of M4 and 56% of M6 tracks | top clock tree and routing |
+| Utilization | 52% lane, 54% top at the start | lane 52.0%; top 55.8% routed | `checks/utilization.tcl` |
+| Macro keep-out | no cell within 1.08 um of a macro | the lane has no macro; top 0 cells, routed | `checks/floorplan_check.tcl` |
+| Top strip tracks | no global route overflow | 0 overflow, worst cut 67% of M4 and 56% of M6 tracks | top route and sign-off, second pass |
 | Scan chains | 20 chains, every flop without an asynchronous clear | lane 4 chains of 2,634 flops, top 20 chains of 15,384, all shift | `checks/scan_shift.sh` |
 | Cells, synthesis | at most 1.5 x 48,000 lane, 1.5 x 32,000 top | 32,829 lane, 37,814 top | lane and top synthesis |
 | Coverage | 90% of lines and branches | lane 100% / 99.4%, top 100% / 99.7% | `signoff run --only coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | lane 27 and 18, top 29 and 16 | *Mutant survivors* |
 
-Open: the top's hold misses in functional mode (six endpoints at SS, twelve
-at FF) and in shift mode (635 endpoints at SS, worst 146 ps, in flat timing),
-its core_clk insertion (652.5 ps against 595 ps) and the skew between its
-clk_div2 and core_clk registers, supply pins of 27 clock buffers left off the
-grid, the top's macro keep-out, the rest of the top's sign-off run and the IR
-drop of the two levels added. Flat timing across the hierarchy ran and fails
-on those misses; every lane boundary path passes in it. Each open item stands
-in `signoff/pending` with its figure.
+Open at the top, from its sign-off run and flat timing of the second pass:
+the M6 width rule at the grid's via stacks, pin slew at 99 pins at SS, the
+final netlist's equivalence with the RTL (registers of the scheduler and
+striper that find no partner by name), shift-mode hold at the pass-through
+inputs (-50.8 ps at SS) and the s_axil_aclk output, one functional hold
+endpoint (-4.9 ps at FF) and one scan output (-1.0 ps at SS), the lane 3 scan
+input in flat timing (-42.4 ps), and the clk_div4 skew (116.7 ps). Every lane
+boundary path, every clock crossing and the insertion targets through the
+hierarchy pass in flat timing. Each open item stands in `signoff/pending`
+with its figure.
 
 ## Tools
 
@@ -102,7 +106,7 @@ hours and counts only SIGNOFF PASS.
 | `make lane` | lane synthesis, floorplan, grid and placement |
 | `make lane-timing`, `make lane-views` | lane clock tree, routing, GDS and extracted timing; its LEF and one Liberty view a corner |
 | `make top-synth`, `make top-place` | top synthesis, then floorplan, grid and placement |
-| `make top-cts`, `make top-timing` | top clock tree and hold repair; routing, GDS and extracted timing |
+| `make top-cts`, `make top-route`, `make top-finish`, `make top-timing` | top clock tree with hold repair in both modes; global route with the clock balance, then hold repair at FF and detailed routing; fill, GDS and extraction; extracted timing |
 | `make model` | both Murphi models of the credit and queue protocol |
 | `make four-state`, `make scan-shift`, `make flat-timing`, `make ir-sum`, `make channels` | the project's own checks |
 
