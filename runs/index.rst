@@ -73,9 +73,18 @@ standard cell area placed, taps aside.
      - 0
      - 0
      - 6,518
+   * - Top route and sign-off, second pass
+     - ilkn_tx
+     - GDS, SIGNOFF FAIL
+     - -1.0 ps (scan output port)
+     - -1.0 ps
+     - -4.9 ps (FF), -50.8 ps (shift, SS)
+     - 0
+     - 236 markers of one rule in 185 of 924 windows
+     - 6,995
 
-Records: *Lane build to GDS and its sign-off run*, *Top clock tree and
-routing*, *Flat timing and clock figures across the hierarchy*, *Mutant
+Records: *Lane build to GDS and its sign-off run*, *Top route and sign-off,
+second pass*, *Top clock tree and routing*, *Flat timing and clock figures across the hierarchy*, *Mutant
 survivors*, *Lane trial placement*, *Lane clock tree and routing*, *Channel
 count from the first synthesis*, *Top trial placement and global route*,
 *Own checks on bad inputs*. The lane's WNS after routing is the one timed at

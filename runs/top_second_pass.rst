@@ -234,3 +234,61 @@ mean arrival that the input budgets count from; at FF the PMA outputs of all
 four lanes miss by 5.7 to 17.0 ps. The two forwarded clock ports are the
 sources of their generated clocks; whether the script should count them as
 endpoints was not settled.
+
+Sign-off run
+------------
+
+``signoff run signoff/ilkn_tx.toml -j 14 --record`` ran every check on this
+pass's GDS and database (94 minutes) and ended:
+
+::
+
+   SIGNOFF FAIL ilkn_tx (not signed off): 21 passed; failed: rtl, structure, grid, drc, slack, clocks,
+   electrical; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+The lock, design, bench, coverage, mutants, gatesim, size, equiv,
+crossings, placement, lvs, parasitics, corners, power (96.17 mW), routing,
+macros, sdc, constrained, exceptions, levels and goals checks passed.
+Structure and grid failed only because the pending rows of the first run
+found nothing to fail under them (the AXI constants and unread inputs, now
+listed under [[allow]], and the clock buffers' supply pins), and those rows
+are gone. The other misses, each now a pending row with its figure:
+
+::
+
+   FAIL  drc   rule/M6.W.2: 236 of 'Max. vertical width of M6 : 640nm' at (191.65, 143.66) in ilkn_tx and 233 more
+   FAIL  slack output_setup/func/SS -0.001023 ns, u_lane3/scan_out[1] to scan_out[13]; 1 of 1322 endpoints
+   FAIL  slack hold/func/FF -0.004937 ns, u_control/errored[8] to u_control/xoff_sample[4] SI; 1 of 11565 endpoints
+   FAIL  slack hold/shift/SS -0.050792 ns, pass_in[587] to u_pass_rank/data[587] D; 641 of 11564 endpoints
+   FAIL  slack output_hold/shift/SS -0.056014 ns, scan_clk to s_axil_aclk
+   FAIL  clocks slew/func/TT: 158.09 ps (at most 60), u_lane_ports3/phase_error CLK; 134 of 4866 pins over
+   FAIL  electrical slew/func/SS: 99 pins over; worst output3433/A 0.4833 ns (at most 0.32)
+   FAIL  rtl registers: 1923 of 4739 registers' next states differ from the RTL
+   FAIL  rtl macros: 102 of 2684 macro inputs differ from the RTL
+   OPEN  ir drop/VDD: 18.793 %, 132 mV at u_packet_path/u_queue/g_sram[8].u_sram/u_macro (174.82, 189.216)
+   OPEN  ir drop/VSS: 23.624 %, 165 mV at u_packet_path/u_queue/g_sram[5].u_sram/hold24691 (221.697, 197.64)
+
+The IR check was marked open only because the run read the pending list as
+it stood at its start, with the first run's row for the unconnected clock
+buffers; the drop itself misses by an order of magnitude. Its worst points lie
+in the SRAM row, which no M8 strap crosses; that the missing straps are the
+cause is likely but was not analysed. ``checks/ir_sum.py`` adds the lane's
+0.274% and 0.243% and fails at 19.07% and 23.87% against 3%.
+
+The M6 width markers lie in the top cell. The grid joins its 0.12 um M5
+straps to its 1.6 um M8 straps by via stacks whose M6 pad is 1.574 um tall
+(``VIA56_20_1_80_80`` in the DEF); the markers were not matched to the pads
+one by one. The rtl check paired 146 RTL registers and 109 final-netlist
+registers with nothing (among them the scheduler's ``queued``, ``head`` and
+``last`` arrays and the striper's ``pull``); the registers that they feed,
+1,849 of them in the striper, are then not proved. The equiv check of the
+synthesised netlist against the same RTL passed. Why the names differ was not
+analysed.
+
+What this run decided for the next pass: the grid needs M8 straps or an
+equivalent over the SRAM row and via stacks that keep M6 under 640 nm, which
+means a rebuild from the grid; design repair must run again on the routed
+estimate (pin slew) and the lane port registers need leaf buffers of their
+own (clock slew); the pass-through rank's shift-mode delay chain must be set
+at SS as well as FF; and the rtl check's unpaired registers need a look at
+how synthesis names the scheduler's and striper's arrays.

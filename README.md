@@ -16,11 +16,12 @@ The design is **not signed off**. The lane is signed off: `signoff run` of
 every check gives SIGNOFF PASS on the lane built from a clean state to GDS.
 The top is built to GDS with the lanes' views, routes with no violation and
 has had a full `signoff run` of every check (run record: *Top route and
-sign-off, second pass*). It fails on a 640 nm width rule that the M6 pads of
-the grid's M5-to-M8 via stacks break, on pin slew at 99 pins, on the
-equivalence of its final netlist with the RTL, on shift-mode hold at the
-pass-through inputs and on four single endpoints that miss by 1 to 56 ps, so
-the top and the block as a whole are open. The specification is in doc/
+sign-off, second pass*), which ends SIGNOFF FAIL. Its grid drops 18.8% (VDD)
+and 23.6% (VSS) in the SRAM row against 2%, the M6 pads of the grid's M5-to-M8
+via stacks break a 640 nm width rule, clock slew at TT and pin slew at SS
+exceed their limits, its final netlist is not proved equal to the RTL, and
+shift-mode hold misses at the pass-through inputs, so the top and the block as
+a whole are open. The specification is in doc/
 (*Specification*, *Interface specification*, *Integration notes*, *Design
 review*) and the run records are in runs/.
 
@@ -42,6 +43,7 @@ figure; the records say which commit each run used.
 | Dividers in phase after alignment | all five | 50 passed, 0 failed | `checks/four_state.sh` |
 | Forwarded clock phases at reset | never short | shortest cl_clk phase 1,882 ps, s_axil_aclk 941 ps | `checks/four_state.sh` |
 | Lane sign-off | SIGNOFF PASS | PASS, 27 checks | lane build to GDS and its sign-off run |
+| Top sign-off | SIGNOFF PASS | FAIL: 21 checks pass; rtl, drc, slack, clocks, electrical fail, ir open, and structure and grid fail only on pending rows that this run emptied | top route and sign-off, second pass |
 | Setup, lane, every corner and mode | no negative slack | +192 ps (func, SS) | lane sign-off run |
 | Hold, lane, every corner and mode | no negative slack | +8.7 ps (func, SS), +9.5 ps (shift, FF) | lane sign-off run |
 | Setup, top | no negative slack | -1.0 ps at SS on the lane 3 scan_out[1] to scan_out[13] port path, every register path met; flat -42.4 ps on the lane 3 scan input | top sign-off run, second pass; flat timing |
@@ -51,7 +53,7 @@ figure; the records say which commit each run used.
 | Skew in a domain, 80 ps (lane), 100 ps through the hierarchy | at most | lane 14, 16 and 26 ps; top clk_div4 116.7 ps; through the hierarchy clk_div2 100.6 ps and clk_div4 116.7 ps | lane build to GDS, flat timing |
 | Crossing skew, 80 ps in a lane, 100 ps top to lane | at most | met at every crossing in flat timing; top clk_div2 to core_clk 66.6 ps | flat timing |
 | SLVT share | at most 35% of cells | 0% at both levels | `checks/cell_share.tcl` |
-| Static IR drop | 1% lane, 2% top, 3% together | lane 0.27% (VDD), 0.24% (VSS); top not run | lane sign-off run |
+| Static IR drop | 1% lane, 2% top, 3% together | lane 0.27% (VDD), 0.24% (VSS); top 18.79% (VDD) and 23.62% (VSS), worst in the SRAM row; together 19.07% and 23.87% | lane sign-off run; top route and sign-off, second pass; `checks/ir_sum.py` |
 | Channels between lanes | at most 12 um | 6.264 um | `checks/channels.tcl` |
 | Utilization | 52% lane, 54% top at the start | lane 52.0%; top 55.8% routed | `checks/utilization.tcl` |
 | Macro keep-out | no cell within 1.08 um of a macro | the lane has no macro; top 0 cells, routed | `checks/floorplan_check.tcl` |
@@ -62,7 +64,9 @@ figure; the records say which commit each run used.
 | Mutants | 26 of 30, 14 of 20 in control | lane 27 and 18, top 29 and 16 | *Mutant survivors* |
 
 Open at the top, from its sign-off run and flat timing of the second pass:
-the M6 width rule at the grid's via stacks, pin slew at 99 pins at SS, the
+the IR drop in the SRAM row (18.8% and 23.6%), the M6 width rule at the
+grid's via stacks, clock slew at the lane port registers (158 ps at TT
+against 60 ps), pin slew at 99 pins at SS, the
 final netlist's equivalence with the RTL (registers of the scheduler and
 striper that find no partner by name), shift-mode hold at the pass-through
 inputs (-50.8 ps at SS) and the s_axil_aclk output, one functional hold
