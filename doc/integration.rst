@@ -197,7 +197,10 @@ Pins
 
 The exact pin positions are those of the block's LEF. The block routes signals
 up to M7 and uses M7 only above the lanes. Its supply pins are the M9 straps of
-its grid, at a 25 um pitch.
+its grid, 1.6 um wide at a 6.25 um pitch for each rail. Its IR analysis
+assumes bumps at a 50 um pitch for each rail, VSS 25 um from VDD in both
+directions, each with a 16 um pad that joins every strap of its rail beneath
+it. A package with smaller pads or fewer bumps must be analysed again.
 
 Hand-off views
 --------------

@@ -661,7 +661,8 @@ set by the cut. The core becomes 98.8 + 84.8 - 2.16 = 181.4 um high, the die
 about 362.6 x 185.8 um (1.95:1), and the top's utilization falls to about 53%.
 The flow prints both heights and takes the larger. The budget assumes M4 and
 M6 free of supply straps in the strip, which is why the strip's horizontal
-straps are on M8. Global route of the top checks the budget.
+straps are on M8. The M6 pads of the M5-to-M8 via stacks still take part of
+M6 under each M8 strap. Global route of the top checks the budget.
 
 SRAM placement
 ~~~~~~~~~~~~~~
@@ -698,10 +699,28 @@ Power grid and IR drop
 
 The lane grid has M1 and M2 followpins, M5 and M6 straps at a 5.4 um
 pitch, and its supply pins on M6. The top grid has M1 and M2 rails, M5 straps
-at a 5.4 um pitch, M7 straps over each lane that land on its M6 pins, and M8 and
-M9 straps at a 25 um pitch with the block's supply pins on M9. No M8 strap
-crosses the SRAM row. The SRAMs' M4 supply pins join the M5 straps that pass
-over them.
+of 0.216 um at a 5.4 um pitch, M7 straps over each lane that land on its M6
+pins, and M8 and M9 straps of 1.6 um at a 6.25 um pitch for each rail, with the
+block's supply pins on M9. The M8 straps cross the SRAM row too. The SRAMs' M4
+supply pins join the M5 straps that pass over them. Each M5-to-M8 via stack
+has seven rows of cuts, which keeps its M6 pad under the 640 nm maximum width
+of M6.
+
+The block is fed from bumps at a 50 um pitch for each rail, with the VSS bumps
+25 um from the VDD bumps in both directions. A bump's pad is taken as 16 um
+square and feeds every M9 strap of its rail beneath it, two VDD or three VSS
+straps, which is how the top's IR analysis places its feed points.
+
+The top's first grid had M5 straps of 0.12 um and M8 and M9 straps at a 25 um
+pitch, with no M8 over the SRAM row, and dropped 18.8% on VDD and 23.6% on VSS,
+worst at the framer's CRC and in the SRAM row. The M5 straps then carry the
+current of a hot block over 12.5 um to the nearest M8 strap, and the M8 and M9
+mesh spreads each bump's current over 50 um. The straps of the present grid
+were chosen from a scratch analysis of the same placement with the grid
+replaced and the feed points spread over the pads, in which the drop on VDD
+fell from 24.3% to 1.8%. That analysis read
+more drop than sign-off on the first grid, so its figures rank grids and do
+not stand for sign-off's.
 
 The static IR drop limit of 3% of the supply is shared between the levels,
 because a lane's drop adds to the drop of the top's grid at the lane's pins.

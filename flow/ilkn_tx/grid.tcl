@@ -10,35 +10,24 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# the strip's horizontal straps are on M8, which leaves M4 and M6 to the buses that cross the strip
-# no M8 strap crosses the SRAM row, where M4 is already blocked, and the SRAMs reach M8 through the M5 straps
-set row_box {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
-    set box [$inst getBBox]
-    if {$row_box eq {}} {
-      set row_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    } else {
-      lassign $row_box x0 y0 x1 y1
-      set row_box [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
-        [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
-    }
-  }
-}
-set m8_gap [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M8] {*}$row_box]
-
 # standard cell grid
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 4.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 4.0
+# the strip's horizontal straps are on M8, which leaves M4 and M6 to the buses that cross the strip. The second
+# pass had M5 straps of 0.12 um and M8 and M9 straps every 25 um, no M8 over the SRAM row, and dropped 18.8% at
+# the framer's CRC and the SRAM row. Wider M5 straps, M8 and M9 straps every 6.25 um for each rail and feed points
+# spread over the bumps' pads brought a scratch analysis of the same placement from 24.3% to 1.8%.
+add_pdn_stripe -grid top -layer M5 -width 0.216 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.525 -pitch 6.25 -offset 4.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.525 -pitch 6.25 -offset 4.0
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-# the V6 cuts of these stacks need 45 nm of spacing, more than the technology LEF asks
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.08
+# the V6 cuts of these stacks need 45 nm of spacing, more than the technology LEF asks, and seven rows of cuts
+# keep each stack's M6 pad under the 640 nm maximum width of M6 (M6.W.2), which the 20 rows under a 1.6 um
+# strap broke
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.08 -max_rows 7
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # lanes
@@ -54,7 +43,5 @@ define_pdn_grid -name srams -macro -cells fakeregfile_128x64 -voltage_domains CO
 add_pdn_connect -grid srams -layers {M4 M5}
 
 pdngen
-
-odb::dbObstruction_destroy $m8_gap
 
 write_db build/ilkn_tx/3_grid.odb
