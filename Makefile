@@ -51,7 +51,7 @@ $(LANE)/1_synth.v: $(LANE)/1_synth.inputs
 	$(ORFS) DESIGN_CONFIG=flow/ilkn_lane/config.mk WORK_HOME=$(LANE)/synth $(LANE)/synth/results/asap7/ilkn_lane/base/1_2_yosys.v
 	cp $(LANE)/synth/results/asap7/ilkn_lane/base/1_2_yosys.v $@
 
-$(TOP)/1_synth.inputs: $(call rtl_files,design.json) flow/ilkn_tx/config.mk FORCE
+$(TOP)/1_synth.inputs: $(call rtl_files,design.json) flow/ilkn_tx/config.mk flow/ilkn_tx/canonicalize.tcl FORCE
 	$(call hash_inputs,$(SYNTH_DONT_USE))
 
 $(TOP)/1_synth.v: $(TOP)/1_synth.inputs

@@ -9,6 +9,9 @@ export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export CORNER = WC
 
+# arrays become flops as the RTL is read, so that each flop keeps its array element's name
+export SYNTH_CANONICALIZE_TCL = flow/ilkn_tx/canonicalize.tcl
+
 # the lanes are hardened apart and placed from their own views, so synthesis sees only their ports
 export SYNTH_BLACKBOXES = ilkn_lane
 
