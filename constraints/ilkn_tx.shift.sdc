@@ -22,6 +22,12 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_128x64]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
+# the forwarded clock ports carry scan_clk in shift mode, through the gates that forward the divided clocks in
+# functional mode; they are clocks to the tester as to the client, so here too they are generated clocks, not data
+# outputs timed against scan_clk
+create_generated_clock -name cl_clk -source [get_ports scan_clk] -divide_by 1 [get_ports cl_clk]
+create_generated_clock -name s_axil_aclk -source [get_ports scan_clk] -divide_by 1 [get_ports s_axil_aclk]
+
 set scan_clock [at_mean_arrival scan_clk]
 
 # test interface
@@ -32,8 +38,7 @@ set_input_delay {*}$scan_clock -max [expr {0.3 * $scan_period}] $data_inputs
 set_input_delay {*}$scan_clock -min 0 $data_inputs
 
 set data_outputs [get_ports {cl_ready cl_credit_valid cl_credit_chan* s_axil_aresetn s_axil_awready s_axil_wready
-  s_axil_bresp* s_axil_bvalid s_axil_arready s_axil_rdata* s_axil_rresp* s_axil_rvalid pass_out* pma_l*_data* scan_out*
-  cl_clk s_axil_aclk}]
+  s_axil_bresp* s_axil_bvalid s_axil_arready s_axil_rdata* s_axil_rresp* s_axil_rvalid pass_out* pma_l*_data* scan_out*}]
 set_output_delay {*}$scan_clock -max [expr {0.3 * $scan_period}] $data_outputs
 set_output_delay {*}$scan_clock -min 0 $data_outputs
 
