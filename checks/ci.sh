@@ -24,6 +24,21 @@ step() {
   record "$name" $?
 }
 
+# a step in the background; finish_step waits for it and records its status
+start_step() {
+  local name=$1
+  shift
+  ( "$@" > "$out/$name.log" 2>&1; echo $? > "$out/$name.status" ) &
+}
+
+finish_step() {
+  wait
+  local name
+  for name in "$@"; do
+    record "$name" "$(cat "$out/$name.status" 2>/dev/null || echo 1)"
+  done
+}
+
 # signoff exits 0 on PARTIAL, so a run also fails here when its verdict says FAIL or ERROR
 signoff_step() {
   local name=$1
@@ -42,12 +57,15 @@ step model_tests python3 -m pytest -q -p no:cacheprovider tests
 signoff_step lane_function signoff/ilkn_lane.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_lane
 signoff_step top_function signoff/ilkn_tx.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_top
 
-step lane_flow make lane-place NUM_CORES=8
+# the lane's flow and the top's synthesis, which is mostly one thread, run side by side
+rm -f "$out"/*.status
+start_step lane_flow make lane-place NUM_CORES=8
+start_step top_synth make top-synth NUM_CORES=4
+finish_step lane_flow top_synth
 signoff_step lane_early signoff/ilkn_lane.toml --early build/ilkn_lane/4_place.odb -j 8 --out build/signoff/ci_lane_early
 step lane_scan_shift bash checks/scan_shift.sh ilkn_lane build/ilkn_lane/4_place.odb
 step lane_floorplan env LEVEL=ilkn_lane DATABASE=build/ilkn_lane/4_place.odb openroad -no_init -exit -threads 4 checks/floorplan_check.tcl
 
-step top_synth make top-synth NUM_CORES=8
 signoff_step top_early signoff/ilkn_tx.toml --early build/ilkn_tx/1_synth.v -j 8 --out build/signoff/ci_top_early
 
 step four_state bash checks/four_state.sh
