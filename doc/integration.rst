@@ -73,7 +73,10 @@ Both forwarded clocks stop low while the core_clk family is in reset and
 restart after the dividers have been aligned. They show no pulse shorter
 than half a period, at the stop or at the restart. Logic clocked by them must
 tolerate a stopped clock. In scan mode the gates are held open and both
-forwarded clocks carry ``scan_clk``.
+forwarded clocks carry ``scan_clk``. The shift-mode constraints declare them
+as generated clocks of ``scan_clk`` on their ports, as the functional ones do
+of the divided clocks, so a tester takes them as clocks; they are not data
+outputs timed against ``scan_clk``.
 
 Resets
 ------
