@@ -182,6 +182,43 @@ foreach inst [$block getInsts] {
 detailed_placement
 estimate_parasitics -placement
 
+# core_clk leaf clusters
+# the top's 116 core_clk registers are too few for the tree builder's sink clustering, so its third level drove
+# them straight, and the lane port registers along each lane's north edge hung on wires of 80 to 95 um with a
+# clock slew of up to 158 ps at TT. Every sink of that tree is therefore regrouped behind a buffer of its own
+# cluster, at most 20 um wide, so that each register keeps the same number of stages.
+set clusters 0
+foreach net [get_nets -quiet clknet_*core_clk_leaves*] {
+  set sinks {}
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    if {[get_property $pin is_register_clock]} {
+      set box [[sta::sta_to_db_pin $pin] getBBox]
+      lappend sinks [list [expr {[$box xMin] / double($micron)}] [expr {[$box yMin] / double($micron)}] $pin]
+    }
+  }
+  set group {}
+  foreach sink [concat [lsort -real -index 0 $sinks] [list {}]] {
+    if {[llength $group] && ([llength $sink] == 0 || [lindex $sink 0] - [lindex $group 0 0] > 20.0
+        || abs([lindex $sink 1] - [lindex $group 0 1]) > 20.0 || [llength $group] >= 8)} {
+      set x [expr {([tcl::mathop::+ {*}[lmap entry $group {lindex $entry 0}]]) / [llength $group]}]
+      set y [expr {([tcl::mathop::+ {*}[lmap entry $group {lindex $entry 1}]]) / [llength $group]}]
+      insert_buffer -net $net -load_pins [lmap entry $group {lindex $entry 2}] -buffer_cell BUFx4f_ASAP7_75t_L \
+        -location [list $x $y] -buffer_name core_clk_cluster -net_name core_clk_cluster_net
+      incr clusters
+      set group {}
+    }
+    if {[llength $sink]} {
+      lappend group $sink
+    }
+  }
+}
+if {$clusters == 0} {
+  error "found no core_clk leaf net to cluster"
+}
+puts "core_clk leaf clusters: $clusters"
+detailed_placement
+estimate_parasitics -placement
+
 # SRAM clocks on the nearest leaf of their divided tree
 proc leaf_nets {net} {
   set leaves {}
@@ -207,22 +244,52 @@ proc leaf_nets {net} {
   return $leaves
 }
 
+# each SRAM's clock pins take a buffer of their own beside them, driven from the input net of the leaf buffer
+# nearest them, so that they keep the registers' number of stages. Hung straight on a leaf, two SRAMs' four clock
+# pins had taken that leaf's registers to 134 ps of clock slew at TT.
+set sram_parents [dict create]
 foreach {iterm net} $sram_clocks {
-  set box [[$iterm getInst] getBBox]
-  set pin_x [[$iterm getBBox] xMin]
-  set pin_y [expr {([[$iterm getBBox] yMin] + [[$iterm getBBox] yMax]) / 2}]
-  set nearest {}
-  set distance inf
-  foreach leaf [leaf_nets $net] {
-    set driver [[[$block findNet $leaf] getFirstOutput] getBBox]
-    set gap [expr {abs([$driver xMin] - $pin_x) + abs([$driver yMin] - $pin_y)}]
-    if {$gap < $distance} {
-      set distance $gap
-      set nearest $leaf
+  set key [list [[$iterm getInst] getName] $net]
+  if {![dict exists $sram_parents $key]} {
+    set pin_x [[$iterm getBBox] xMin]
+    set pin_y [expr {([[$iterm getBBox] yMin] + [[$iterm getBBox] yMax]) / 2}]
+    set nearest {}
+    set distance inf
+    foreach leaf [leaf_nets $net] {
+      set driver [[[$block findNet $leaf] getFirstOutput] getBBox]
+      set gap [expr {abs([$driver xMin] - $pin_x) + abs([$driver yMin] - $pin_y)}]
+      if {$gap < $distance} {
+        set distance $gap
+        set nearest $leaf
+      }
+    }
+    set leaf_buffer [[[$block findNet $nearest] getFirstOutput] getInst]
+    dict set sram_parents $key [list [[[$leaf_buffer findITerm A] getNet] getName] $pin_x $pin_y]
+  }
+  $iterm connect [$block findNet [lindex [dict get $sram_parents $key] 0]]
+}
+estimate_parasitics -placement
+
+set sram_buffers 0
+dict for {key place} $sram_parents {
+  lassign $place parent pin_x pin_y
+  set inst [$block findInst [lindex $key 0]]
+  set loads {}
+  foreach pin [get_pins -of_objects [get_nets $parent] -filter "direction == input"] {
+    if {[sta::sta_to_db_inst [get_cells -of_objects $pin]] eq $inst} {
+      lappend loads $pin
     }
   }
-  $iterm connect [$block findNet $nearest]
+  if {![llength $loads]} {
+    error "found no clock pin of [lindex $key 0] on $parent"
+  }
+  insert_buffer -net $parent -load_pins $loads -buffer_cell BUFx12f_ASAP7_75t_L \
+    -location [list [expr {$pin_x / double($micron)}] [expr {$pin_y / double($micron)}]] \
+    -buffer_name sram_clock -net_name sram_clock_net
+  incr sram_buffers
 }
+puts "SRAM clock buffers: $sram_buffers"
+detailed_placement
 estimate_parasitics -placement
 report_clock_tree slow
 
