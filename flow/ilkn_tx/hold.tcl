@@ -13,13 +13,30 @@ set clock_tree_built 1
 read_sdc constraints/ilkn_tx.$mode.sdc
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
-set_wire_rc -clock -layer M5
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 # the divider buffers that the generated clocks start on stay held, as in the clock tree stage
 set_dont_touch [get_cells -hierarchical *_buf/u_cell]
 
-estimate_parasitics -placement
+# after the global route stage the sessions judge the global route's wires, since that stage sets the clock
+# delay chains again and moves the mean arrival that the shift port budgets count from
+set routed [info exists ::env(HOLD_ROUTED)]
+if {$routed} {
+  source flow/ilkn_tx/layers.tcl
+  global_route -congestion_iterations 30
+} else {
+  set_wire_rc -clock -layer M5
+}
+proc estimate {} {
+  global routed
+  if {$routed} {
+    estimate_parasitics -global_routing
+  } else {
+    estimate_parasitics -placement
+  }
+}
+
+estimate
 report_clock_tree $::env(HOLD_CORNER)
 report_clock_slack $::env(HOLD_CORNER)
 
@@ -70,34 +87,95 @@ if {[info exists ::env(HOLD_BALANCE)]} {
   set pin [get_pins $scan_input]
   set box [[$block findITerm $scan_input] getBBox]
   set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
-  set chain 0
-  lassign [shift_means] rank others
-  puts [format "shift mode: rank registers at %.1f ps, the others at %.1f ps" $rank $others]
-  while {$rank < $others - 10.0 && $chain < 40} {
-    set net [get_nets -of_objects $pin]
-    insert_buffer -net $net -load_pins $pin -buffer_cell BUFx2_ASAP7_75t_L -location $location \
-      -buffer_name pass_scan_delay -net_name pass_scan_delay_net
-    incr chain
-    estimate_parasitics -placement
-    lassign [shift_means] rank others
+  # insert_buffer puts the chain's buffers into the multiplexer's module, so they are found by their full names
+  proc delay_chain {} {
+    set names {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[string match *pass_scan_delay* [$inst getName]]} {
+        lappend names [$inst getName]
+      }
+    }
+    return [lsort $names]
   }
-  puts [format "shift mode: %d delay buffers, rank registers at %.1f ps, the others at %.1f ps" $chain $rank $others]
-  detailed_placement
-  global_connect
-  estimate_parasitics -placement
+  # the chain is set in up to four rounds by as many buffers as the distance to the other registers takes, and
+  # loses buffers where the rank is late, as it was at the slow corner once the chain had been set at the fast one.
+  # The rank aims 5 ps early, which favours the pass_in hold checks over the pass_out ones.
+  # A buffer moved the rank by less than its own delay (10.8 ps for 17.2 ps at FF, the multiplexer's input slew
+  # improving as well), so after the first round the step is what the last round's buffers did.
+  set last_rank {}
+  set last_change 0
+  for {set round 1} {$round <= 4} {incr round} {
+    set chain [delay_chain]
+    lassign [shift_means] rank others
+    if {$last_change != 0 && ($rank - $last_rank) / $last_change > 2.0} {
+      set step [expr {($rank - $last_rank) / $last_change}]
+    } elseif {[llength $chain]} {
+      set step [expr {[get_property [get_pins [lindex $chain 0]/Y] arrival_max_rise] \
+        - [get_property [get_pins [lindex $chain 0]/A] arrival_max_rise]}]
+    } else {
+      set step 18.0
+    }
+    set change [expr {round(($others - 5.0 - $rank) / $step)}]
+    set change [expr {max(min($change, 40), -[llength $chain])}]
+    set last_rank $rank
+    set last_change $change
+    puts [format "shift mode round %d: rank registers at %.1f ps, the others at %.1f ps, %d delay buffers, %+d of %.1f ps" \
+      $round $rank $others [llength $chain] $change $step]
+    if {$change == 0 || ($change < 0 && ![llength $chain])} {
+      break
+    }
+    if {$routed} {
+      global_route -start_incremental
+    }
+    if {$change < 0} {
+      set removed [lrange $chain 0 [expr {min(-$change, [llength $chain]) - 1}]]
+      # remove_buffers strips every buffer when none of its names matches, so each name is found first
+      if {[llength [get_cells -quiet $removed]] != [llength $removed]} {
+        error "the delay chain's buffers $removed were not all found"
+      }
+      if {[llength $removed]} {
+        remove_buffers {*}$removed
+      }
+    } else {
+      for {set n 0} {$n < $change} {incr n} {
+        insert_buffer -net [get_nets -of_objects $pin] -load_pins $pin -buffer_cell BUFx2_ASAP7_75t_L -location $location \
+          -buffer_name pass_scan_delay -net_name pass_scan_delay_net
+      }
+    }
+    detailed_placement
+    if {$routed} {
+      global_route -end_incremental
+    }
+    global_connect
+    estimate
+  }
+  lassign [shift_means] rank others
+  puts [format "shift mode: %d delay buffers, rank registers at %.1f ps, the others at %.1f ps" \
+    [llength [delay_chain]] $rank $others]
   report_clock_tree $::env(HOLD_CORNER)
 }
 
 # hold repair
 # the margin covers the extracted wires, as in the lane; the SRAM inputs need about 50 ps of hold at every corner
-repair_timing -hold -hold_margin 15
-detailed_placement
+if {$routed} {
+  if {[catch {repair_timing -hold -hold_margin 15} message]} {
+    puts "repair on the global route's wires failed ($message); repairing on the placement estimate"
+    estimate_parasitics -placement
+    repair_timing -hold -hold_margin 15
+  }
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental
+} else {
+  repair_timing -hold -hold_margin 15
+  detailed_placement
+}
 check_placement
 global_connect
 
 write_db $::env(HOLD_OUTPUT)
 
-estimate_parasitics -placement
+estimate
 report_cells
 report_clock_tree $::env(HOLD_CORNER)
 report_clock_slack $::env(HOLD_CORNER)

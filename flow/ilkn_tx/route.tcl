@@ -116,13 +116,21 @@ for {set round 1} {$round <= 2} {incr round} {
 # the repair runs first and an incremental block then legalises and routes the changes, as in the first
 # routed top. Should the estimate still be inconsistent (EST-0104), the repair falls back to the placement
 # estimate, and the log says so.
+# design rules were repaired only on the placement estimate before, and the routed top had 99 pins over the
+# slew limit at SS, so they are repaired here too, with the scan enable's case analysis lifted as in the tree stage
+unset_case_analysis [get_ports {scan_en scan_mode}]
 if {[catch {
-  repair_timing -setup -setup_margin 10 -skip_buffer_removal
+  repair_design -slew_margin 20
+  set_case_analysis 0 [get_ports {scan_en scan_mode}]
+  repair_timing -setup -setup_margin 15 -skip_buffer_removal
   repair_timing -hold -hold_margin 10
 } message]} {
   puts "repair on the global route's wires failed ($message); repairing on the placement estimate"
   estimate_parasitics -placement
-  repair_timing -setup -setup_margin 10 -skip_buffer_removal
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+  repair_design -slew_margin 20
+  set_case_analysis 0 [get_ports {scan_en scan_mode}]
+  repair_timing -setup -setup_margin 15 -skip_buffer_removal
   repair_timing -hold -hold_margin 10
 }
 global_route -start_incremental

@@ -89,7 +89,26 @@ $(TOP)/6_1_global_route.inputs: $(TOP)/5_cts.odb $(TOP_VIEWS) $(TOP_REPORT) flow
 $(TOP)/6_1_global_route.odb: $(TOP)/6_1_global_route.inputs
 	QT_QPA_PLATFORM=offscreen $(call openroad_stage,flow/ilkn_tx/route.tcl)
 
-$(TOP)/6_route.inputs: $(TOP)/6_1_global_route.odb $(TOP_VIEWS) $(TOP_REPORT) flow/ilkn_tx/layers.tcl flow/ilkn_tx/detail.tcl FORCE
+# shift-mode hold on the global route's wires, since the global route stage moves the mean arrival that the shift
+# port budgets count from: the slow corner first, where the pass-through rank's delay chain is set again, then
+# the fast corner
+$(TOP)/6_2_hold.inputs: $(TOP)/6_1_global_route.odb $(TOP_VIEWS) $(TOP_REPORT) constraints/ilkn_tx.shift.sdc \
+    flow/ilkn_tx/layers.tcl flow/ilkn_tx/hold.tcl FORCE
+	$(call hash_inputs)
+
+$(TOP)/6_2_hold.odb: $(TOP)/6_2_hold.inputs
+	HOLD_CORNER=slow HOLD_MODE=shift HOLD_BALANCE=1 HOLD_ROUTED=1 HOLD_INPUT=$(TOP)/6_1_global_route.odb HOLD_OUTPUT=$@ \
+	  $(call openroad_stage,flow/ilkn_tx/hold.tcl)
+
+$(TOP)/6_3_hold.inputs: $(TOP)/6_2_hold.odb $(TOP_VIEWS) $(TOP_REPORT) constraints/ilkn_tx.shift.sdc \
+    flow/ilkn_tx/layers.tcl flow/ilkn_tx/hold.tcl FORCE
+	$(call hash_inputs)
+
+$(TOP)/6_3_hold.odb: $(TOP)/6_3_hold.inputs
+	HOLD_CORNER=fast HOLD_MODE=shift HOLD_ROUTED=1 HOLD_INPUT=$(TOP)/6_2_hold.odb HOLD_OUTPUT=$@ \
+	  $(call openroad_stage,flow/ilkn_tx/hold.tcl)
+
+$(TOP)/6_route.inputs: $(TOP)/6_3_hold.odb $(TOP_VIEWS) $(TOP_REPORT) flow/ilkn_tx/layers.tcl flow/ilkn_tx/detail.tcl FORCE
 	$(call hash_inputs)
 
 # detailed routing is most of the build, and runs on a fixed thread count of its own
