@@ -20,7 +20,7 @@ floorplan-check-lane-routed: $(LANE)/6_route.odb
 	LEVEL=ilkn_lane DATABASE=$< ROUTED=1 $(CHECK_OPENROAD) checks/floorplan_check.tcl \
 	  | tee build/checks/floorplan_ilkn_lane_routed.log
 
-floorplan-check-top-routed: $(TOP)/5_route.odb
+floorplan-check-top-routed: $(TOP)/6_route.odb
 	@mkdir -p build/checks
 	LEVEL=ilkn_tx DATABASE=$< ROUTED=1 $(CHECK_OPENROAD) checks/floorplan_check.tcl \
 	  | tee build/checks/floorplan_ilkn_tx_routed.log
