@@ -31,8 +31,11 @@ add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.08 -max_rows 7
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # lanes
-# M7 straps over each lane land on its M6 supply pins
-define_pdn_grid -name lanes -macro -cells ilkn_lane -voltage_domains CORE
+# M7 straps over each lane land on its M6 supply pins. The core grid keeps 1.08 um from each lane, as placement
+# does: with the 0.216 um M5 straps ending 0.175 um above the lanes' north edge, the detailed router of the third
+# pass was left with 56 spacing faults there, 46 of them between the st_word wires that reach the lane pins and
+# those strap ends.
+define_pdn_grid -name lanes -macro -cells ilkn_lane -voltage_domains CORE -halo {1.08 1.08 1.08 1.08}
 add_pdn_stripe -grid lanes -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
 add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.08
 add_pdn_connect -grid lanes -layers {M7 M8} -cut_pitch 0.08
