@@ -390,8 +390,41 @@ set violations [regexp -all -line {VIOLATED} [read_text $reports.pulses]]
 report [expr {$violations == 0}] "$violations pulse width and period violations"
 
 # unconstrained
+# the forwarded clock ports cl_clk and s_axil_aclk carry generated clocks and no output delay, since they are
+# the interface's timing references rather than its data, so endpoints that are clock sources are not counted
+set clock_sources {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_sources [get_full_name $source]
+  }
+}
+check_setup -verbose -unconstrained_endpoints > $reports.setup
+set endpoints {}
+set sources {}
+foreach line [split [read_text $reports.setup] \n] {
+  if {![string match "  *" $line]} continue
+  set name [string trim $line]
+  if {$name in $clock_sources} {
+    lappend sources $name
+  } else {
+    lappend endpoints $name
+  }
+}
+set count 0
+regexp {There (?:is|are) (\d+)} [read_text $reports.setup] -> count
+if {$count != [llength $endpoints] + [llength $sources]} {
+  report 0 "check_setup counted $count unconstrained endpoints and listed [expr {[llength $endpoints] + [llength $sources]}]"
+}
+set text "[llength $endpoints] unconstrained endpoints"
+if {[llength $endpoints]} {
+  append text ", [join [lrange $endpoints 0 2] {, }]"
+}
+if {[llength $sources]} {
+  append text " ([llength $sources] clock source ports left out: [join $sources {, }])"
+}
+report [expr {[llength $endpoints] == 0}] $text
+
 foreach {flag label} {
-  -unconstrained_endpoints "unconstrained endpoints"
   -no_clock "register clock pins without a clock"
   -loops "combinational loops"
   -generated_clocks "generated clocks without a master"

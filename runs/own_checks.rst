@@ -53,6 +53,12 @@ damaged inputs is kept.
      - the lane's SPEF left out
      - every session failed on the missing file and on 132,547 unannotated
        drivers, ``FLAT FAIL``
+   * - ``checks/flat_timing.tcl``, its unconstrained endpoint item alone
+     - the lane's final netlist from its sign-off run, with the output delays
+       of ``pma_data`` taken out of the lane's functional SDC
+     - ``FAIL 50 unconstrained endpoints``; with the SDC as it stands, 0 and
+       pass. The lane has no clock-source port, so the item's leaving out of
+       such ports was not exercised.
    * - ``checks/ir_sum.py``
      - a level's report without the IR check
      - ``IR FAIL`` (no ir check, VDD measured at one level only)
