@@ -106,8 +106,9 @@ open has no passing test or run yet.
      - The gate enables are core_clk registers fed by the synchronised reset,
        so the gates close on a timed edge; the alignment pulse waits until
        both gates are closed.
-     - Top bench run ``test=divider_phase``; gating check of the sign-off
-       timing (open).
+     - Top bench run ``test=divider_phase``; the gating items of the top's
+       sign-off slack check (second pass: no gating miss among that run's
+       failures).
    * - S2
      - SRAMs turned by 90 degrees cannot be built in a FinFET process, and
        the track budget rested on that rotation.
@@ -123,8 +124,10 @@ open has no passing test or run yet.
      - Each lane's power from its own sign-off run is applied to each lane
        instance in the top's drop analysis, and the project's own check adds
        the two levels' drops against 3%.
-     - Lane sign-off run (0.27% drop with 10.73 mW). Open: the top's drop
-       analysis has not run.
+     - Lane sign-off run (0.27% drop with 10.73 mW); the top's sign-off run
+       of the second pass, which counted each lane with its 10.73 mW. Open:
+       the top's own drop missed there (18.8% and 23.6%), and the third
+       pass's grid has not been signed off.
    * - S4
      - PMA outputs leave 583 ps after the 330 ps output delay and setup
        uncertainty, less than the 595 ps planned insertion to the PMA
@@ -134,7 +137,8 @@ open has no passing test or run yet.
        registers, as for every port, and the lanes' registers are balanced
        to the top's. The integration notes require the SerDes clock to
        arrive with that mean.
-     - Open: timing of the top with extracted parasitics.
+     - The top's sign-off run of the second pass, with extracted
+       parasitics: no PMA output among its output setup or hold misses.
    * - S5
      - After a reset a client may resume a packet in its middle, and the far
        end would receive a tail without a start.

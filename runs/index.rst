@@ -82,9 +82,27 @@ standard cell area placed, taps aside.
      - 0
      - 236 markers of one rule in 185 of 924 windows
      - 6,995
+   * - Top rebuild and sign-off, third pass (lane rebuilt)
+     - ilkn_lane
+     - GDS, SIGNOFF PASS
+     - +192.3 ps
+     - 0
+     - +8.7 ps (SS)
+     - 0
+     - 0
+     - 4,593
+   * - Top rebuild and sign-off, third pass
+     - ilkn_tx
+     - detailed route, not converged
+     - +4.7 ps (global route)
+     - 0
+     - +10.7 ps (SS, global route)
+     - 0
+     - 57 (detailed router), 56 at the lanes' north edge
+     - not measured
 
-Records: *Lane build to GDS and its sign-off run*, *Top route and sign-off,
-second pass*, *Top clock tree and routing*, *Flat timing and clock figures across the hierarchy*, *Mutant
+Records: *Lane build to GDS and its sign-off run*, *Top rebuild and
+sign-off, third pass*, *Top route and sign-off, second pass*, *Top clock tree and routing*, *Flat timing and clock figures across the hierarchy*, *Mutant
 survivors*, *Lane trial placement*, *Lane clock tree and routing*, *Channel
 count from the first synthesis*, *Top trial placement and global route*,
 *Own checks on bad inputs*. The lane's WNS after routing is the one timed at
@@ -96,4 +114,6 @@ Pictures: ``ilkn_lane_routed.png`` (routed lane), ``ilkn_tx_routed.png``
 (routed top), ``ilkn_lane_place.png``
 (lane at placement), ``ilkn_tx_cts.png`` and ``ilkn_tx_cts_congestion.png``
 (top after its clock tree and global route), ``ilkn_tx_place.png`` and
-``ilkn_tx_congestion.png`` (top trial after global route).
+``ilkn_tx_congestion.png`` (top trial after global route),
+``ilkn_tx_third_gr.png`` and ``ilkn_tx_third_congestion.png`` (top of the
+third pass after its global route).

@@ -13,17 +13,25 @@ register rank.
 ![ilkn_tx routed, the four lanes along the south edge](runs/ilkn_tx_routed.png)
 
 The design is **not signed off**. The lane is signed off: `signoff run` of
-every check gives SIGNOFF PASS on the lane built from a clean state to GDS.
-The top is built to GDS with the lanes' views, routes with no violation and
-has had a full `signoff run` of every check (run record: *Top route and
-sign-off, second pass*), which ends SIGNOFF FAIL. Its grid drops 18.8% (VDD)
-and 23.6% (VSS) in the SRAM row against 2%, the M6 pads of the grid's M5-to-M8
-via stacks break a 640 nm width rule, clock slew at TT and pin slew at SS
-exceed their limits, its final netlist is not proved equal to the RTL, and
-shift-mode hold misses at the pass-through inputs, so the top and the block as
-a whole are open. The specification is in doc/
-(*Specification*, *Interface specification*, *Integration notes*, *Design
-review*) and the run records are in runs/.
+every check gives SIGNOFF PASS on the lane built from a clean state to GDS
+(run record: *Top rebuild and sign-off, third pass*, which rebuilt it). The
+top was built to GDS with the lanes' views in its second pass, and that
+pass's full `signoff run` (run record: *Top route and sign-off, second pass*)
+ends SIGNOFF FAIL: the grid drops 18.8% (VDD) and 23.6% (VSS) in the SRAM row
+against 2%, the M6 pads of the grid's via stacks break a 640 nm width rule,
+clock slew at TT and pin slew at SS exceed their limits, the final netlist is
+not proved equal to the RTL, and hold misses on one functional endpoint and
+in shift mode. The third pass rebuilt both levels from an empty build folder
+with changes aimed at each of those misses (grid and bump map, a synthesis
+step that keeps the RTL's register names, clock tree clusters, design and
+shift-mode hold repair on the global route); its lane signed off again with
+the same figures, and its top routed globally with no overflow and met
+timing on the global route's wires, but detailed routing stalled at 57
+violations at the lanes' north edge, so the third pass's top has no GDS and
+no sign-off run yet (run record: *Top rebuild and sign-off, third pass*).
+The top and the block as a whole are open.
+The specification is in doc/ (*Specification*, *Interface specification*,
+*Integration notes*, *Design review*) and the run records are in runs/.
 
 ## RTL freeze
 
@@ -33,7 +41,9 @@ from a report, a review or a failing test.
 ## Targets and results
 
 "Run" names the bench run, the record in runs/ or the check that gave the
-figure; the records say which commit each run used.
+figure; the records say which commit each run used. The top's figures are
+those of its second pass, commit 19c43db, except where the run named is the
+third pass.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -42,7 +52,7 @@ figure; the records say which commit each run used.
 | Equal latency on all lanes | equal | codewords start in the same cycle on every lane | top bench, every run |
 | Dividers in phase after alignment | all five | 50 passed, 0 failed | `checks/four_state.sh` |
 | Forwarded clock phases at reset | never short | shortest cl_clk phase 1,882 ps, s_axil_aclk 941 ps | `checks/four_state.sh` |
-| Lane sign-off | SIGNOFF PASS | PASS, 27 checks | lane build to GDS and its sign-off run |
+| Lane sign-off | SIGNOFF PASS | PASS, 27 checks | lane build to GDS and its sign-off run; repeated with the same figures in the top rebuild, third pass |
 | Top sign-off | SIGNOFF PASS | FAIL: 21 checks pass; rtl, drc, slack, clocks, electrical fail, ir open, and structure and grid fail only on pending rows that this run emptied | top route and sign-off, second pass |
 | Setup, lane, every corner and mode | no negative slack | +192 ps (func, SS) | lane sign-off run |
 | Hold, lane, every corner and mode | no negative slack | +8.7 ps (func, SS), +9.5 ps (shift, FF) | lane sign-off run |
@@ -57,9 +67,9 @@ figure; the records say which commit each run used.
 | Channels between lanes | at most 12 um | 6.264 um | `checks/channels.tcl` |
 | Utilization | 52% lane, 54% top at the start | lane 52.0%; top 55.8% routed | `checks/utilization.tcl` |
 | Macro keep-out | no cell within 1.08 um of a macro | the lane has no macro; top 0 cells, routed | `checks/floorplan_check.tcl` |
-| Top strip tracks | no global route overflow | 0 overflow, worst cut 67% of M4 and 56% of M6 tracks | top route and sign-off, second pass |
+| Top strip tracks | no global route overflow | 0 overflow, worst cut 72% of M4 and 62% of M6 tracks, with a 10% reserve on M4 to M7 | top rebuild, third pass |
 | Scan chains | 20 chains, every flop without an asynchronous clear | lane 4 chains of 2,634 flops, top 20 chains of 15,384, all shift | `checks/scan_shift.sh` |
-| Cells, synthesis | at most 1.5 x 48,000 lane, 1.5 x 32,000 top | 32,829 lane, 37,814 top | lane and top synthesis |
+| Cells, synthesis | at most 1.5 x 48,000 lane, 1.5 x 32,000 top | 32,829 lane, 37,334 top | lane and top synthesis, third pass |
 | Coverage | 90% of lines and branches | lane 100% / 99.4%, top 100% / 99.7% | `signoff run --only coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | lane 27 and 18, top 29 and 16 | *Mutant survivors* |
 
@@ -74,7 +84,16 @@ endpoint (-4.9 ps at FF) and one scan output (-1.0 ps at SS), the lane 3 scan
 input in flat timing (-42.4 ps), and the clk_div4 skew (116.7 ps). Every lane
 boundary path, every clock crossing and the insertion targets through the
 hierarchy pass in flat timing. Each open item stands in `signoff/pending`
-with its figure.
+with its figure. The s_axil_aclk output miss is gone by construction: the
+shift-mode constraints now declare the forwarded clocks as generated clocks
+of scan_clk, as the functional ones do of the divided clocks.
+
+Open in the third pass: the top's detailed routing (57 violations at the
+lanes' north edge; the grid now keeps 1.08 um from each lane, not yet
+routed), and with it the third pass's GDS, sign-off run, flat timing and own
+checks on the final top. Synthesis still merges equal registers
+(`second_chan` into `second_row`, the lanes' `st_count` copies into one),
+which the rtl check may count as unpaired; it has not run on this pass.
 
 ## Tools
 
@@ -110,7 +129,7 @@ hours and counts only SIGNOFF PASS.
 | `make lane` | lane synthesis, floorplan, grid and placement |
 | `make lane-timing`, `make lane-views` | lane clock tree, routing, GDS and extracted timing; its LEF and one Liberty view a corner |
 | `make top-synth`, `make top-place` | top synthesis, then floorplan, grid and placement |
-| `make top-cts`, `make top-route`, `make top-finish`, `make top-timing` | top clock tree with hold repair in both modes; global route with the clock balance, then hold repair at FF and detailed routing; fill, GDS and extraction; extracted timing |
+| `make top-cts`, `make top-route`, `make top-finish`, `make top-timing` | top clock tree with hold repair in both modes; global route with the clock balance and design repair, shift-mode hold on its wires at SS and FF, then functional hold at FF and detailed routing; fill, GDS and extraction; extracted timing |
 | `make model` | both Murphi models of the credit and queue protocol |
 | `make four-state`, `make scan-shift`, `make flat-timing`, `make ir-sum`, `make channels` | the project's own checks |
 
