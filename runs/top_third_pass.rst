@@ -167,8 +167,9 @@ floorplan, the straps start 1.18 um above the lane edge. That grid has not
 been routed.
 
 The router was still in its stubborn-tile passes, at 56 and 57 violations
-in the seventh, when this record was written, and the run was stopped with
-the session; the stage wrote no database.
+in the seventh, after 113 minutes. It was stopped there, since no GDS and
+sign-off run could follow in the session, to free the machine for a check of
+the landing script; the stage wrote no database.
 
 What was not run
 ----------------
