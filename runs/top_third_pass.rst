@@ -167,7 +167,8 @@ floorplan, the straps start 1.18 um above the lane edge. That grid has not
 been routed.
 
 The router was still in its stubborn-tile passes, at 56 and 57 violations
-in the seventh, after 113 minutes. It was stopped there, since no GDS and
+in the seventh, 136 minutes after the stage began (about 110 of them in detailed
+routing). It was stopped there, since no GDS and
 sign-off run could follow in the session, to free the machine for a check of
 the landing script; the stage wrote no database.
 
