@@ -115,8 +115,15 @@ $(TOP)/6_route.inputs: $(TOP)/6_3_hold.odb $(TOP_VIEWS) $(TOP_REPORT) flow/ilkn_
 $(TOP)/6_route.odb: $(TOP)/6_route.inputs
 	$(OPENROAD) -no_init -exit -threads $(ROUTE_CORES) flow/ilkn_tx/detail.tcl 2>&1 | tee $(@D)/logs/$(basename $(@F)).log
 
+# setup ECO on the routed wires, by threshold swaps only
+$(TOP)/6_eco.inputs: $(TOP)/6_route.odb $(TOP_VIEWS) $(TOP_TCL) constraints/ilkn_tx.func.sdc flow/ilkn_tx/eco.tcl FORCE
+	$(call hash_inputs)
+
+$(TOP)/6_eco.odb: $(TOP)/6_eco.inputs
+	$(call openroad_stage,flow/ilkn_tx/eco.tcl)
+
 # fill, stream with the lanes' GDS, and extraction
-$(TOP)/6_final.inputs: $(TOP)/6_route.odb $(TOP_VIEWS) $(LANE)/6_final.gds $(TOP_REPORT) flow/ilkn_tx/finish.tcl FORCE
+$(TOP)/6_final.inputs: $(TOP)/6_eco.odb $(TOP_VIEWS) $(LANE)/6_final.gds $(TOP_REPORT) flow/ilkn_tx/finish.tcl FORCE
 	$(call hash_inputs)
 
 $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.gds $(TOP)/6_final.spef &: $(TOP)/6_final.inputs
