@@ -107,7 +107,7 @@ open has no passing test or run yet.
        so the gates close on a timed edge; the alignment pulse waits until
        both gates are closed.
      - Top bench run ``test=divider_phase``; the gating items of the top's
-       sign-off slack check (second pass: no gating miss among that run's
+       sign-off slack check (fourth pass: no gating miss among that run's
        failures).
    * - S2
      - SRAMs turned by 90 degrees cannot be built in a FinFET process, and
@@ -125,9 +125,8 @@ open has no passing test or run yet.
        instance in the top's drop analysis, and the project's own check adds
        the two levels' drops against 3%.
      - Lane sign-off run (0.27% drop with 10.73 mW); the top's sign-off run
-       of the second pass, which counted each lane with its 10.73 mW. Open:
-       the top's own drop missed there (18.8% and 23.6%), and the third
-       pass's grid has not been signed off.
+       of the fourth pass, which counted each lane with its 10.73 mW. Open:
+       the top's VSS drop misses there (11.7% in the bottom row, VDD 0.92%).
    * - S4
      - PMA outputs leave 583 ps after the 330 ps output delay and setup
        uncertainty, less than the 595 ps planned insertion to the PMA
@@ -137,8 +136,9 @@ open has no passing test or run yet.
        registers, as for every port, and the lanes' registers are balanced
        to the top's. The integration notes require the SerDes clock to
        arrive with that mean.
-     - The top's sign-off run of the second pass, with extracted
-       parasitics: no PMA output among its output setup or hold misses.
+     - The top's sign-off run of the fourth pass, with extracted
+       parasitics: every PMA output meets output setup and hold in both
+       modes at every corner.
    * - S5
      - After a reset a client may resume a packet in its middle, and the far
        end would receive a tail without a start.
