@@ -1,6 +1,9 @@
-# setup ECO on the routed database at SS, with extracted parasitics
+# setup ECO on the routed database at SS, with extracted parasitics, first of two sessions
 # a cell on a failing path is swapped for its LVT twin, whose layout differs only in the threshold implant,
-# so the routing stays as it is and no net is rerouted
+# so the routing stays as it is and no net is rerouted. This session only decides the swaps and writes them to
+# a list: extraction drops the detailed router's patches from the wires in memory, and the fourth pass, whose
+# ECO stage wrote its database after extracting, lost every patch (tens of thousands of routing and DRC markers
+# in its sign-off run). The second session (eco_apply.tcl) applies the list to the routed database as it was read.
 set corners {slow}
 source flow/kit.tcl
 source flow/ilkn_tx/macros.tcl
@@ -25,6 +28,7 @@ proc worst_path {} {
 }
 
 set swapped 0
+set swaps {}
 for {set round 1} {$round <= $rounds} {incr round} {
   set path [worst_path]
   set slack [get_property $path slack]
@@ -48,6 +52,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     }
     replace_cell $inst [lindex $twin 0]
     puts "round $round: [get_full_name $inst] $master -> ${base}_ASAP7_75t_L"
+    lappend swaps [list [get_full_name $inst] ${base}_ASAP7_75t_L]
     incr swapped
     incr changed
   }
@@ -62,4 +67,9 @@ set path [worst_path]
 puts [format "eco: %d cells swapped, worst setup slack %.1f ps at SS" $swapped [get_property $path slack]]
 report_checks -path_delay max -fields {slew cap} -digits 1
 
-write_db build/ilkn_tx/6_eco.odb
+set list [open build/ilkn_tx/6_eco.swaps w]
+puts $list "# LVT swaps of the setup ECO (flow/ilkn_tx/eco.tcl): instance and new master, one a line"
+foreach swap $swaps {
+  puts $list $swap
+}
+close $list

@@ -26,8 +26,10 @@ add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 # the V6 cuts of these stacks need 45 nm of spacing, more than the technology LEF asks, and seven rows of cuts
 # keep each stack's M6 pad under the 640 nm maximum width of M6 (M6.W.2), which the 20 rows under a 1.6 um
-# strap broke
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.08 -max_rows 7
+# strap broke. Across the 0.216 um strap, three cuts at 80 nm made each M7 pad 192 nm wide, an even multiple of
+# M7's 32 nm minimum width, which M7.W.3 bars (1,897 markers in the fourth pass's sign-off run); two cuts at
+# 128 nm make it 160 nm, five times the minimum width.
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.128 0.08} -max_rows 7
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # lanes
@@ -35,7 +37,12 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # does: with the 0.216 um M5 straps ending 0.175 um above the lanes' north edge, the detailed router of the third
 # pass was left with 56 spacing faults there, 46 of them between the st_word wires that reach the lane pins and
 # those strap ends.
-define_pdn_grid -name lanes -macro -cells ilkn_lane -voltage_domains CORE -halo {1.08 1.08 1.08 1.08}
+# Below the lanes the keep-out is 0.54 um (the halo is left, bottom, right, top). The two rows between the core's
+# south edge and the lanes hold the PMA port buffers, and their upper VSS rail lies at y = 2.70 um, where the
+# 1.08 um keep-out began: the M5 stubs stopped below it, so that rail was fed only from the channels between the
+# lanes, and the fourth pass's sign-off run found 11.7% of VSS drop in that row and nowhere else. With 0.54 um the
+# stubs reach both VSS rails and still end 0.9 um below the lanes.
+define_pdn_grid -name lanes -macro -cells ilkn_lane -voltage_domains CORE -halo {1.08 0.54 1.08 1.08}
 add_pdn_stripe -grid lanes -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
 add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.08
 add_pdn_connect -grid lanes -layers {M7 M8} -cut_pitch 0.08

@@ -101,7 +101,10 @@ for {set round 1} {$round <= 2} {incr round} {
   set lanes_arrival [lane_registers]
   global_route -start_incremental
   set_chain $core_root core_clk_delay $core_arrival $target
-  set_chain $div2_head clk_div2_delay $div2_arrival $target
+  # the top's clk_div2 registers came out 70 ps earlier in extraction than on the global route's wires (fourth
+  # pass: 578.4 ps here, 497.8 to 509.1 ps in flat timing), which left clk_div2 spread over 100.9 ps through the
+  # hierarchy against the lanes' latest at 598.6 ps; its head therefore aims one buffer above the target
+  set_chain $div2_head clk_div2_delay $div2_arrival [expr {$target + 25.0}]
   set_chain $lanes_root core_clk_lane_delay $lanes_arrival $target
   detailed_placement
   global_route -end_incremental -congestion_report_file build/ilkn_tx/logs/6_route_congestion.rpt
@@ -117,10 +120,12 @@ for {set round 1} {$round <= 2} {incr round} {
 # routed top. Should the estimate still be inconsistent (EST-0104), the repair falls back to the placement
 # estimate, and the log says so.
 # design rules were repaired only on the placement estimate before, and the routed top had 99 pins over the
-# slew limit at SS, so they are repaired here too, with the scan enable's case analysis lifted as in the tree stage
+# slew limit at SS, so they are repaired here too, with the scan enable's case analysis lifted as in the tree stage.
+# With a 20% margin the fourth pass still had 65 pins over the limit in its sign-off run, most at 0.33 to 0.35 ns
+# on the framer's wide nets, which this estimate had put under 0.256 ns; the margin is now 40%.
 unset_case_analysis [get_ports {scan_en scan_mode}]
 if {[catch {
-  repair_design -slew_margin 20
+  repair_design -slew_margin 40
   set_case_analysis 0 [get_ports {scan_en scan_mode}]
   repair_timing -setup -setup_margin 15 -skip_buffer_removal
   repair_timing -hold -hold_margin 10
@@ -128,7 +133,7 @@ if {[catch {
   puts "repair on the global route's wires failed ($message); repairing on the placement estimate"
   estimate_parasitics -placement
   unset_case_analysis [get_ports {scan_en scan_mode}]
-  repair_design -slew_margin 20
+  repair_design -slew_margin 40
   set_case_analysis 0 [get_ports {scan_en scan_mode}]
   repair_timing -setup -setup_margin 15 -skip_buffer_removal
   repair_timing -hold -hold_margin 10

@@ -116,11 +116,13 @@ $(TOP)/6_route.odb: $(TOP)/6_route.inputs
 	$(OPENROAD) -no_init -exit -threads $(ROUTE_CORES) flow/ilkn_tx/detail.tcl 2>&1 | tee $(@D)/logs/$(basename $(@F)).log
 
 # setup ECO on the routed wires, by threshold swaps only
-$(TOP)/6_eco.inputs: $(TOP)/6_route.odb $(TOP_VIEWS) $(TOP_TCL) constraints/ilkn_tx.func.sdc flow/ilkn_tx/eco.tcl FORCE
+$(TOP)/6_eco.inputs: $(TOP)/6_route.odb $(TOP_VIEWS) $(TOP_TCL) constraints/ilkn_tx.func.sdc flow/ilkn_tx/eco.tcl \
+    flow/ilkn_tx/eco_apply.tcl FORCE
 	$(call hash_inputs)
 
 $(TOP)/6_eco.odb: $(TOP)/6_eco.inputs
 	$(call openroad_stage,flow/ilkn_tx/eco.tcl)
+	$(OPENROAD) -no_init -exit -threads $(NUM_CORES) flow/ilkn_tx/eco_apply.tcl 2>&1 | tee $(@D)/logs/6_eco_apply.log
 
 # fill, stream with the lanes' GDS, and extraction
 $(TOP)/6_final.inputs: $(TOP)/6_eco.odb $(TOP_VIEWS) $(LANE)/6_final.gds $(TOP_REPORT) flow/ilkn_tx/finish.tcl FORCE
