@@ -155,16 +155,16 @@ if {[info exists ::env(HOLD_BALANCE)]} {
   report_clock_tree $::env(HOLD_CORNER)
 }
 
-# client and control inputs in shift mode at the fast corner
-# the fourth pass's routed sign-off run missed hold by up to 8.1 ps from the cl_xoff inputs, where these
-# sessions had left 15 ps on the global route's wires. The inputs count from the register nearest the mean
-# arrival, which sign-off picks on extracted wires, while the SDC picked it here as it was read, before any
-# estimate. For the repair only, these inputs arrive 25 ps earlier, from the register nearest the mean on this
-# session's estimate.
+# the cl_xoff inputs in shift mode at the fast corner
+# the fourth pass's routed sign-off run missed hold by up to 8.1 ps from the cl_xoff inputs into the
+# scheduler, where these sessions had left 15 ps on the global route's wires. The inputs count from the register
+# nearest the mean arrival, which sign-off picks on extracted wires, while the SDC picked it here as it was read,
+# before any estimate (u_control/drops[16], 166 ps after the mean at FF before the rank's chain). For the repair
+# only, these inputs arrive 25 ps earlier, from the register nearest the mean on this session's estimate. The
+# fifth pass first did so for every client and control input: the control inputs then took chains of up to nine
+# hold buffers and missed functional setup by 22.5 ps at the global route stage, so only cl_xoff is treated.
 if {$mode eq "shift" && $::env(HOLD_CORNER) eq "fast"} {
-  set_input_delay {*}[at_mean_arrival scan_clk] -min -25 [get_ports {cl_valid cl_data* cl_chan* cl_sop cl_eop
-    cl_mty* cl_err cl_xoff* cl_fc_status* s_axil_awaddr* s_axil_awvalid s_axil_wdata* s_axil_wstrb* s_axil_wvalid
-    s_axil_bready s_axil_araddr* s_axil_arvalid s_axil_rready}]
+  set_input_delay {*}[at_mean_arrival scan_clk] -min -25 [get_ports cl_xoff*]
 }
 
 # hold repair

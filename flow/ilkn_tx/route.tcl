@@ -121,11 +121,13 @@ for {set round 1} {$round <= 2} {incr round} {
 # estimate, and the log says so.
 # design rules were repaired only on the placement estimate before, and the routed top had 99 pins over the
 # slew limit at SS, so they are repaired here too, with the scan enable's case analysis lifted as in the tree stage.
-# With a 20% margin the fourth pass still had 65 pins over the limit in its sign-off run, most at 0.33 to 0.35 ns
-# on the framer's wide nets, which this estimate had put under 0.256 ns; the margin is now 40%.
+# The fourth pass still had 65 pins over the limit in its sign-off run, most at 0.33 to 0.35 ns on the framer's
+# wide nets, which this estimate had put under 0.256 ns. A 40% margin was tried in the fifth pass: it repaired 962
+# nets with 1,467 buffers, against 128 and 178 at 20%, and left clk_div2 18.1 ps short of setup and the client
+# outputs 47.5 ps short of hold at SS on this stage's own wires, so the margin stays at 20%.
 unset_case_analysis [get_ports {scan_en scan_mode}]
 if {[catch {
-  repair_design -slew_margin 40
+  repair_design -slew_margin 20
   set_case_analysis 0 [get_ports {scan_en scan_mode}]
   repair_timing -setup -setup_margin 15 -skip_buffer_removal
   repair_timing -hold -hold_margin 10
@@ -133,7 +135,7 @@ if {[catch {
   puts "repair on the global route's wires failed ($message); repairing on the placement estimate"
   estimate_parasitics -placement
   unset_case_analysis [get_ports {scan_en scan_mode}]
-  repair_design -slew_margin 40
+  repair_design -slew_margin 20
   set_case_analysis 0 [get_ports {scan_en scan_mode}]
   repair_timing -setup -setup_margin 15 -skip_buffer_removal
   repair_timing -hold -hold_margin 10
