@@ -107,7 +107,7 @@ open has no passing test or run yet.
        so the gates close on a timed edge; the alignment pulse waits until
        both gates are closed.
      - Top bench run ``test=divider_phase``; the gating items of the top's
-       sign-off slack check (fourth pass: no gating miss among that run's
+       sign-off slack check (fifth pass: no gating miss among that run's
        failures).
    * - S2
      - SRAMs turned by 90 degrees cannot be built in a FinFET process, and
@@ -124,9 +124,10 @@ open has no passing test or run yet.
      - Each lane's power from its own sign-off run is applied to each lane
        instance in the top's drop analysis, and the project's own check adds
        the two levels' drops against 3%.
-     - Lane sign-off run (0.27% drop with 10.73 mW); the top's sign-off run
-       of the fourth pass, which counted each lane with its 10.73 mW. Open:
-       the top's VSS drop misses there (11.7% in the bottom row, VDD 0.92%).
+     - Lane sign-off run (0.27% drop with 10.73 mW); the top's ir check of
+       the fifth pass, which counted each lane with its 10.73 mW: VSS 1.83%,
+       VDD 0.84%, and 2.07% and 1.11% with the lane's drops added (11.7% VSS
+       in the fourth pass, in the row below the lanes).
    * - S4
      - PMA outputs leave 583 ps after the 330 ps output delay and setup
        uncertainty, less than the 595 ps planned insertion to the PMA
@@ -136,7 +137,7 @@ open has no passing test or run yet.
        registers, as for every port, and the lanes' registers are balanced
        to the top's. The integration notes require the SerDes clock to
        arrive with that mean.
-     - The top's sign-off run of the fourth pass, with extracted
+     - The top's slack check of the fifth pass, with extracted
        parasitics: every PMA output meets output setup and hold in both
        modes at every corner.
    * - S5

@@ -109,18 +109,28 @@ standard cell area placed, taps aside.
      - 0
      - 32,786 markers of 7 rules in 185 of 924 windows, 49,057 in the routing check (router patches dropped by the ECO stage); 0 (detailed router)
      - 6,937
+   * - Top route and sign-off, fifth pass
+     - ilkn_tx
+     - GDS; single checks only, no full sign-off run
+     - +29.5 ps
+     - 0
+     - -7.7 ps (SS), -1.3 ps (FF), -7.8 ps (shift, FF)
+     - 0
+     - 0 judged markers in 185 of 924 windows, 0 in the routing check; 0 (detailed router)
+     - 6,979
 
 Records: *Lane build to GDS and its sign-off run*, *Top route and sign-off,
-fourth pass*, *Top rebuild and sign-off, third pass*, *Top route and sign-off, second pass*, *Top clock tree and routing*, *Flat timing and clock figures across the hierarchy*, *Mutant
+fifth pass*, *Top route and sign-off, fourth pass*, *Top rebuild and sign-off, third pass*, *Top route and sign-off, second pass*, *Top clock tree and routing*, *Flat timing and clock figures across the hierarchy*, *Mutant
 survivors*, *Lane trial placement*, *Lane clock tree and routing*, *Channel
 count from the first synthesis*, *Top trial placement and global route*,
 *Own checks on bad inputs*. The lane's WNS after routing is the one timed at
 global route; its DRC figure is the detailed router's own count. The lane's final
 figures are sign-off's (extracted parasitics, all corners); the top's are the
-finishing stage's, with extracted parasitics.
+finishing stage's, with extracted parasitics, except the fifth pass's, which
+are sign-off's.
 ``signoff.csv`` holds the figures that sign-off recorded for the lane.
 Pictures: ``ilkn_lane_routed.png`` (routed lane), ``ilkn_tx_routed.png``
-(routed top, fourth pass), ``ilkn_lane_place.png``
+(routed top, fifth pass), ``ilkn_lane_place.png``
 (lane at placement), ``ilkn_tx_cts.png`` and ``ilkn_tx_cts_congestion.png``
 (top after its clock tree and global route), ``ilkn_tx_place.png`` and
 ``ilkn_tx_congestion.png`` (top trial after global route),

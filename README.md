@@ -15,22 +15,19 @@ register rank.
 The design is **not signed off**. The lane is signed off: `signoff run` of
 every check gives SIGNOFF PASS on the lane built from a clean state to GDS
 (run record: *Top rebuild and sign-off, third pass*, which rebuilt it). The
-top's fourth pass was built to GDS with the lanes' views and a setup ECO on
-its routed database, and its full `signoff run` (run record: *Top route and
-sign-off, fourth pass*) ends SIGNOFF FAIL. Its routing check finds about
-49,000 markers, most of them M2 minimum area, because the setup ECO stage
-extracted parasitics before it wrote its database, which drops the detailed
-router's patches; the stage must write the database first, and has not been
-rebuilt so. Its other misses are DRC markers of
-seven rules in the top cell (most of them M1-to-M2 via enclosure and M7
-widths) and five M2 shapes missing from the GDS, which the LVS trace fails
-on too, a VSS drop of 11.7% in the bottom row against 2% (VDD 0.92%), pin
-slew at 65 pins at SS, and shift-mode hold at FF on 6 input endpoints
-(-8.1 ps). Its other failures were pending rows of the second pass that
-the fourth pass no longer fails (the rtl check, functional and pass-through
-hold, output timing, clock slew, the M6 width rule, the SRAM row's drop).
-Runs of those checks alone with the rows replaced are in the same record.
-The top and the block as a whole are open.
+top's fifth pass was rebuilt from its grid stage to GDS with the fixes that
+the fourth pass's full sign-off run called for (run record: *Top route and
+sign-off, fifth pass*). No full `signoff run` has been made on it; the checks
+that the fourth pass missed were run alone on it, each into an output folder
+of its own. Its routing, drc and lvs checks find no judged marker now (the fourth
+pass's ECO stage had dropped the detailed router's patches, and its grid
+drew M7 pads of a barred width). Its IR check passes (VSS 1.83%, VDD
+0.84%; 11.7% VSS in the fourth pass) and so does its clocks check. Its
+misses are hold by up to 7.8 ps on one to two endpoints in each mode and
+corner, and pin slew at 95 pins at SS. Flat timing across the hierarchy misses shift-mode hold on the
+pass-through inputs (-59.1 ps at SS), one lane 3 scan input's functional
+setup (-22.8 ps) and the top's clk_div4 skew (88.5 ps against 80). The top
+and the block as a whole are open.
 The specification is in doc/ (*Specification*, *Interface specification*,
 *Integration notes*, *Design review*) and the run records are in runs/.
 
@@ -43,7 +40,7 @@ from a report, a review or a failing test.
 
 "Run" names the bench run, the record in runs/ or the check that gave the
 figure; the records say which commit each run used. The top's figures are
-those of its fourth pass, built with commit 9d573a2.
+those of its fifth pass, built with commit e039e75, unless a row says otherwise.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -53,40 +50,41 @@ those of its fourth pass, built with commit 9d573a2.
 | Dividers in phase after alignment | all five | 50 passed, 0 failed | `checks/four_state.sh` |
 | Forwarded clock phases at reset | never short | shortest cl_clk phase 1,882 ps, s_axil_aclk 941 ps | `checks/four_state.sh` |
 | Lane sign-off | SIGNOFF PASS | PASS, 27 checks | lane build to GDS and its sign-off run; repeated with the same figures in the top rebuild, third pass |
-| Top sign-off | SIGNOFF PASS | FAIL: 21 checks pass; routing, drc, lvs, ir, slack and electrical miss, each on a pending row now; rtl and clocks failed only on the second pass's rows, and alone with the rows replaced rtl passes | top route and sign-off, fourth pass |
+| Top sign-off | SIGNOFF PASS | no full run on the fifth pass. Its routing, drc and lvs checks find no judged marker; ir and clocks pass; slack and electrical miss, each on a pending row. The fourth pass's full run: FAIL, 21 checks passed | top route and sign-off, fifth pass; fourth pass for the full run |
 | Setup, lane, every corner and mode | no negative slack | +192 ps (func, SS) | lane sign-off run |
 | Hold, lane, every corner and mode | no negative slack | +8.7 ps (func, SS), +9.5 ps (shift, FF) | lane sign-off run |
-| Setup, top | no negative slack | +42.0 ps (func, SS) after the setup ECO; flat timing met every setup path | top route and sign-off, fourth pass; flat timing |
-| Hold, top | no negative slack | functional +4.1 ps (SS); shift -8.1 ps at FF on 6 cl_xoff input endpoints, flat -20.0 ps on 187 | top route and sign-off, fourth pass; flat timing |
+| Setup, top | no negative slack | +29.5 ps (func, SS) after the setup ECO, met at every corner in both modes; flat timing -22.8 ps at the lane 3 scan input from scan_in[12] (func, SS) | top route and sign-off, fifth pass; flat timing |
+| Hold, top | no negative slack | functional -7.7 ps (SS), -0.8 ps (TT), -1.3 ps (FF) on one scan input each; shift -4.9 to -7.8 ps on 2 pass_in endpoints; flat -59.1 ps on 556 shift endpoints (SS) | top route and sign-off, fifth pass; flat timing |
 | Insertion, lane 350 / 420 ps | at most | 318.6 ps core_clk, 335.5 and 330.6 ps divided (max, SS) | lane build to GDS |
-| Insertion, block 595 / 714 ps | at most | met through the hierarchy at SS: core_clk 582.0 ps, clk_div2 598.6 ps, clk_div4 599.1 ps max | flat timing, fourth pass |
-| Skew in a domain, 80 ps (lane), 100 ps through the hierarchy | at most | lane 14, 16 and 26 ps; top core_clk 42.0, clk_div2 11.3, clk_div4 71.8 ps; through the hierarchy core_clk 61.8, clk_div2 100.9, clk_div4 71.8 ps (SS) | lane build to GDS; flat timing, fourth pass |
-| Crossing skew, 80 ps in a lane, 100 ps top to lane | at most | met at every crossing; top clk_div4 to clk_div2 66.6 ps, top to lane 53.6 ps at most (SS) | flat timing, fourth pass |
+| Insertion, block 595 / 714 ps | at most | met through the hierarchy at SS: core_clk 588.7 ps, clk_div2 605.3 ps, clk_div4 626.8 ps max | flat timing, fifth pass |
+| Skew in a domain, 80 ps (lane), 100 ps through the hierarchy | at most | lane 14, 16 and 26 ps; top core_clk 39.6, clk_div2 16.5, clk_div4 88.5 ps (misses); through the hierarchy core_clk 60.7, clk_div2 96.9, clk_div4 88.5 ps (SS) | lane build to GDS; flat timing, fifth pass |
+| Crossing skew, 80 ps in a lane, 100 ps top to lane | at most | met at every crossing; top clk_div4 to clk_div2 60.1 ps, top to lane 49.1 ps at most (SS) | flat timing, fifth pass |
 | SLVT share | at most 35% of cells | 0% at both levels | `checks/cell_share.tcl` |
-| Static IR drop | 1% lane, 2% top, 3% together | lane 0.27% (VDD), 0.24% (VSS); top 0.92% (VDD) and 11.73% (VSS), worst in the bottom row below the lanes; together 1.19% and 11.98% | lane sign-off run; top route and sign-off, fourth pass; `checks/ir_sum.py` |
+| Static IR drop | 1% lane, 2% top, 3% together | lane 0.27% (VDD), 0.24% (VSS); top 0.84% (VDD) and 1.83% (VSS); together 1.11% and 2.07% | lane sign-off run; top route and sign-off, fifth pass; `checks/ir_sum.py` |
 | Channels between lanes | at most 12 um | 6.264 um | `checks/channels.tcl` |
-| Utilization | 52% lane, 54% top at the start | lane 52.0%; top 55.7% routed (fourth pass) | `checks/utilization.tcl` |
-| Macro keep-out | no cell within 1.08 um of a macro | the lane has no macro; top 0 cells, routed (fourth pass) | `checks/floorplan_check.tcl` |
-| Top strip tracks | no global route overflow | 0 overflow, worst cut 71.5% of M4 and 60.1% of M6 tracks, with a 10% reserve on M4 to M7 | top route and sign-off, fourth pass |
+| Utilization | 52% lane, 54% top at the start | lane 52.0%; top 55.8% routed (fifth pass) | `checks/utilization.tcl` |
+| Macro keep-out | no cell within 1.08 um of a macro | the lane has no macro; top 0 cells, routed (fifth pass) | `checks/floorplan_check.tcl` |
+| Top strip tracks | no global route overflow | 0 overflow, worst cut 71.6% of M4 and 62.9% of M6 tracks, with a 10% reserve on M4 to M7 | top route and sign-off, fifth pass |
 | Scan chains | 20 chains, every flop without an asynchronous clear | lane 4 chains of 2,634 flops, top 20 chains of 15,384, all shift | `checks/scan_shift.sh` |
 | Cells, synthesis | at most 1.5 x 48,000 lane, 1.5 x 32,000 top | 32,829 lane, 37,334 top | lane and top synthesis, third pass |
 | Coverage | 90% of lines and branches | lane 100% / 99.4%, top 100% / 99.7% | `signoff run --only coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | lane 27 and 18, top 29 and 16 | *Mutant survivors* |
 
-Open at the top, from its sign-off run and flat timing of the fourth pass:
-the routing markers left by the dropped router patches,
-the VSS drop of 11.7% in the bottom row between the die's south edge and
-the lanes (VDD drops 0.92%), DRC markers of seven rules in the top cell and
-five M2 shapes that the GDS lacks (which also fails the LVS trace),
-pin slew at 65 pins at SS, shift-mode hold at FF on 6 cl_xoff
-input endpoints (-8.1 ps; flat timing -20.0 ps on 187), one shift-mode
-register input that flat timing counts as unconstrained, and the clk_div2
-skew through the hierarchy (100.9 ps against 100 ps). Every lane boundary
-path, every other clock target and every crossing pass in flat timing. Each
-open item stands in `signoff/pending` with its figure. The second pass's
-misses in the rtl check, functional and pass-through hold, output timing,
-clock slew at the lane port registers, the SRAM row's IR drop and the M6
-width rule are gone.
+Open at the top, from the fifth pass's runs of single checks and its flat
+timing: hold by up to 7.8 ps (functional, one scan input at each corner;
+shift mode, two pass-through inputs), pin slew at 95 pins at SS (76 of them
+in the framer), the top's clk_div4 skew (88.5 ps against 80 ps),
+shift-mode hold across the hierarchy on the pass-through inputs (flat
+timing, -59.1 ps at SS over 556 endpoints), the lane 3 scan input's
+functional setup across the hierarchy (-22.8 ps), and one shift-mode
+register input that flat timing counts as unconstrained. No full sign-off
+run has been made on the fifth pass, so the checks that were not run again
+stand as the fourth pass's full run left them. The grid also has two 0.2 um
+M8 straps 40 nm apart along the bottom strip, which the kit deck's M8.S.6
+and M8.S.8 mark and sign-off counts among the rules that stock blocks break
+(not judged). Each open item stands in `signoff/pending` with its figure.
+The fourth pass's routing, DRC and LVS misses, its cl_xoff hold miss and its
+clk_div2 skew through the hierarchy are gone.
 
 ## Tools
 
