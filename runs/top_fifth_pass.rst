@@ -2,7 +2,7 @@ Top route and sign-off, fifth pass
 ==================================
 
 The top was rebuilt from its grid stage with the fixes that the fourth
-pass's sign-off run called for (commits 3740620 and e039e75), on the third pass's synthesis and floorplan and the lane views
+pass's sign-off run called for (commits 085750a and e039e75), on the third pass's synthesis and floorplan and the lane views
 of that pass. The RTL is that of commit 0165cfb. Every stage ran on fourteen
 threads. The lane was not rebuilt; its sign-off run of the third pass
 stands.
