@@ -118,8 +118,17 @@ standard cell area placed, taps aside.
      - 0
      - 0 judged markers in 185 of 924 windows, 0 in the routing check; 0 (detailed router)
      - 6,979
+   * - Clean rebuild and full sign-off, fifth pass
+     - both
+     - GDS at both levels; lane SIGNOFF PASS, top SIGNOFF OPEN
+     - +29.5 ps
+     - 0
+     - -7.7 ps (SS), -1.3 ps (FF), -7.8 ps (shift, FF)
+     - 0
+     - 0 judged markers in 185 of 924 windows, 0 in the routing check; 0 (detailed router)
+     - 6,979
 
-Records: *Lane build to GDS and its sign-off run*, *Top route and sign-off,
+Records: *Clean rebuild and full sign-off, fifth pass*, *Lane build to GDS and its sign-off run*, *Top route and sign-off,
 fifth pass*, *Top route and sign-off, fourth pass*, *Top rebuild and sign-off, third pass*, *Top route and sign-off, second pass*, *Top clock tree and routing*, *Flat timing and clock figures across the hierarchy*, *Mutant
 survivors*, *Lane trial placement*, *Lane clock tree and routing*, *Channel
 count from the first synthesis*, *Top trial placement and global route*,

@@ -12,19 +12,14 @@ register rank.
 
 ![ilkn_tx routed, the four lanes along the south edge](runs/ilkn_tx_routed.png)
 
-The design is **not signed off**. The lane is signed off: `signoff run` of
-every check gives SIGNOFF PASS on the lane built from a clean state to GDS
-(run record: *Top rebuild and sign-off, third pass*, which rebuilt it). The
-top's fifth pass was rebuilt from its grid stage to GDS with the fixes that
-the fourth pass's full sign-off run called for (run record: *Top route and
-sign-off, fifth pass*). No full `signoff run` has been made on it; the checks
-that the fourth pass missed were run alone on it, each into an output folder
-of its own. Its routing, drc and lvs checks find no judged marker now (the fourth
-pass's ECO stage had dropped the detailed router's patches, and its grid
-drew M7 pads of a barred width). Its IR check passes (VSS 1.83%, VDD
-0.84%; 11.7% VSS in the fourth pass) and so does its clocks check. Its
-misses are hold by up to 7.8 ps on one to two endpoints in each mode and
-corner, and pin slew at 95 pins at SS. Flat timing across the hierarchy misses shift-mode hold on the
+The design is **not signed off**. Both levels were rebuilt from an empty
+build folder to GDS and signed off with every check (run record: *Clean
+rebuild and full sign-off, fifth pass*). The lane gives SIGNOFF PASS. The
+top, in its fifth pass, gives SIGNOFF OPEN with 27 checks passed and two
+open: slack, where hold misses by up to 7.8 ps on one to two endpoints in
+each mode and corner, and electrical, with pin slew over the limit at 95
+pins at SS. Its routing, drc, lvs, ir (VSS 1.83%, VDD 0.84%) and clocks
+checks pass. Flat timing across the hierarchy misses shift-mode hold on the
 pass-through inputs (-59.1 ps at SS), one lane 3 scan input's functional
 setup (-22.8 ps) and the top's clk_div4 skew (88.5 ps against 80). The top
 and the block as a whole are open.
@@ -50,7 +45,7 @@ those of its fifth pass, built with commit e039e75, unless a row says otherwise.
 | Dividers in phase after alignment | all five | 50 passed, 0 failed | `checks/four_state.sh` |
 | Forwarded clock phases at reset | never short | shortest cl_clk phase 1,882 ps, s_axil_aclk 941 ps | `checks/four_state.sh` |
 | Lane sign-off | SIGNOFF PASS | PASS, 27 checks | lane build to GDS and its sign-off run; repeated with the same figures in the top rebuild, third pass |
-| Top sign-off | SIGNOFF PASS | no full run on the fifth pass. Its routing, drc and lvs checks find no judged marker; ir and clocks pass; slack and electrical miss, each on a pending row. The fourth pass's full run: FAIL, 21 checks passed | top route and sign-off, fifth pass; fourth pass for the full run |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 27 checks passed; slack and electrical miss, each on a pending row | clean rebuild and full sign-off, fifth pass |
 | Setup, lane, every corner and mode | no negative slack | +192 ps (func, SS) | lane sign-off run |
 | Hold, lane, every corner and mode | no negative slack | +8.7 ps (func, SS), +9.5 ps (shift, FF) | lane sign-off run |
 | Setup, top | no negative slack | +29.5 ps (func, SS) after the setup ECO, met at every corner in both modes; flat timing -22.8 ps at the lane 3 scan input from scan_in[12] (func, SS) | top route and sign-off, fifth pass; flat timing |
@@ -70,17 +65,16 @@ those of its fifth pass, built with commit e039e75, unless a row says otherwise.
 | Coverage | 90% of lines and branches | lane 100% / 99.4%, top 100% / 99.7% | `signoff run --only coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | lane 27 and 18, top 29 and 16 | *Mutant survivors* |
 
-Open at the top, from the fifth pass's runs of single checks and its flat
+Open at the top, from the fifth pass's full sign-off run and its flat
 timing: hold by up to 7.8 ps (functional, one scan input at each corner;
 shift mode, two pass-through inputs), pin slew at 95 pins at SS (76 of them
 in the framer), the top's clk_div4 skew (88.5 ps against 80 ps),
 shift-mode hold across the hierarchy on the pass-through inputs (flat
 timing, -59.1 ps at SS over 556 endpoints), the lane 3 scan input's
 functional setup across the hierarchy (-22.8 ps), and one shift-mode
-register input that flat timing counts as unconstrained. No full sign-off
-run has been made on the fifth pass, so the checks that were not run again
-stand as the fourth pass's full run left them. The grid also has two 0.2 um
-M8 straps 40 nm apart along the bottom strip, which the kit deck's M8.S.6
+register input that flat timing counts as unconstrained. The grid also has two 0.2 um
+M8 straps 40 nm apart along the bottom strip, drawn by the grid
+generator's channel repair, which the kit deck's M8.S.6
 and M8.S.8 mark and sign-off counts among the rules that stock blocks break
 (not judged). Each open item stands in `signoff/pending` with its figure.
 The fourth pass's routing, DRC and LVS misses, its cl_xoff hold miss and its
