@@ -22,7 +22,14 @@ add_pdn_stripe -grid top -layer M5 -width 0.216 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.525 -pitch 6.25 -offset 4.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.525 -pitch 6.25 -offset 4.0
 
+# bottom strip
+# the M5 straps under the lanes end at the lanes' keep-out and meet no M8 strap. Left so, the grid generator's
+# channel repair joined them with a 0.2 um VDD and VSS M8 pair 40 nm apart, which breaks the deck's M8 spacing
+# for long edges (1 um). One M6 strap of each rail along the strip joins those stubs instead, and reaches the
+# M8 grid through the M5 straps in the channels between the lanes.
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.16 -pitch 50 -offset 0.25 -number_of_straps 1
 add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M5 M6} -cut_pitch {0.08 0.08}
 add_pdn_connect -grid top -layers {M2 M5}
 # the V6 cuts of these stacks need 45 nm of spacing, more than the technology LEF asks, and seven rows of cuts
 # keep each stack's M6 pad under the 640 nm maximum width of M6 (M6.W.2), which the 20 rows under a 1.6 um
