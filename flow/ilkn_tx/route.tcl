@@ -125,6 +125,7 @@ for {set round 1} {$round <= 2} {incr round} {
 # wide nets, which this estimate had put under 0.256 ns. A 40% margin was tried in the fifth pass: it repaired 962
 # nets with 1,467 buffers, against 128 and 178 at 20%, and left clk_div2 18.1 ps short of setup and the client
 # outputs 47.5 ps short of hold at SS on this stage's own wires, so the margin stays at 20%.
+set_max_fanout 24 [current_design]
 unset_case_analysis [get_ports {scan_en scan_mode}]
 if {[catch {
   repair_design -slew_margin 20
