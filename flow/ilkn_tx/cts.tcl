@@ -68,6 +68,21 @@ foreach inst [$block getInsts] {
     place_inst -name [$inst getName] -location [list $rank_x $rank_y] -status PLACED
   }
 }
+
+# forwarded clock gates
+# each gate and the buffer of its port stand beside the port, since the client and the AXI master capture on
+# the forwarded edges. Placed by their enables near the reset sequencer, the fifth pass's cl_clk gate (an ICGx1)
+# drove 120 um of wire to its port's buffer, whose input then slewed 441 ps at SS.
+set core_box [$block getCoreArea]
+foreach {gate port} {u_clocking/u_cl_gate/u_cell cl_clk u_clocking/u_axi_gate/u_cell s_axil_aclk} {
+  set bterm [$block findBTerm $port]
+  set port_buffer [[[$bterm getNet] getFirstOutput] getInst]
+  set box [$bterm getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core_box xMin] + 2 * $micron), [$core_box xMax] - 4 * $micron)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core_box yMin] + 2 * $micron), [$core_box yMax] - 2 * $micron)}]
+  place_inst -name [$port_buffer getName] -location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]] -status PLACED
+  place_inst -name $gate -location [list [expr {$x / double($micron) - 1.0}] [expr {$y / double($micron) - 1.0}]] -status PLACED
+}
 detailed_placement
 check_placement
 
@@ -271,6 +286,7 @@ foreach {iterm net} $sram_clocks {
 estimate_parasitics -placement
 
 set sram_buffers 0
+set sram_buffer_names {}
 dict for {key place} $sram_parents {
   lassign $place parent pin_x pin_y
   set inst [$block findInst [lindex $key 0]]
@@ -283,14 +299,59 @@ dict for {key place} $sram_parents {
   if {![llength $loads]} {
     error "found no clock pin of [lindex $key 0] on $parent"
   }
-  insert_buffer -net $parent -load_pins $loads -buffer_cell BUFx12f_ASAP7_75t_L \
+  lappend sram_buffer_names [get_full_name [insert_buffer -net $parent -load_pins $loads -buffer_cell BUFx12f_ASAP7_75t_L \
     -location [list [expr {$pin_x / double($micron)}] [expr {$pin_y / double($micron)}]] \
-    -buffer_name sram_clock -net_name sram_clock_net
+    -buffer_name sram_clock -net_name sram_clock_net]]
   incr sram_buffers
 }
 puts "SRAM clock buffers: $sram_buffers"
 detailed_placement
 estimate_parasitics -placement
+
+# SRAM clocks ahead of the registers
+# every SRAM input needs about 50 ps of hold, and the fifth pass clocked the SRAMs up to 48 ps after the mean of
+# the clk_div4 registers at FF, SRAMs 4 and 5 latest: the 2,083 hold buffers on SRAM inputs were the largest group
+# of its functional hold repair, and those two SRAMs set the domain's 88.5 ps skew. Each SRAM buffer therefore
+# climbs its branch a buffer stage at a time toward 15 ps ahead of that mean, but no further than 70 ps before the
+# latest register, so that the domain keeps its 80 ps skew target.
+set div4_registers {}
+foreach pin [all_registers -clock_pins] {
+  set clocks [get_property $pin clocks]
+  if {[llength $clocks] == 1 && [get_name $clocks] eq "clk_div4"
+      && [get_property [get_cells -of_objects $pin] ref_name] ne "fakeregfile_128x64"} {
+    lappend div4_registers [list [get_property $pin arrival_max_rise] [get_full_name $pin]]
+  }
+}
+set div4_registers [lsort -real -index 0 $div4_registers]
+set div4_mean [expr {[tcl::mathop::+ {*}[lmap entry $div4_registers {lindex $entry 0}]] / [llength $div4_registers]}]
+set div4_latest [lindex $div4_registers end 0]
+puts "clk_div4 latest registers: [lrange $div4_registers end-4 end]"
+foreach name $sram_buffer_names {
+  set inst [sta::sta_to_db_inst [get_cells $name]]
+  set step 0
+  while {$step < 4} {
+    set arrival [get_property [get_pins $name/Y] arrival_max_rise]
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$arrival <= $div4_mean - 15.0 || $driver eq "NULL"
+        || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set lower [[$inst findITerm A] getNet]
+    set upper [[[$driver getInst] findITerm A] getNet]
+    [$inst findITerm A] disconnect
+    [$inst findITerm A] connect $upper
+    estimate_parasitics -placement
+    if {[get_property [get_pins $name/Y] arrival_max_rise] < $div4_latest - 70.0} {
+      [$inst findITerm A] disconnect
+      [$inst findITerm A] connect $lower
+      estimate_parasitics -placement
+      break
+    }
+    incr step
+  }
+  puts [format "%s: %d stages up, %.1f ps against the registers' mean of %.1f ps and latest of %.1f ps" $name $step \
+    [get_property [get_pins $name/Y] arrival_max_rise] $div4_mean $div4_latest]
+}
 report_clock_tree slow
 
 # divided roots
@@ -392,6 +453,32 @@ puts "delay buffers: lanes [llength $lane_chain], core_clk [llength $core_chain]
 puts [format "lane registers at %.1f ps" [lane_registers]]
 report_clock_tree slow
 
+# forwarded clock latency
+# the client and control inputs count from the forwarded clock as it leaves its port, which reaches no register.
+# With each gate beside its port, cl_clk left earlier than through the fifth pass's slow wire, and the tree stage's
+# hold repair then put 5,724 buffers on 820 client inputs at SS. Each gate's clock input therefore
+# takes a delay chain until its port is clocked no earlier than the mean of its domain's registers.
+foreach {gate port clock} {u_clocking/u_cl_gate/u_cell cl_clk clk_div4 u_clocking/u_axi_gate/u_cell s_axil_aclk clk_div2} {
+  set clock_pin [get_pins $gate/CLK]
+  set box [[sta::sta_to_db_pin $clock_pin] getBBox]
+  set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+  set chain 0
+  if {abs([get_property [sta::get_port_pin [get_ports $port]] arrival_max_rise]) > 1e6} {
+    error "$port has no clock arrival"
+  }
+  while {[get_property [sta::get_port_pin [get_ports $port]] arrival_max_rise] < [mean_insertion $clock]
+      && $chain < 20} {
+    set_dont_touch [insert_buffer -net [get_nets -of_objects $clock_pin] -load_pins $clock_pin -buffer_cell BUFx2_ASAP7_75t_L \
+      -location $location -buffer_name ${clock}_forward_delay -net_name ${clock}_forward_delay_net]
+    estimate_parasitics -placement
+    incr chain
+  }
+  puts [format "%s: %d delay buffers, port at %.1f ps, %s registers' mean %.1f ps" $port $chain \
+    [get_property [sta::get_port_pin [get_ports $port]] arrival_max_rise] $clock [mean_insertion $clock]]
+}
+detailed_placement
+estimate_parasitics -placement
+
 # the branch and delay buffers are plain cells to the repair commands, so they are held from here on. A held
 # cell is passed over by global_connect, so their supply pins are connected first.
 global_connect
@@ -416,6 +503,7 @@ foreach clock {core_clk clk_div2 clk_div4} {
 # as in the lane, the scan enable's case analysis is lifted so that repair_design reaches its tree. The
 # estimate judges a net's slew at its driver, so the wires that cross most of the strip, such as the lane
 # chains' scan inputs from the north-west corner, are buffered by length.
+set_max_fanout 24 [current_design]
 unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -slew_margin 20 -max_wire_length 250
 

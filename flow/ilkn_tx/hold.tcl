@@ -99,7 +99,9 @@ if {[info exists ::env(HOLD_BALANCE)]} {
   }
   # the chain is set in up to four rounds by as many buffers as the distance to the other registers takes, and
   # loses buffers where the rank is late, as it was at the slow corner once the chain had been set at the fast one.
-  # The rank aims 5 ps early, which favours the pass_in hold checks over the pass_out ones.
+  # The rank aims 15 ps early, which favours the pass_in hold checks over the pass_out ones. At 5 ps early, the
+  # fifth pass's routed sign-off run missed shift-mode hold by 4.9 to 7.8 ps on two pass_in inputs, whose D
+  # pins the SDFH's Liberty checks with no condition on SE, so that a functional input is timed in shift mode.
   # A buffer moved the rank by less than its own delay (10.8 ps for 17.2 ps at FF, the multiplexer's input slew
   # improving as well), so after the first round the step is what the last round's buffers did.
   set last_rank {}
@@ -115,7 +117,7 @@ if {[info exists ::env(HOLD_BALANCE)]} {
     } else {
       set step 18.0
     }
-    set change [expr {round(($others - 5.0 - $rank) / $step)}]
+    set change [expr {round(($others - 15.0 - $rank) / $step)}]
     set change [expr {max(min($change, 40), -[llength $chain])}]
     set last_rank $rank
     set last_change $change
