@@ -3,7 +3,7 @@ source flow/kit.tcl
 source flow/ilkn_tx/macros.tcl
 source flow/ilkn_lane/report.tcl
 
-read_db build/ilkn_tx/6_eco.odb
+read_db build/ilkn_tx/6_fix.odb
 set clock_tree_built 1
 read_sdc constraints/ilkn_tx.func.sdc
 set_propagated_clock [all_clocks]

@@ -1,4 +1,4 @@
-.PHONY: lane-views top-floorplan top-grid top-place top-cts top-route top-finish top-timing
+.PHONY: lane-views top-floorplan top-grid top-place top-cts top-route top-fix top-finish top-timing
 
 LANE_LIBS := $(foreach corner,slow typical fast,$(LANE)/views/ilkn_lane_$(corner).lib)
 TOP_VIEWS := $(LANE)/views/ilkn_lane.lef $(LANE)/views/ilkn_lane_slow.lib $(LANE)/views/ilkn_lane_fast.lib
@@ -11,6 +11,7 @@ top-grid: $(TOP)/3_grid.odb
 top-place: $(TOP)/4_place.odb
 top-cts: $(TOP)/5_cts.odb
 top-route: $(TOP)/6_route.odb
+top-fix: $(TOP)/6_fix.odb
 top-finish: $(TOP)/6_final.gds
 top-timing: $(TOP)/logs/6_timing_slow.log $(TOP)/logs/6_timing_fast.log
 
@@ -124,8 +125,29 @@ $(TOP)/6_eco.odb: $(TOP)/6_eco.inputs
 	$(call openroad_stage,flow/ilkn_tx/eco.tcl)
 	$(OPENROAD) -no_init -exit -threads $(NUM_CORES) flow/ilkn_tx/eco_apply.tcl 2>&1 | tee $(@D)/logs/6_eco_apply.log
 
+# hold and slew ECO on the routed wires: one session a mode and corner lists the hold endpoints under the
+# margin, the first of them extracting, and a last session inserts the buffers, repairs slew and routes the
+# changes
+FIX_LISTS := $(foreach mode,func shift,$(foreach corner,slow typical fast,$(TOP)/6_fix_$(mode)_$(corner).list))
+
+$(TOP)/6_fix.inputs: $(TOP)/6_eco.odb $(TOP_VIEWS) $(TOP_TCL) constraints/ilkn_tx.func.sdc constraints/ilkn_tx.shift.sdc \
+    flow/ilkn_tx/layers.tcl flow/ilkn_tx/fix_find.tcl flow/ilkn_tx/fix_apply.tcl FORCE
+	$(call hash_inputs)
+
+$(TOP)/6_fix.odb: $(TOP)/6_fix.inputs
+	rm -f $(TOP)/6_fix_*.list
+	FIX_EXTRACT=1 FIX_MODE=func FIX_CORNER=slow FIX_LIST=$(TOP)/6_fix_func_slow.list $(OPENROAD) -no_init -exit \
+	  -threads $(NUM_CORES) flow/ilkn_tx/fix_find.tcl 2>&1 | tee $(@D)/logs/6_fix_func_slow.log
+	for mode in func shift; do for corner in slow typical fast; do \
+	  if [ $$mode-$$corner != func-slow ]; then \
+	    FIX_MODE=$$mode FIX_CORNER=$$corner FIX_LIST=$(TOP)/6_fix_$${mode}_$$corner.list $(OPENROAD) -no_init -exit \
+	      -threads $(NUM_CORES) flow/ilkn_tx/fix_find.tcl > $(@D)/logs/6_fix_$${mode}_$$corner.log 2>&1 || exit 1; \
+	    grep "^hold endpoints" $(@D)/logs/6_fix_$${mode}_$$corner.log; \
+	  fi; done; done
+	$(OPENROAD) -no_init -exit -threads $(ROUTE_CORES) flow/ilkn_tx/fix_apply.tcl 2>&1 | tee $(@D)/logs/6_fix_apply.log
+
 # fill, stream with the lanes' GDS, and extraction
-$(TOP)/6_final.inputs: $(TOP)/6_eco.odb $(TOP_VIEWS) $(LANE)/6_final.gds $(TOP_REPORT) flow/ilkn_tx/finish.tcl FORCE
+$(TOP)/6_final.inputs: $(TOP)/6_fix.odb $(TOP_VIEWS) $(LANE)/6_final.gds $(TOP_REPORT) flow/ilkn_tx/finish.tcl FORCE
 	$(call hash_inputs)
 
 $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.gds $(TOP)/6_final.spef &: $(TOP)/6_final.inputs
@@ -134,3 +156,11 @@ $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.gds $(TOP)/6_final.spef &: 
 # extracted timing, one corner a session
 $(TOP)/logs/6_timing_%.log: $(TOP)/6_final.odb $(TOP)/6_final.spef $(TOP_REPORT) flow/ilkn_tx/timing.tcl
 	TIMING_CORNER=$* $(OPENROAD) -no_init -exit -threads $(NUM_CORES) flow/ilkn_tx/timing.tcl 2>&1 | tee $@
+
+# the README's picture of the regions, from the clock tree stage, where the clocking cells stand at the root
+.PHONY: top-regions
+top-regions: $(TOP)/5_cts.odb flow/ilkn_tx/regions.tcl
+	@mkdir -p build/regions
+	REGIONS_DATABASE=$(TOP)/5_cts.odb REGIONS_IMAGE=build/regions/ilkn_tx_regions.png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -exit -threads $(NUM_CORES) flow/ilkn_tx/regions.tcl
+	cp build/regions/ilkn_tx_regions.png runs/ilkn_tx_regions.png

@@ -1,0 +1,43 @@
+# hold and slew ECO on the routed database, first sessions: one corner and one mode a session, each writing the
+# endpoints whose hold slack is under the margin to a list of its own. Extraction drops the detailed router's
+# patches from the wires in memory, so only the first session extracts, nothing here writes a database, and
+# fix_apply.tcl edits the routed database as it was read.
+set corners [list $::env(FIX_CORNER)]
+set mode $::env(FIX_MODE)
+source flow/kit.tcl
+source flow/ilkn_tx/macros.tcl
+
+read_db build/ilkn_tx/6_eco.odb
+set clock_tree_built 1
+read_sdc constraints/ilkn_tx.$mode.sdc
+set_propagated_clock [all_clocks]
+
+if {[info exists ::env(FIX_EXTRACT)]} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef build/ilkn_tx/6_fix.spef
+}
+read_spef build/ilkn_tx/6_fix.spef
+
+# endpoints under the margin
+# the finishing stage's extraction has matched sign-off's slack to the tenth of a picosecond in the fifth pass,
+# so a small margin serves
+set margin 5.0
+set list [open $::env(FIX_LIST) w]
+puts $list "# hold endpoints under $margin ps, $mode mode, $::env(FIX_CORNER) corner (flow/ilkn_tx/fix_find.tcl):\
+  pin, hold slack and setup slack in ps"
+set count 0
+foreach path [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max $margin] {
+  set pin [get_property $path endpoint]
+  if {[get_property $pin is_port]} {
+    puts "port [get_full_name $pin] at [format %.1f [get_property $path slack]] ps is left to the port budget"
+    continue
+  }
+  set setup [get_property [lindex [find_timing_paths -to $pin -path_delay max -group_path_count 1] 0] slack]
+  puts $list [format "%s %.1f %.1f" [get_full_name $pin] [get_property $path slack] $setup]
+  incr count
+}
+close $list
+puts "hold endpoints under $margin ps, $mode mode, $::env(FIX_CORNER) corner: $count"
+report_checks -path_delay min -group_path_count 3 -format end
+report_check_types -max_slew -max_capacitance -max_fanout -violators
