@@ -62,8 +62,17 @@ set lanes [lsort [lmap cell [get_cells -filter "ref_name == ilkn_lane" *] {get_f
 report [expr {[llength $lanes] == 4}] "[llength $lanes] lane copies of 4: $lanes"
 
 # constraints
+# the top's constraints as its sign-off run read them, with the reference pins that it chose for the port
+# budgets. Read afresh here, the SDC would choose them at the mean over the lanes' registers as well, which the
+# top never sees, since there the lanes are macros. In shift mode that moved the reference of the pass-through
+# inputs later, and the fifth pass's flat run found 556 hold misses at those inputs where the top's own run found 2.
 set clock_tree_built 1
-read_sdc constraints/ilkn_tx.$mode.sdc
+set top_sdc $::env(TOP_RUN)/timing/$mode/$extraction/effective.sdc
+report [file exists $top_sdc] "input $top_sdc"
+if {![file exists $top_sdc]} {
+  finish
+}
+read_sdc $top_sdc
 
 # lane dividers
 # the lane's own constraints create these clocks, so the flat session makes them again on each copy
