@@ -7,16 +7,21 @@ instances, one per port. Each instance faces the traffic manager on its north
 edge, the control processor's AXI4-Lite master on its east edge and the SerDes
 of its four lanes on its south edge. A 1,056-bit bus from the Ethernet MAC on
 the west to the packet buffer on the east crosses it through one register
-rank. The outline is about 2:1 and is fixed from the measured areas at RTL
-freeze. The derivation is given in *Specification*, section Floorplan, and the
-port formats in *Interface specification*.
+rank. The die is 416.232 x 217.620 um (90,580 um2, 1.91:1), fixed from the
+measured areas at RTL freeze. The derivation is given in *Specification*,
+section Floorplan, and the port formats, registers and reset behaviour in
+*Interface specification*.
+
+The block is not signed off. Its open items are listed at the end of these
+notes, as they stand after the clean rebuild and full sign-off run of the
+fifth pass.
 
 Clocks
 ------
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 8 30 14 34
+   :widths: 14 8 24 14 40
 
    * - Clock
      - Dir
@@ -27,12 +32,8 @@ Clocks
      - in
      - Port PLL, lane rate / 50
      - 1.0625 GHz
-     - The clock on which the SerDes takes the PMA words. It must run
-       whenever ``rst_n`` is low or the block is in use. The PMA output delay
-       counts from the mean arrival of ``core_clk`` at the block's own
-       registers, so the SerDes must take the words on a clock that arrives
-       at that time (about 0.6 ns after the port at SS in the current
-       layout).
+     - Must run whenever ``rst_n`` is low or the block is in use. The SerDes
+       takes the PMA words on the same clock, with the arrival given below.
    * - ``pass_clk``
      - in
      - Ethernet MAC
@@ -55,31 +56,83 @@ Clocks
      - clk_div2 of the block. The master's interface registers run on it.
 
 The setup uncertainty of 3% of each period includes the allowance for the
-source's jitter. The block divides ``core_clk`` in the top and again in each
-lane. A single alignment pulse after reset puts all five in
-the same phase, so each divided edge falls on a ``core_clk`` edge.
+source's jitter, and the hold uncertainty is 8 ps. The block divides
+``core_clk`` in the top and again in each lane, and a single alignment pulse
+after reset puts all five dividers in the same phase, so each divided edge
+falls on a ``core_clk`` edge.
+
+Arrival that the port budgets count from
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The budgets of *Specification*, section Port budgets, count from the mean
+arrival of each port's clock at the block's own registers, not from the clock
+port. The constraints pick the register nearest that mean with the sign-off
+command's clock arrival procedure (``at_mean_arrival``) and time every port
+against it.
+
+For ``core_clk`` this is the mean arrival at the top's registers. The clock
+tree balances the top's registers and the lanes' to one time at SS, capped at
+580 ps after the ``core_clk`` port, 15 ps under the block's insertion target of
+595 ps, so that the lanes' registers stay inside that target. The mean after
+extraction is not in any run record. Flat timing of the fifth pass
+(``checks/flat_timing.sh``) gives 588.7 ps as the latest ``core_clk`` register
+arrival through the hierarchy at SS. For ``pass_clk`` the mean is taken over
+the rank's registers, and it was not recorded either.
+
+PMA outputs and the SerDes clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The PMA outputs have no forwarded clock. Their output delay of 330 ps counts
+from the mean ``core_clk`` arrival at the top's registers, as above. The SerDes
+must therefore capture ``pma_l0_data`` to ``pma_l3_data`` on a clock that
+arrives at its capture registers at that mean, at every corner. The chip's
+clock tree treats the block's ``core_clk`` pin as a sink with that insertion
+delay and balances the SerDes clock to it. The 330 ps cover the wire from the
+block's pin and the SerDes's own setup time. The minimum output delay
+is 0, so the SerDes may need no hold time beyond a clock that arrives at that
+mean. A SerDes clock that arrives earlier or later than the mean takes the
+difference out of one of these two margins.
+
+This is an integration assumption, which no SerDes agreement confirms yet,
+and the chip's timing must hold it. It is not a miss of the block. Under it, the
+slack check of the fifth pass met output setup and output hold at every PMA
+output in both modes and at every corner, with extracted parasitics (run
+record: *Clean rebuild and full sign-off, fifth pass*).
 
 Forwarded clocks
 ~~~~~~~~~~~~~~~~
 
 ``cl_clk`` and ``s_axil_aclk`` leave the top divider through glitch-free clock
-gates. The client and control ports are timed against these clocks as they
-leave the block, with 1,880 ps and 1,035 ps for the neighbour on each side of
-a path (see *Specification*, section Port budgets). A neighbour's
-interface registers must therefore be clocked from the forwarded clock, not
-from another copy of ``core_clk``.
+gates. Their phases follow the divider phase of *Interface specification*,
+section Phases. ``cl_clk`` is high in phases 0 and 1, ``s_axil_aclk`` in phases
+0 and 2, and both rise on the ``core_clk`` edge that starts phase 0, so every
+rising edge of ``cl_clk`` comes from the same ``core_clk`` edge as a rising
+edge of ``s_axil_aclk``. The block times no path between the two forwarded
+clocks, or between either of them and ``core_clk``, at its ports. A neighbour
+must clock its interface registers from the forwarded clock and must not rely
+on the phase of one forwarded clock against another clock at its registers.
 
-Both forwarded clocks stop low while the core_clk family is in reset and
-restart after the dividers have been aligned. They show no pulse shorter
-than half a period, at the stop or at the restart. Logic clocked by them must
-tolerate a stopped clock. In scan mode the gates are held open and both
-forwarded clocks carry ``scan_clk``. The shift-mode constraints declare them
-as generated clocks of ``scan_clk`` on their ports, as the functional ones do
-of the divided clocks, so a tester takes them as clocks; they are not data
-outputs timed against ``scan_clk``.
+The client and control ports are timed against the forwarded clock as it
+leaves the block, since the forwarded clock reaches no register inside. The
+neighbour's share of each path is 1,880 ps on the client interface and
+1,035 ps on the control port, and it covers the wires, the neighbour's own
+clock insertion from the block's pin and its register timing.
 
-Resets
-------
+Both forwarded clocks stop low at the third ``core_clk`` edge after ``rst_n``
+falls and restart after the dividers have been aligned (``s_axil_aclk`` at
+cycle L + 7, ``cl_clk`` at L + 9, see Resets and start-up). They show no pulse
+shorter than half a period, at the stop or at the restart. The four-state
+simulation (``checks/four_state.sh``) measures the shortest phase as 1,882 ps
+on ``cl_clk`` and 941 ps on ``s_axil_aclk``. Logic clocked by them must
+tolerate a stopped clock.
+
+In scan mode the gates are held open and both forwarded clocks carry
+``scan_clk``. The shift-mode constraints declare them as generated clocks of
+``scan_clk`` on their ports, so a tester takes them as clocks and not as data
+outputs.
+
+Resets and start-up
+-------------------
 
 .. list-table::
    :header-rows: 1
@@ -100,10 +153,13 @@ Resets
 The two resets are independent and may be applied in any order. A reset of one
 leaves the other's logic running. ``core_clk`` must run while ``rst_n`` is low,
 because the forwarded clock gates, the lane resets and the reset sequence are
-core_clk registers. No outside sequencing is needed after the release.
+``core_clk`` registers, and ``pass_clk`` must run for ``pass_rst_n`` to be
+released. Every assertion of ``rst_n`` runs the whole sequence below after the
+release. No outside sequencing is needed.
 
-Counted from cycle L, in which the top divider loads, about fifteen
-``core_clk`` cycles after ``rst_n`` rises, the block comes up as follows.
+Cycle L is the ``core_clk`` cycle in which the top divider loads. It follows the
+fifteenth ``core_clk`` edge that sees ``rst_n`` high, or the sixteenth if the
+first synchroniser stage resolves late. The block then comes up as follows.
 
 .. list-table::
    :header-rows: 1
@@ -111,6 +167,8 @@ Counted from cycle L, in which the top divider loads, about fifteen
 
    * - Cycle
      - Event
+   * - L + 1
+     - All five dividers in phase 0.
    * - L + 7
      - First rising edge of ``s_axil_aclk``.
    * - L + 9
@@ -119,15 +177,17 @@ Counted from cycle L, in which the top divider loads, about fifteen
      - First ``cl_clk`` edge at which ``cl_ready`` is high. Every channel
        holds its full credit.
    * - L + 39
-     - ``s_axil_aresetn`` rises.
+     - ``s_axil_aresetn`` rises, after 16 full cycles of the restarted
+       ``s_axil_aclk``.
    * - L + 284
      - First codeword, with an alignment marker, on all four PMA ports.
 
-In scan mode the reset synchronisers pass ``rst_n`` and ``pass_rst_n``
-straight through, so the tester drives both directly.
+The intermediate steps are listed in *Interface specification*, section Reset
+sequence. In scan mode the reset synchronisers pass ``rst_n`` and
+``pass_rst_n`` straight through, so the tester drives both directly.
 
 What the neighbours see at reset
---------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -160,6 +220,100 @@ What the neighbours see at reset
      - ``pass_out[1055]`` follows ``pass_in[1055]`` from the third
        ``pass_clk`` edge after ``pass_rst_n`` rises.
 
+Power
+-----
+
+The block has one supply, VDD, and one ground, VSS, at 0.70 V nominal and
+0.63 V at the slow corner. Its supply pins are the M9 straps of its grid, which
+run north to south across the block. They are 1.6 um wide at a 6.25 um pitch
+for each rail, with each VDD strap 3.125 um from the VSS strap beside it.
+
+The block's IR analysis assumes a bump array of 50 um pitch for each rail, 8
+columns by 4 rows of each, with the VSS bumps 25 um from the VDD bumps in both
+directions. Counted from the die's south west corner, the VDD bumps are centred
+at x = 18.66 + 50i um and y = 25 + 50j um, and the VSS bumps at x = 43.66 + 50i
+um and y = 50 + 50j um (i from 0 to 7, j from 0 to 3). Each bump is taken as a
+16 um square pad that joins every M9 strap of its rail beneath it, two VDD or
+three VSS straps, and the analysis feeds those straps every 2 um across the
+pad. A package with smaller pads, fewer bumps or another offset must be
+analysed again.
+
+The current comes from the sign-off power check, at the typical corner in
+functional mode on the top testbench's workload run (all channels backlogged)
+with extracted parasitics. The check counts each SRAM at 1.2 mW, a figure
+assumed by the specification and not measured, and each lane at the 10.73 mW of
+the lane's own run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 16 42
+
+   * - Load
+     - Power
+     - Current, VDD and VSS each
+     - Run
+   * - Block, workload run
+     - 96.6 mW
+     - 138 mA
+     - *Clean rebuild and full sign-off, fifth pass* (``power_mw`` in
+       ``runs/signoff.csv``)
+   * - One lane, its steady run
+     - 10.73 mW
+     - 15.3 mA
+     - *Lane build to GDS and its sign-off run*
+
+The currents are the power over 0.70 V. Power at the slow and fast corners,
+peak current and current in shift mode were not measured.
+
+The static IR drop limit of 3% is shared as 1% inside a lane and 2% in the
+top's grid, because a lane's drop adds to the top's drop at the lane's pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 22 12 36
+
+   * - Level
+     - Rail
+     - Drop
+     - Limit
+     - Run
+   * - ilkn_lane
+     - VDD
+     - 0.27% (1.92 mV)
+     - 1%
+     - *Lane build to GDS and its sign-off run*
+   * - ilkn_lane
+     - VSS
+     - 0.24%
+     - 1%
+     - lane sign-off output, as read by ``checks/ir_sum.py`` in *Top route
+       and sign-off, second pass*
+   * - ilkn_tx
+     - VDD
+     - 0.84%
+     - 2%
+     - *Clean rebuild and full sign-off, fifth pass*
+   * - ilkn_tx
+     - VSS
+     - 1.83% (12.8 mV)
+     - 2%
+     - *Clean rebuild and full sign-off, fifth pass*
+   * - both, added
+     - VDD
+     - 1.11%
+     - 3%
+     - ``checks/ir_sum.py``, *Clean rebuild and full sign-off, fifth pass*
+   * - both, added
+     - VSS
+     - 2.07%
+     - 3%
+     - ``checks/ir_sum.py``, *Clean rebuild and full sign-off, fifth pass*
+
+The top's analysis spreads each lane's current over the lane by its abstract
+view rather than drawing it from the lane's own cells, which stays open as
+``top_ir_lane_current``. The drop of the chip's own grid and package above the
+block's M9 pins is not part of these figures.
+
 Pins
 ----
 
@@ -182,7 +336,7 @@ Pins
        to ``cl_data[0]`` at the east
      - M5
    * - north
-     - the other ``cl_*`` ports, above the centre of the block
+     - the other ``cl_*`` ports, above the pass-through rank at the centre
      - M5
    * - north
      - ``rst_n``, ``scan_*``, within 12 um of the north west corner
@@ -198,66 +352,199 @@ Pins
      - ``s_axil_*``, at the north east corner beside the control registers
      - M4 and M6
 
-The exact pin positions are those of the block's LEF. The block routes signals
-up to M7 and uses M7 only above the lanes. Its supply pins are the M9 straps of
-its grid, 1.6 um wide at a 6.25 um pitch for each rail. Its IR analysis
-assumes bumps at a 50 um pitch for each rail, VSS 25 um from VDD in both
-directions, each with a 16 um pad that joins every strap of its rail beneath
-it. A package with smaller pads or fewer bumps must be analysed again.
+The exact pin positions and the pin order are those of the block's LEF. The
+block routes signals up to M7 and uses M7 only above the lanes, and its grid
+takes M8 and M9. The block's timing assumed a BUFx4 driver on every input and
+a 5 fF load on every output (see Timing models).
+
+Scan
+----
+
+The block has 20 scan chains, each from ``scan_in[i]`` to ``scan_out[i]``, with
+15,384 scan flip-flops in all (run record: *Top route and sign-off, fifth
+pass*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - Chains
+     - Flip-flops
+     - Length
+   * - 0 to 15
+     - Chains 4i to 4i + 3 run through lane i, straight between the block's
+       ports
+     - 659, 659, 659 and 657 in each lane (run record: *Lane trial
+       placement*, the same in every later lane build)
+   * - 16 to 18
+     - The top's scan flip-flops outside the pass-through rank, ordered by
+       place after a first placement
+     - 1,265, 1,265 and 1,263
+   * - 19
+     - The pass-through rank's 1,055 data flip-flops, so that no shift path
+       joins the rank to the core clocks in functional mode
+     - 1,055
+
+The placement stage prints the lengths of chains 16 to 19 as above. No run
+record lists them one by one, but they follow from the RTL and from the fifth
+pass's total, of which the top holds 4,848. Flip-flops with an asynchronous
+clear are on no chain. These are the reset synchronisers, the rank's valid bit
+and the handshake flip-flops of the client, credit and AXI ports, and the lanes
+have none.
+
+The test clock is ``scan_clk`` at 100 MHz. In shift mode ``scan_mode`` and
+``scan_en`` are 1, a clock multiplexer at each clock root selects ``scan_clk``
+and each divider output is bypassed, so every flip-flop of both levels, the
+rank's included, shifts on ``scan_clk`` from one root. The scan ports are timed
+against the mean ``scan_clk`` arrival with 3,000 ps on each side. The chains
+have no lockup latches, since all of them shift on that one clock and the
+block's shift-mode hold is repaired by the flow. A chip-level chain that joins
+these ports to flip-flops on another clock needs its own lockup latch. Capture
+with ``scan_en`` low is not constrained and was not timed. A shift through all
+20 chains by ``checks/scan_shift.sh`` passes on the fifth pass's database.
 
 Hand-off views
 --------------
 
-The Makefile builds the views from the final routed database of each level.
+``make handoff`` writes the views of each level from its final routed
+database. The lane's are handed off as well, because the block holds four
+copies of it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 18 82
 
    * - View
      - Content
    * - GDS
      - The block with the four lanes merged.
    * - LEF
-     - Outline, pins and routing obstructions of the block.
+     - Outline, pins and obstructions. Every layer that the block uses is
+       blocked over the whole outline.
    * - Liberty
-     - Timing model of the block at the slow, typical and fast corners, in
-       functional mode.
+     - Timing model at the slow, typical and fast corners, in functional
+       mode.
    * - Netlist
-     - Verilog gate netlist of the top, and of the lane, which the top
-       instantiates four times.
+     - Verilog gate netlist, without tap and fill cells.
    * - SPEF
-     - Extracted parasitics of each level at each corner.
+     - Extracted parasitics, one file a corner. The kit has one set of
+       extraction rules, so the three files hold the same extraction.
    * - SDC
-     - ``constraints/ilkn_tx.func.sdc`` for the functional mode and
-       ``constraints/ilkn_tx.shift.sdc`` for scan shift.
+     - The functional and shift-mode constraints of *Specification*, written
+       out by the timer with every reference register of the port budgets
+       resolved to its clock pin, so that they read without the sign-off
+       command's procedure.
+   * - Pin table
+     - Every port with its edge, layer, centre, clock and port delays in
+       both modes, with the pin positions of the LEF.
+
+The views of the lane were written and checked in *Hand-off views and their
+checks*. At the time of that run the top's final database did not exist, so
+no view of the top has been written or checked yet.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each corner's model is written in a session of its own from the routed
+database and its extracted parasitics, because a model written with several
+corners loaded gives every view the slow corner's clock-to-output. Time one
+corner in each session, with that corner's model, as the block's own flow
+does.
+
+The models are written without ``set_driving_cell``, because the model writer
+would otherwise add the clock port's driver to every arc. Their input arcs
+therefore start at the block's pins, and the chip's timing must supply the real
+driver and wire of each input. The block's own sign-off assumed a BUFx4 driver
+on every input and a 5 fF load on every output, so a heavier load than that on
+an output is outside what was signed. The models cover the functional mode
+only. Shift-mode timing at chip level needs the netlist with SPEF and the
+shift-mode SDC.
+
+The model writer ignores ``set_timing_derate``, so the models' arcs are
+nominal and leave out the 5% that the block's own timing adds inside the
+block. On the lane's model this made every port read more slack than the full
+netlist with its SPEF: 19.6 to 24.5 ps more at the inputs and 5.7 to 16.2 ps
+more at the outputs at SS, and about half of that at FF (run record:
+*Hand-off views and their checks*). That run's model check failed on 508 port
+slacks at SS and 450 at FF against its margin of 10 ps. A chip's timing with
+the models must take back that optimism, for example by its own derate on the
+block's arcs, or time the block's ports with the netlist and SPEF. The top
+reads the same lane models, so its own timing at the lane pins is optimistic by
+about the same amounts.
+
+The clocks that the block makes inside (clk_div2 and clk_div4) have no pin in
+the models. The client and control ports are therefore timed at chip level
+against the forwarded clocks at the block's pins, with the budgets of
+*Specification*, section Port budgets, and the PMA and pass-through ports
+against the clock arrivals given under Clocks.
 
 The SRAMs are the kit's ``fakeregfile_128x64``, whose Liberty view is typical
-only. Timing is derated by 10% on it, and the figures that rest on it are
-estimates. A real memory in its place needs the block's timing to be run again.
+only. The block's own timing uses that view at every corner with a 10% derate,
+and every figure that rests on it is an estimate. The models, which ignore
+derates, carry the SRAM's typical timing without the 10%. The
+kit ships no working simulation model of the SRAM, so gate-level simulation
+needs the project's own (``rtl/fakeregfile_128x64.v``). A real memory in its
+place needs the block's timing, power and IR drop to be run again.
 
 Open items
 ----------
 
-The following are checked only by runs of the whole flow, and none of them is
-signed off yet. While an item is open it is listed in ``signoff/pending`` with
-its figure. Results are recorded in the README and in ``runs/``.
+The block is not signed off. Its last full sign-off run ended SIGNOFF OPEN with
+27 checks passed and two open, slack and electrical, and the lane's ended
+SIGNOFF PASS (run record: *Clean rebuild and full sign-off, fifth pass*). The
+items below are the current state, each with its row in ``signoff/pending``
+and the run record that gives its figure.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 22 48 30
 
-   * - Item
-     - Checked by
-   * - PMA output path against the mean core_clk arrival
-     - Timing of the top with the lane's views and extracted parasitics.
-   * - Lane pin paths at both levels
-     - Flat timing across the hierarchy.
-   * - Static IR drop of the top with each lane's power at its supply pins
-     - IR analysis of the routed top.
-   * - Top strip cut budget
-     - Global route of the top.
-   * - SRAM orientation and pin facing
-     - Floorplan check in CI.
-   * - Forwarded clock gates
-     - Gating checks of the sign-off timing.
+   * - Item (pending row)
+     - Current state
+     - Run record
+   * - Hold (``top_hold`` and the ``slack`` rows)
+     - Misses by up to 7.8 ps. In shift mode on 2 of 11,564 endpoints at each
+       corner, worst ``pass_in[677]`` into the rank (-4.9 ps SS, -6.5 ps TT,
+       -7.8 ps FF). In functional mode on one scan input at each corner
+       (-7.7 ps SS, -0.8 ps TT, -1.3 ps FF).
+     - *Clean rebuild and full sign-off, fifth pass*
+   * - Pin slew (``electrical`` rows)
+     - 95 pins over the 320 ps limit at SS, 47 at TT and 56 at FF. Among
+       them are the input of an output port buffer at 441 ps and the
+       ``cl_clk`` gate output at 423 ps, so ``cl_clk`` leaves the block with
+       a slower edge than the limit. 76 of the 95 are inputs in the framer.
+     - *Clean rebuild and full sign-off, fifth pass*
+   * - Flat timing across the hierarchy (``flat_timing``)
+     - Shift-mode hold misses by 59.1 ps over 556 endpoints at SS and by
+       44.4 ps over 970 at FF, worst at the pass-through inputs. Functional
+       setup misses by 22.8 ps from ``scan_in[12]`` into the lane 3 scan
+       input. One reset synchroniser input is counted as unconstrained in
+       shift mode, not analysed.
+     - *Top route and sign-off, fifth pass*
+   * - Clock skew (``top_clock_skew``)
+     - The top's clk_div4 registers spread over 88.5 ps at SS against 80 ps.
+       Every other domain and crossing meets its target.
+     - *Top route and sign-off, fifth pass*
+   * - Lane current in the top's IR analysis (``top_ir_lane_current``)
+     - The IR check passes, but each lane's current is spread by its view.
+     - *Clean rebuild and full sign-off, fifth pass*
+   * - M8 straps of the bottom strip (``top_grid_m8_spacing``)
+     - A 0.2 um VDD and a 0.2 um VSS M8 strap 40 nm apart run over the whole
+       width at y = 2.616 to 2.656 um. The kit deck's M8.S.6 and M8.S.8 mark
+       them, and sign-off counts both rules among those that stock blocks
+       break. A chip-level DRC run will see the same markers.
+     - *Clean rebuild and full sign-off, fifth pass*
+
+The hand-off views are outside the sign-off command. Their checks have run on
+the lane's views only, where the model check fails as given under Timing
+models, and the top's views have not yet been written (run record: *Hand-off
+views and their checks*).
+
+The sign-off checks also leave the following unjudged, as their runs note. The
+DRC deck ran on 185 of 924 windows of the top, and 111,210 markers in 19 rules
+that stock blocks also break were counted but not judged. ASAP7 has no LVS
+deck, so the LVS check traced the GDS's metal and vias to the cells' pins and
+extracted no device. The kit has no antenna rules. In the lane, 369 of 7,956
+equivalence compare points (encoder parity bits) rest on 20,000 random cycles
+rather than a full proof (run record: *Lane build to GDS and its sign-off
+run*).

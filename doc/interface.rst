@@ -23,7 +23,7 @@ clk_div4 period, phases 0 to 3.
 ilkn_tx ports
 -------------
 
-``CHANNELS`` is 32 by default and may be set from 16 to 64.
+``CHANNELS`` is 16 by default and may be set from 16 to 64.
 ``CHAN_WIDTH = ceil(log2(CHANNELS))`` and ``ENTRIES = floor(128 / CHANNELS)``.
 
 .. list-table::
@@ -204,8 +204,8 @@ ilkn_tx ports
      - in, out
      - 20
      - scan_clk
-     - Scan chains. Chain 4i to 4i+3 runs through lane i, chains 16 to 18
-       through the top's core_clk flip-flops, chain 19 through the
+     - Scan chains. Chains 4i to 4i+3 run through lane i, chains 16 to 18
+       through the top's other scan flip-flops, chain 19 through the
        pass-through rank.
 
 Every output port is driven by a register, and the forwarded clocks by their
@@ -242,7 +242,9 @@ beat accepted for the same channel in the same cycle are both counted.
 
 ``cl_ready`` is low only while the core_clk family is in reset or starting. The
 client treats its fall as the loss of all credits, and no credit is returned
-while it is low.
+while it is low. Once high, ``cl_ready`` stays high until the next reset, so the
+credits are the only flow control of the interface. A beat sent without a
+credit is discarded, as given below.
 
 Scheduling, XOFF and flow control
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -250,13 +252,17 @@ Scheduling, XOFF and flow control
 A channel holds a burst when its head entry ends a packet, when it holds two
 entries, or when its head entry is a drop entry. The scheduler serves such
 channels in round robin order, starting after the channel that it served last
-and going up in channel number. The two entries of a burst are read with no
-other read between them, so a burst in progress always completes.
+and going up in channel number, and starts at most one burst a cycle. A burst
+takes two entries unless its first entry ends a packet or the entry after it
+starts one. The two entries of a burst are read with no other read between
+them, so a burst in progress always completes.
 
 ``cl_xoff[c]`` is sampled at each cl_clk edge. From the cycle after a sample
-of 1, the scheduler starts no new burst on channel c. Drop entries are read in
-XOFF too. ``cl_fc_status`` is sampled at each cl_clk edge and placed in bits
-55:40 of the burst and idle control words framed after the sample.
+of 1, the scheduler starts no new burst on channel c. A burst that started
+before completes, and drop entries are read in XOFF too. XOFF never holds back
+a credit, so the credits of those entries are returned as usual.
+``cl_fc_status`` is sampled at each cl_clk edge and placed in bits 55:40 of
+the burst and idle control words framed after the sample.
 
 At the PMA outputs a change of either input shows within 240 core_clk cycles
 (60 cl_clk cycles) of the edge that samples it. After that no burst of channel
@@ -287,12 +293,46 @@ The ingress keeps an open-packet flag for each channel, cleared by ``rst_n``.
      - Written as a drop entry. It is never sent, its credit is returned when
        the scheduler reads it, ``STATUS.DROPPED`` is set and ``DROPS``
        counts it.
-   * - on a channel that holds ENTRIES entries, or with ``cl_chan`` of
-       CHANNELS or more
+   * - on a channel with no credit left (ENTRIES entries written whose
+       credits have not come back), or with ``cl_chan`` of CHANNELS or more
+       (possible only when CHANNELS is not a power of two)
      - Discarded. No credit is returned and ``STATUS.OVERFLOW`` is set.
    * - end beat with ``cl_err``
      - The packet's last burst is closed with EOP_Format 0001, and
        ``ERRORED`` counts it.
+
+Requests that meet on the queue
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 58
+
+   * - Case
+     - Outcome
+   * - A beat written for channel c in the cycle in which a burst of c
+       starts.
+     - Both are counted. The new entry is seen by the scheduler from the
+       next cycle and never joins the burst that starts in this cycle.
+   * - A beat written to a queue row and a read of that row.
+     - Never in the same cycle. An entry is read at the earliest in the cycle
+       after it is written, and a row is written again only after the credit
+       of its last entry has come back, so a read never meets a write of its
+       own row.
+   * - A credit returned and a beat accepted for the same channel in the same
+       cycle.
+     - Both are counted.
+   * - A credit returned for channel c in the cycle in which ``cl_xoff[c]``
+       is sampled high.
+     - Independent. The credit is valid and may be spent, and XOFF stops
+       only the bursts that would start from the next cycle.
+   * - ``cl_xoff[c]`` sampled high while the second entry of a burst of c is
+       still to be read.
+     - The burst completes.
+   * - Two or more channels hold a burst in the same cycle.
+     - One starts, in the round robin order above. The others wait.
+   * - Two packets end in one cycle.
+     - Both are counted in PACKETS, one cycle apart.
 
 Word stream
 -----------
@@ -692,126 +732,189 @@ AXI4-Lite control port
 ----------------------
 
 The slave runs on ``s_axil_aclk`` with a 12-bit byte address and 32-bit data.
-One read and one write can be in flight at once.
+One read and one write can be in flight at once, and the two channels are
+independent of each other.
 
 A write is accepted when the slave raises ``s_axil_awready`` and
 ``s_axil_wready`` together, for one cycle. It does so in the cycle after it
 sees ``s_axil_awvalid`` and ``s_axil_wvalid`` both high, when no write response
-is pending and ``s_axil_aresetn`` is high. ``s_axil_bvalid`` rises in the cycle
-after acceptance. A read is accepted when ``s_axil_arready`` is high, which the
-slave raises in the cycle after it sees ``s_axil_arvalid``, when no read data is
-pending and ``s_axil_aresetn`` is high. ``s_axil_rvalid`` rises in the cycle
-after acceptance. Response and read data are held until the master takes them.
+is pending and ``s_axil_aresetn`` is high. An address presented before its data,
+or data before its address, waits until both are valid. ``s_axil_bvalid`` rises
+in the cycle after acceptance. A read is accepted when ``s_axil_arready`` is
+high, which the slave raises in the cycle after it sees ``s_axil_arvalid``,
+when no read data is pending and ``s_axil_aresetn`` is high. ``s_axil_rvalid``
+rises in the cycle after acceptance. Response and read data are held until the
+master takes them. With ``s_axil_bready`` and ``s_axil_rready`` held high the
+slave accepts at most one write and one read every three cycles.
 
-Bytes whose ``s_axil_wstrb`` bit is 0 are not written. A write to a read-only
-register is answered OKAY and has no effect. An unmapped address (``0x028`` to
-``0xFFC``) is answered SLVERR, a read of it returns 0, and a write to it is
-ignored.
+A write takes effect at the edge that accepts it (a clear of the lanes' STATUS
+bits later, as given below), and a read returns the register as it was just
+before the edge that accepts it. Bytes whose
+``s_axil_wstrb`` bit is 0 are not written. A write to a read-only register is
+answered OKAY and has no effect. An unmapped address (``0x028`` to ``0xFFC``)
+is answered SLVERR, a read of it returns 0, and a write to it is ignored.
 
 Register map
 ~~~~~~~~~~~~
 
+Bits that no field names read as 0 and ignore writes.
+
 .. list-table::
    :header-rows: 1
-   :widths: 10 12 10 16 52
+   :widths: 8 11 16 7 8 14 36
 
    * - Address
-     - Name
+     - Register
+     - Field
+     - Bits
      - Access
      - Reset
-     - Fields
+     - Meaning
    * - 0x000
      - ID
+     - ID
+     - 31:0
      - RO
      - ``0x494C_5458``
-     -
+     - Block identifier, "ILTX" in ASCII.
    * - 0x004
      - CONFIG
+     - AM_PERIOD
+     - 11:0
      - RW
-     - ``0x0003_0FFF``
-     - [11:0] AM_PERIOD, [17:16] DIAG_STATUS
+     - ``0xFFF``
+     - Marker period minus one, in codewords. Values below 4095 are for
+       tests.
+   * - 0x004
+     - CONFIG
+     - DIAG_STATUS
+     - 17:16
+     - RW
+     - ``2'b11``
+     - Bit 17 lane status and bit 16 link status, sent in the diagnostic
+       words.
    * - 0x008
      - STATUS
+     - PHASE_ERROR
+     - 3:0
      - RO, W1C
      - 0
-     - [3:0] PHASE_ERROR, [7:4] BUFFER_ERROR, [8] PULL_MISMATCH,
-       [9] OVERFLOW, [10] DROPPED
+     - Bit i is lane i's ``sts_phase_error``: the lane's registered
+       ``lane_phase`` disagreed with its divider.
+   * - 0x008
+     - STATUS
+     - BUFFER_ERROR
+     - 7:4
+     - RO, W1C
+     - 0
+     - Bit 4 + i is lane i's ``sts_buffer_error``: a word buffer of the lane
+       overflowed or ran empty.
+   * - 0x008
+     - STATUS
+     - PULL_MISMATCH
+     - 8
+     - RO, W1C
+     - 0
+     - The pull of lane 1, 2 or 3 differed from lane 0's. The top follows lane
+       0's pull.
+   * - 0x008
+     - STATUS
+     - OVERFLOW
+     - 9
+     - RO, W1C
+     - 0
+     - A beat was discarded.
+   * - 0x008
+     - STATUS
+     - DROPPED
+     - 10
+     - RO, W1C
+     - 0
+     - A drop entry was written.
    * - 0x00C
      - TEST
+     - PHASE_SKEW
+     - 1:0
      - RW
      - 0
-     - [1:0] PHASE_SKEW
+     - Added to ``lane_phase`` of all four lanes. Any value but 0 sets
+       PHASE_ERROR of all four lanes.
    * - 0x010
      - PACKETS
+     - PACKETS
+     - 31:0
      - RO
      - 0
-     - packets sent
+     - Packets whose closing control word has been framed, errored packets
+       included. Wraps.
    * - 0x014
      - ERRORED
+     - ERRORED
+     - 31:0
      - RO
      - 0
-     - packets sent with EOP_Format 0001
+     - Packets closed with EOP_Format 0001. Wraps.
    * - 0x018
      - DROPS
+     - DROPS
+     - 31:0
      - RO
      - 0
-     - drop entries written
+     - Drop entries written. Wraps.
    * - 0x01C
      - CHANNELS
+     - CHANNELS
+     - 7:0
      - RO
-     - ``0x0000_0810`` at 16 channels
-     - [7:0] CHANNELS, [15:8] ENTRIES
+     - CHANNELS (``0x10``)
+     - Channel count of the build.
+   * - 0x01C
+     - CHANNELS
+     - ENTRIES
+     - 15:8
+     - RO
+     - ENTRIES (``0x08``)
+     - Queue entries, and credits, of each channel.
    * - 0x020
      - XOFF_LO
+     - XOFF
+     - 31:0
      - RO
-     -
-     - ``cl_xoff[31:0]`` as sampled
+     - not reset
+     - ``cl_xoff[31:0]`` as sampled at the last clk_div4 edge. Bits of
+       channels CHANNELS and up read 0.
    * - 0x024
      - XOFF_HI
+     - XOFF
+     - 31:0
      - RO
-     -
-     - ``cl_xoff[63:32]`` as sampled, 0 where absent
+     - not reset
+     - ``cl_xoff[63:32]`` as sampled at the last clk_div4 edge. Bits of
+       channels CHANNELS and up read 0, so the register reads 0 at 32
+       channels or fewer.
 
-Bits not named read as 0.
+The reset values of CHANNELS are those of the default build of 16 channels.
+The XOFF registers follow ``cl_xoff`` through a clk_div4 register without
+reset, which runs while ``rst_n`` is low.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 26 74
+STATUS bits are sticky, and writing 1 clears a bit. Bits 10:8 are held in the
+top. Bits 7:0 are held in the lanes, and a 1 written to any of them clears all
+eight: the write pulses ``cfg_status_clear`` to all four lanes for one
+clk_div2 cycle, which clears both sticky bits of each lane. The counters count
+at most one event in each clk_div4 cycle. Events that come closer together (two
+packets can end in one cycle) wait and are counted in the following cycles, so
+none is lost.
 
-   * - Field
-     - Meaning
-   * - CONFIG.AM_PERIOD
-     - Marker period minus one, in codewords. At each codeword boundary the
-       lanes compare the codewords counted since the last marker with this value,
-       so a new value takes effect at the next boundary in all four lanes
-       together. A value below the count already reached puts a marker into
-       the next codeword. Values below 4095 are for tests.
-   * - CONFIG.DIAG_STATUS
-     - Bit 1 lane status and bit 0 link status, carried in each diagnostic
-       word framed after the value reaches the lanes.
-   * - STATUS.PHASE_ERROR[i]
-     - Lane i's ``sts_phase_error``: its registered ``lane_phase`` disagreed
-       with its divider.
-   * - STATUS.BUFFER_ERROR[i]
-     - Lane i's ``sts_buffer_error``: a word buffer of the lane overflowed or
-       ran empty.
-   * - STATUS.PULL_MISMATCH
-     - A lane's pull differed from lane 0's. The top follows lane 0's pull.
-   * - STATUS.OVERFLOW
-     - A beat was discarded.
-   * - STATUS.DROPPED
-     - A drop entry was written.
-   * - TEST.PHASE_SKEW
-     - Added to ``lane_phase`` of all four lanes. Any value but 0 sets
-       PHASE_ERROR for all four lanes.
-   * - PACKETS, ERRORED, DROPS
-     - 32-bit event counters, counted when the top frames the closing control
-       word or writes the drop entry. They wrap.
-
-STATUS bits are sticky. Writing 1 clears a bit, and a set and a clear in the
-same cycle leave the bit set. Bits 7:0 are held in the lanes, and a 1 written
-to any of them pulses ``cfg_status_clear`` to all four lanes for one
-clk_div2 cycle, which clears both sticky bits of each lane.
+A write to CONFIG or TEST takes effect while traffic runs, and traffic is not
+stopped. The lane pins ``cfg_am_period`` and ``cfg_diag_status`` change two
+core_clk cycles after the edge that accepts the write, on all four lanes in the
+same cycle. At each codeword boundary of its block schedule a lane compares the
+codewords counted since the last marker with AM_PERIOD, so a new value takes
+effect at the next boundary, in all four lanes together. A value below the
+count already reached puts a marker into the next codeword, and 0 puts a marker
+into every codeword. DIAG_STATUS is carried in every diagnostic word framed
+after the value reaches the lanes. PHASE_SKEW changes ``lane_phase`` at the
+pins in the core_clk cycle after the edge that accepts the write.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -822,19 +925,20 @@ Requests that meet
 
    * - Case
      - Outcome
-   * - A read and a write accepted at the same edge, any addresses.
+   * - A read and a write accepted at the same edge, to the same register or
+       to any other.
      - The read returns the value from before the write.
-   * - Two writes, or two reads.
-     - Cannot meet. A new request is not accepted while the previous
-       response is pending.
-   * - A write of 1 to a bit of STATUS[10:8] in the cycle in which its event
+   * - Two writes to one register.
+     - They are accepted at different edges, at least three cycles apart,
+       because a write is not accepted while a write response is pending.
+       The later write holds. Two reads cannot meet in the same way.
+   * - A read accepted at the edge after a write's acceptance, or later.
+     - Returns the written value. For STATUS[7:0] see the two rows below.
+   * - A write of 1 to a bit of STATUS[10:8] in a cycle in which its event
        occurs.
-     - The bit stays set.
-   * - A clear of STATUS[7:0] and a lane fault in the same cycles at the
-       lane pins.
-     - A fault in the first cycle of ``cfg_status_clear`` at the pin is
-       cleared with the bit. A fault from the second cycle of the pulse on
-       keeps the bit set.
+     - The bit stays set. An event lasts one clk_div4 cycle, two
+       s_axil_aclk cycles, and a clear at either of their edges leaves the
+       bit set.
    * - A read of STATUS[10:8] after a clear.
      - A read accepted at the next edge or later returns the cleared bits,
        unless the event has occurred again.
@@ -843,13 +947,18 @@ Requests that meet
        s_axil_aclk edge after the write's acceptance, or later, returns the
        cleared bits, unless a fault has occurred again. An earlier read may
        return the bits as they were.
+   * - A clear of STATUS[7:0] and a lane fault in the same cycles at the
+       lane pins.
+     - As given for the lane's status pins: a wrong ``lane_phase`` at the pin
+       in the first cycle of ``cfg_status_clear`` is cleared with the bit,
+       and one from the second cycle of the pulse on keeps the bit set.
    * - A read of a counter in the cycle in which it increments.
      - The old value. The increment is kept.
    * - A read of XOFF_LO or XOFF_HI while ``cl_xoff`` changes.
-     - The value sampled at the last cl_clk edge. The two halves are read
-       apart and need not agree.
+     - The value sampled at the last clk_div4 edge before the read's
+       acceptance. The two halves are read apart and need not agree.
    * - A write to CONFIG or TEST while traffic runs.
-     - Takes effect as given for the field. Traffic is not stopped.
+     - Takes effect as given above. Traffic is not stopped.
    * - Reads and writes to different registers otherwise.
      - Independent. Their order is free.
    * - ``rst_n`` while a transaction is open.
@@ -1109,9 +1218,13 @@ Resets
 
 ``rst_n`` resets the core_clk family, which is the top's core_clk, clk_div2 and
 clk_div4 logic, the four lanes and the AXI slave. ``pass_rst_n`` resets the
-pass-through rank. A reset of one leaves the other running. While the logic
-behind a port is in reset the port accepts no transfer: ``cl_ready``, the AXI
-ready signals and ``pass_out[1055]`` are low.
+pass-through rank. A reset of one leaves the other running, and the two may be
+asserted and released in any order and at any time, because no data crosses
+between the pass-through rank and the rest of the block. No other part of the
+block can be reset alone. The lanes take ``lane_rst`` from the top's reset
+sequencer, and the top's and lanes' divided domains are reset only with
+``rst_n``. While the logic behind a port is in reset the port accepts no
+transfer: ``cl_ready``, the AXI ready signals and ``pass_out[1055]`` are low.
 
 Reset sequence
 ~~~~~~~~~~~~~~
@@ -1187,8 +1300,11 @@ sequence are core_clk registers.
    * - ``s_axil_aresetn``
      - Low as ``rst_n`` falls, high at L + 39.
    * - open AXI transactions
-     - Dropped. ``s_axil_bvalid`` and ``s_axil_rvalid`` fall with ``rst_n``
-       and no response is given. The master must abandon all open
+     - Dropped. ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``,
+       ``s_axil_bvalid`` and ``s_axil_rvalid`` fall with ``rst_n`` and no
+       response is given. A request that was valid but not yet accepted is
+       never accepted, and one accepted before the fall has its effect
+       undone by the register reset. The master must abandon all open
        transactions while ``s_axil_aresetn`` is low. The ready signals stay low
        until ``s_axil_aresetn`` is high, and a request presented in the first
        cycle after it rises is accepted.
