@@ -83,6 +83,7 @@ clean:
 
 include flow/ilkn_tx/stages.mk
 include flow/ilkn_lane/backend.mk
+include flow/handoff.mk
 
 include checks/checks.mk
 

@@ -1,0 +1,243 @@
+Hand-off views and their checks
+===============================
+
+``make handoff`` (``flow/handoff.mk``) writes the views that chip integration
+takes for ``ilkn_lane`` and ``ilkn_tx`` into ``build/handoff/<level>/``, from
+each level's final database (``6_final.odb``, ``.gds``, ``.spef``) and the
+constraints of the level. Every step has a content-hashed ``.inputs`` file
+under ``build/handoff/work/<level>/``, as the stages of the flow do.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - File
+     - Made by
+   * - ``<level>.gds``
+     - copy of ``6_final.gds``, the top's with the four lanes
+   * - ``<level>.lef``
+     - the lane's own abstract from ``flow/ilkn_tx/views.tcl``, and for the
+       top ``flow/handoff/abstract.tcl`` (``write_abstract_lef
+       -bloat_occupied_layers``)
+   * - ``<level>_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - the lane's own models from ``flow/ilkn_tx/views.tcl``, and for the
+       top ``flow/handoff/model.tcl``, one corner a session and no port
+       driver, as in the lane's views
+   * - ``<level>.v``
+     - ``flow/handoff/netlist.tcl``, ``write_verilog`` without taps and fill
+   * - ``<level>_slow.spef``, ``_typical.spef``, ``_fast.spef``
+     - copies of ``6_final.spef``. The kit has one set of extraction rules
+       with one process corner, so the three are the same extraction.
+   * - ``<level>.func.sdc``, ``<level>.shift.sdc``
+     - ``flow/handoff/constraints.tcl``, ``write_sdc`` of the level's
+       constraints with all three corners loaded, so every reference pin is
+       resolved to a register clock pin
+   * - ``<level>.pins.csv``, ``README.txt``
+     - ``flow/handoff/pins.tcl``, the table of every port with edge, layer,
+       centre, clock and input or output delay in both modes, and the notes
+       for integration
+
+The checks are the targets ``handoff-check-lane`` and ``handoff-check-top``:
+``checks/handoff_labels.py`` (LEF pins against the GDS labels of the top
+cell), ``checks/handoff_ports.py`` (netlist ports against LEF pins, supply
+pins apart) and ``checks/handoff_model.sh`` (the Liberty model against the
+full netlist at SS and FF). ``make handoff-damaged`` runs
+``tests/handoff_damage.sh``.
+
+Run
+---
+
+The lane's views were written from the lane's final database of the
+rebuild after commit 1383e2a (the lane's stages and constraints are
+unchanged from that commit), by running each recipe's command directly on
+three threads. The top's final database did not exist before the run ended,
+because the top's placement stage of that rebuild stopped on an assertion in
+the timer, so nothing of the top was built or checked.
+
+The model lines below are cut after the first port of each list.
+
+::
+
+   pass  291 pins in the LEF
+   pass  291 labels in the top cell
+   pass  0 pins without a label on their layer inside their shape
+   pass  0 labels without a pin
+   LABELS PASS ilkn_lane
+   pass  289 port bits in the netlist
+   pass  LEF supply pins VDD power, VSS ground
+   pass  0 netlist ports without a LEF pin
+   pass  0 LEF signal pins without a netlist port
+   pass  0 ports with another direction in the LEF
+   PORTS PASS ilkn_lane
+   slow model  note  largest max difference +24.5 ps at st_word[17]
+   slow model  note  largest min difference +22.6 ps at st_word[17]
+   slow model  FAIL  508 port slacks differ by more than 10 ps, the largest: st_word[17] max full 196.2 model 220.7 ps; ...
+   fast model  note  largest max difference +13.2 ps at st_word[17]
+   fast model  note  largest min difference +12.7 ps at st_word[17]
+   fast model  FAIL  450 port slacks differ by more than 10 ps, the largest: st_word[17] max full 330.0 model 343.2 ps; ...
+   MODEL FAIL ilkn_lane within 10 ps: slow-model fast-model
+
+Model check
+-----------
+
+The model session links one instance of the model cell under the block's own
+port declarations and reads the same SDC, with drivers, loads, derates and
+uncertainty. Two things of the SDC cannot exist there. The divided clocks are
+defined on pins inside the block, so they are left out. ``at_mean_arrival``
+names a register clock pin, and the model has no register, so the model
+session takes that pin's arrival from the full session at the same corner and
+adds it to the delay (late arrival to ``-max``, early to ``-min``, with the
+sign turned for output delays), which is how the timer uses a reference pin.
+A clock with no reference, such as a forwarded clock with no register behind
+it, keeps plain ``-clock``. The check therefore tests the model's arcs and not
+the choice of reference. The margin is 10 ps, below the 15 ps hold margin to
+which both levels repair, so a path repaired to that margin still has
+positive slack when it is timed through the model.
+
+The model reads more slack than the full netlist on every timed port. A
+scratch copy of the check with the derate set to 1.0 in both sessions shows
+the cause:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Model minus full slack (ps)
+     - SS, as checked
+     - SS, no derate
+     - FF, as checked
+     - FF, no derate
+   * - inputs, setup (225)
+     - +21.1 to +24.5
+     - +1.0 to +2.1
+     - +11.3 to +13.2
+     - +0.4 to +0.9
+   * - inputs, hold (225)
+     - +19.6 to +22.6
+     - -0.8 to +0.7
+     - +10.9 to +12.7
+     - -0.3 to +0.1
+   * - outputs, setup (58)
+     - +5.7 to +7.7
+     - +5.4 to +7.4
+     - +2.3 to +4.3
+     - +2.2 to +4.1
+   * - outputs, hold (58)
+     - +12.5 to +16.2
+     - +13.2 to +17.0
+     - +5.3 to +8.7
+     - +5.6 to +9.1
+
+``write_timing_model`` ignores ``set_timing_derate``: an SS model of the
+final lane written with the derate at 1.0 is byte for byte the lane's own SS
+view, written with 0.95 and 1.05. Its setup and hold values are therefore nominal, and the 5% the full timing adds
+to the clock and data paths inside the lane is missing at the inputs. Each
+output gets one arc, which carries the latest path, so the hold check at an
+output sees the latest path as well. The output setup difference of about
+6 ps at SS was not traced further. At FF the worst port hold slack reads
+23.6 ps in the model against 11.8 ps on the full netlist. The top's own flow
+reads the same lane models, so its timing at the lane pins is optimistic by
+about the same amounts. That is consistent with the lane 3 scan input, which
+misses setup in flat timing and meets it in the top's own run, but the two
+were not compared path by path.
+
+Derated views
+~~~~~~~~~~~~~
+
+``flow/ilkn_tx/views.tcl`` was changed after this run. The view session
+writes the model first, reads the SPEF again, times every port with the
+derate and without it, moves each setup and hold value by the difference in
+required time at its pin, keeps the clock-to-output tables nominal (the
+top's timer derates a model's delay arcs but not its checks) and adds an
+early clock-to-output arc to each output, with an ``sdf_cond`` of its own
+because the timer keeps only the first of two arcs with the same pins and
+type. Values moved by +18.5 to +22.6 ps (setup) and +19.0 to +23.1 ps (hold)
+at SS, +10.3 to +12.6 ps at FF, and the early arcs lie 8.4 to 22.2 ps under
+the late ones. The model check on those views, written to a scratch folder:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Model minus full slack (ps)
+     - SS before
+     - SS after
+     - FF before
+     - FF after
+   * - inputs, setup (225)
+     - +21.1 to +24.5
+     - +1.5 to +2.5
+     - +11.3 to +13.2
+     - +0.5 to +1.1
+   * - inputs, hold (225)
+     - +19.6 to +22.6
+     - -0.2 to +1.2
+     - +10.9 to +12.7
+     - -0.2 to +0.3
+   * - outputs, setup (58)
+     - +5.7 to +7.7
+     - +5.7 to +7.7
+     - +2.3 to +4.3
+     - +2.3 to +4.3
+   * - outputs, hold (58)
+     - +12.5 to +16.2
+     - -5.4 to -4.1
+     - +5.3 to +8.7
+     - -3.6 to -1.8
+
+::
+
+   MODEL PASS ilkn_lane within 10 ps
+
+The remaining output difference follows the transition at the lane's clock
+pin: the model was written at 0 ps, and none of its arcs depend on
+transition. A scratch run with 50 ps of transition at ``core_clk`` failed on
+116 port slacks, so the views hold only while the top drives the lane's pins
+about as sharply as the check does, which was not measured at the top. The
+typical view and shift mode were not checked. ``flow/handoff/model.tcl``,
+which writes the top's own models, has the same gap and was not changed.
+
+Three lane inputs (``st_word[66]``, ``[133]``, ``[200]``) drive nothing and
+have no path in either session.
+
+Damaged views
+-------------
+
+``tests/handoff_damage.sh`` made each copy under ``build/handoff/damaged/``
+from the lane's views and ran one check on it. Every check failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Check
+     - Damage
+     - Result
+   * - ``handoff_ports.py``
+     - LEF pin ``lane_align`` renamed
+     - ``PORTS FAIL``: ``lane_align`` without a LEF pin,
+       ``lane_align_renamed`` without a netlist port
+   * - ``handoff_labels.py``
+     - label ``pma_data[7]`` removed from the GDS
+     - ``LABELS FAIL``: ``pma_data[7]`` has no label
+   * - ``handoff_model.sh``
+     - SS ``cell_rise`` of ``sts_phase_error`` 40 ps slower
+     - ``sts_phase_error max full 292.4 model 256.2 ps`` first among the
+       failures, largest max difference -36.2 ps
+
+Since the model check already fails on the real lane model, its damaged run
+shows only that the changed arc is found and ranked first. The scratch copy
+without derate passed at FF (``0 port slacks differ by more than 10 ps``).
+
+Not checked
+-----------
+
+The top: no view of the top was written and none of the checks ran on it.
+The top's steps were tried on the lane only: ``flow/handoff/model.tcl``
+wrote an FF model identical to the lane's own FF view, and the LEF of
+``flow/handoff/abstract.tcl`` passed the label and port checks. The model
+session's treatment of the top's forwarded clocks, which it generates from
+``core_clk`` with the divided clock's ratio, was never exercised. The typical models, shift
+mode (the models are functional only), the pin table and the written SDC
+against the constraints they come from, and the LEF obstructions against the
+GDS were not checked.
