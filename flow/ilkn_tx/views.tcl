@@ -11,8 +11,138 @@ read_sdc constraints/ilkn_lane.func.sdc
 set_propagated_clock [all_clocks]
 read_spef build/ilkn_lane/6_final.spef
 
-file mkdir build/ilkn_lane/views
-write_timing_model -library_name ilkn_lane_$corner -cell_name ilkn_lane build/ilkn_lane/views/ilkn_lane_$corner.lib
+# the model is written before anything is timed, because its output arcs came out about 18 ps slower at SS when the
+# session had been timed first
+set views [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : "build/ilkn_lane/views"}]
+file mkdir $views
+set model $views/ilkn_lane_$corner.lib
+write_timing_model -library_name ilkn_lane_$corner -cell_name ilkn_lane $model
+
+# boundary times
+# write_timing_model leaves the output nets without parasitics, so the SPEF is read again
+read_spef build/ilkn_lane/6_final.spef
+
+# required times at the inputs and arrivals at the outputs, by bound and data transition. The slack is asked first,
+# because the first arrival asked in the session came back unset.
+proc boundary_times {} {
+  set times {}
+  foreach port [get_ports *] {
+    set pin [sta::get_port_pin $port]
+    set input [expr {[get_property $port direction] eq "input"}]
+    foreach bound {max min} {
+      foreach transition {rise fall} {
+        set slack [get_property $port slack_${bound}_$transition]
+        set arrival [get_property $pin arrival_${bound}_$transition]
+        if {abs($arrival) > 1e20 || ($input && abs($slack) > 1e20)} {
+          continue
+        }
+        if {!$input} {
+          set time $arrival
+        } elseif {$bound eq "max"} {
+          set time [expr {$arrival + $slack}]
+        } else {
+          set time [expr {$arrival - $slack}]
+        }
+        dict set times [get_full_name $port] $bound $transition $time
+      }
+    }
+  }
+  return $times
+}
+
+set derated [boundary_times]
+set_timing_derate -early 1.0
+set_timing_derate -late 1.0
+set nominal [boundary_times]
+
+# derate and early arcs
+# write_timing_model ignores set_timing_derate, and the top's timer derates the model's delay arcs but not its checks.
+# Every setup and hold value therefore takes the change that the derate makes in the required time at its pin, and
+# the clock-to-output tables stay nominal. The model's own output arc carries the late path alone, so each output gets
+# a second arc with the early path. That arc has an sdf_cond of its own, because the timer keeps only the first of two
+# arcs with the same pins and type.
+proc offset {kind pin transition} {
+  global derated nominal moved
+  foreach times [list $derated $nominal] {
+    if {![dict exists $times $pin max $transition] || ![dict exists $times $pin min $transition]} {
+      error "$pin has a $kind arc but no $transition time"
+    }
+  }
+  switch $kind {
+    setup {
+      set offset [expr {[dict get $nominal $pin max $transition] - [dict get $derated $pin max $transition]}]
+    }
+    hold {
+      set offset [expr {[dict get $derated $pin min $transition] - [dict get $nominal $pin min $transition]}]
+    }
+    early {
+      set offset [expr {[dict get $nominal $pin min $transition] - [dict get $nominal $pin max $transition]}]
+    }
+  }
+  dict lappend moved $kind $offset
+  return $offset
+}
+
+proc shift_values {line offset} {
+  regexp {^(.*values\(")([^"]*)("\).*)$} $line -> head numbers tail
+  set numbers [lmap value [split $numbers ,] {format %.5f [expr {[string trim $value] + $offset}]}]
+  return $head[join $numbers ,]$tail
+}
+
+set stream [open $model]
+set lines [split [string trimright [read $stream]] \n]
+close $stream
+
+set text {}
+set moved {}
+foreach line $lines {
+  regexp {^\s*pin\("(.+)"\)} $line -> pin
+  regexp {^\s*(\w+)\(\w+\)} $line -> table
+  if {[regexp {^(\s*)timing\(\)} $line -> indent]} {
+    set type ""
+    set group {}
+    set early {}
+  }
+  if {![info exists indent]} {
+    lappend text $line
+    continue
+  }
+
+  regexp {timing_type : (\w+);} $line -> type
+  set early_line $line
+  if {[regexp {values\(} $line]} {
+    switch -glob $type,$table {
+      setup_*,*_constraint - hold_*,*_constraint {
+        set kind [lindex [split $type _] 0]
+        set line [shift_values $line [offset $kind $pin [lindex [split $table _] 0]]]
+      }
+      rising_edge,cell_* {
+        set early_line [shift_values $line [offset early $pin [lindex [split $table _] 1]]]
+      }
+    }
+  }
+  lappend group $line
+  lappend early $early_line
+  if {[string match *timing_type* $line]} {
+    lappend early "$indent  sdf_cond : \"early\";"
+  }
+
+  if {$line eq "$indent\}"} {
+    lappend text {*}$group
+    if {$type eq "rising_edge"} {
+      lappend text {*}$early
+    }
+    unset indent
+  }
+}
+
+set stream [open $model w]
+puts $stream [join $text \n]
+close $stream
+dict for {kind values} $moved {
+  set values [lsort -real $values]
+  puts [format "%s: %d values moved by %+.1f to %+.1f ps" $kind [llength $values] [lindex $values 0] [lindex $values end]]
+}
 
 # the top may use only M7 over the lane, so its empty side margins are blocked in this session as well, which
 # stretches the abstract's M1 to M6 obstructions over the whole outline
@@ -22,5 +152,5 @@ if {$corner eq "slow"} {
   foreach layer {M1 M2 M3 M4 M5 M6} {
     odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] [$die xMin] [$die yMin] [$die xMax] [$die yMax]
   }
-  write_abstract_lef -bloat_occupied_layers build/ilkn_lane/views/ilkn_lane.lef
+  write_abstract_lef -bloat_occupied_layers $views/ilkn_lane.lef
 }
