@@ -810,13 +810,19 @@ module ilkn_lane_tb;
       end
 
       "startup": begin
-        max_cycles = 20000;
+        max_cycles = 26000;
         am_value = 12'd5;
         reset_lane(3, 0);
 
-        // two pin cycles of lane_rst without realignment, landing at every step of the start-up. A
-        // single pin cycle is not used, because the lane then shows a stale pull and PMA word after
-        // the release.
+        // one pin cycle of lane_rst at every step of the start-up before the first pull, while the
+        // block schedule fills. From the first pull on, such a reset leaves a stale pull behind
+        // (test pin_cycle_reset).
+        for (int step = 24; step <= 56; step++) begin
+          wait_cycles(4 * step - 1);
+          short_reset(0);
+        end
+
+        // two pin cycles of lane_rst without realignment, landing at every step of the start-up
         for (int step = 50; step <= 72; step++) begin
           wait_cycles(4 * step - 1);
           short_reset(1);
@@ -829,6 +835,18 @@ module ilkn_lane_tb;
           short_reset(i % 3 + 1);
         end
         wait_cycles(2500);
+      end
+
+      // not in the sign-off run list, because it fails from step 57, once the first pull is decided
+      "pin_cycle_reset": begin
+        max_cycles = 12000;
+        am_value = 12'd5;
+        reset_lane(3, 0);
+        for (int step = 50; step <= 72; step++) begin
+          wait_cycles(4 * step - 1);
+          short_reset(0);
+        end
+        wait_cycles(1500);
       end
 
       "scan": begin
