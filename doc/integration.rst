@@ -460,17 +460,21 @@ an output is outside what was signed. The models cover the functional mode
 only. Shift-mode timing at chip level needs the netlist with SPEF and the
 shift-mode SDC.
 
-The model writer ignores ``set_timing_derate``, so the models' arcs are
-nominal and leave out the 5% that the block's own timing adds inside the
-block. On the lane's model this made every port read more slack than the full
-netlist with its SPEF: 19.6 to 24.5 ps more at the inputs and 5.7 to 16.2 ps
-more at the outputs at SS, and about half of that at FF (run record:
-*Hand-off views and their checks*). That run's model check failed on 508 port
-slacks at SS and 450 at FF against its margin of 10 ps. A chip's timing with
-the models must take back that optimism, for example by its own derate on the
-block's arcs, or time the block's ports with the netlist and SPEF. The top
-reads the same lane models, so its own timing at the lane pins is optimistic by
-about the same amounts.
+The model writer ignores ``set_timing_derate``. The lane's view stage
+therefore times every port with the derate and without it, moves each setup
+and hold value by the difference in required time at its pin, and adds an
+early clock-to-output arc beside the late one; the clock-to-output tables stay
+nominal, because a chip's timer derates a model's delay arcs but not its
+checks, so the chip's timing must apply the same 5% derate to the block's
+instance as the block's own constraints do. Written so, the lane's model
+reads every port within 10 ps of the full netlist with its SPEF at SS and FF
+(largest +7.7 ps at an output at SS). Uncorrected, it had read up to 24.5 ps
+more slack at the inputs (run record: *Hand-off views and their checks*).
+The models were written with 0 ps of transition at every pin and their arcs
+do not depend on it, so a chip that drives the block's clock or data pins
+with slow edges must allow for the difference (a 50 ps transition at the
+lane's clock pin put 116 port slacks more than 10 ps off). The top's own
+models are written by the hand-off stage without that correction.
 
 The clocks that the block makes inside (clk_div2 and clk_div4) have no pin in
 the models. The client and control ports are therefore timed at chip level
@@ -480,8 +484,8 @@ against the clock arrivals given under Clocks.
 
 The SRAMs are the kit's ``fakeregfile_128x64``, whose Liberty view is typical
 only. The block's own timing uses that view at every corner with a 10% derate,
-and every figure that rests on it is an estimate. The models, which ignore
-derates, carry the SRAM's typical timing without the 10%. The
+and every figure that rests on it is an estimate. The top's models carry the SRAM's typical timing without the
+10% derate. The
 kit ships no working simulation model of the SRAM, so gate-level simulation
 needs the project's own (``rtl/fakeregfile_128x64.v``). A real memory in its
 place needs the block's timing, power and IR drop to be run again.
@@ -529,16 +533,19 @@ and the run record that gives its figure.
      - The IR check passes, but each lane's current is spread by its view.
      - *Clean rebuild and full sign-off, fifth pass*
    * - M8 straps of the bottom strip (``top_grid_m8_spacing``)
-     - A 0.2 um VDD and a 0.2 um VSS M8 strap 40 nm apart run over the whole
-       width at y = 2.616 to 2.656 um. The kit deck's M8.S.6 and M8.S.8 mark
-       them, and sign-off counts both rules among those that stock blocks
-       break. A chip-level DRC run will see the same markers.
-     - *Clean rebuild and full sign-off, fifth pass*
+     - The fifth pass's grid had a 0.2 um VDD and a 0.2 um VSS M8 strap
+       40 nm apart along the bottom strip, which the kit deck's M8.S.6 and
+       M8.S.8 mark. The grid stage now draws M6 straps there instead, and
+       no M8 below the lanes. Not yet checked on a routed top.
+     - *Bottom strip of the top's grid, sixth pass*
 
 The hand-off views are outside the sign-off command. Their checks have run on
-the lane's views only, where the model check fails as given under Timing
-models, and the top's views have not yet been written (run record: *Hand-off
-views and their checks*).
+the lane's views only. The lane's models as first written read up to 24.5 ps
+more slack than the full netlist, because ``write_timing_model`` leaves out
+the 5% derate; the view stage now corrects them, and the model check passes
+on the corrected views at SS and FF within 10 ps, while the top's own models
+have the same gap and have not yet been written (run record: *Hand-off views
+and their checks*).
 
 The sign-off checks also leave the following unjudged, as their runs note. The
 DRC deck ran on 185 of 924 windows of the top, and 111,210 markers in 19 rules

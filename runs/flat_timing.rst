@@ -61,3 +61,41 @@ write data bits among them), and the 13,114 clock pins with several clocks
 may come from the way the session names the lanes' divided clocks; both may
 be faults of the script rather than of the design. The "top core_clk skew" of
 555 ps includes the top divider's own flops on its early branch.
+
+Sixth pass: which side was wrong
+--------------------------------
+
+The fifth pass's flat run and the top's own run with the lane's views
+disagreed in two places, and both times the flat side or the view was found
+wrong, not the top's constraints.
+
+Port references. The flat session read the top's SDC afresh. The SDC counts
+each port budget from the register nearest the mean clock arrival, and in
+the flat netlist that mean took in the lanes' registers, which the top, with
+the lanes as macros, never sees. In shift mode, where every register is on
+scan_clk, that moved the reference of the pass-through inputs, and the flat
+run found 556 hold misses at SS where the top's own run found 2. The flat
+session now reads the constraints as the top's sign-off run read them
+(``timing/MODE/CORNER/effective.sdc`` of that run, with its reference pins),
+and fails when that file is missing.
+
+Lane views. A hand-off check (*Hand-off views and their checks*) timed the
+lane's Liberty view and the lane's full netlist port by port under the same
+constraints. The view read up to 24.5 ps more slack at SS and 13.2 ps at FF
+(508 and 450 port slacks off by more than 10 ps), because
+``write_timing_model`` ignores ``set_timing_derate``: the model's setup and
+hold values leave out the 5% on the lane's clock insertion, and its one
+clock-to-output arc carries the late path, which the top's hold checks use
+too. The top therefore read every lane pin optimistically, which fits the
+-22.8 ps of functional setup at the lane 3 scan input that only flat timing
+found. ``flow/ilkn_tx/views.tcl`` now times every port with and without the
+derate in the view session, moves each setup and hold value by the
+difference, and adds an early clock-to-output arc. With those views the
+check passes at SS and FF (largest differences +7.7 / -5.4 ps at SS, +4.3 /
+-3.6 ps at FF, all at outputs, which follow the transition at the lane's
+clock pin; the model was written at 0 ps and its arcs do not depend on it).
+
+Flat timing was not run again in this session, and the table of boundary
+slacks, flat against hierarchical, at SS and FF in both modes, which needs a
+top built with the corrected views and its sign-off output, was not made.
+

@@ -10,19 +10,28 @@ core_clk cycle. The lane partition `ilkn_lane` is hardened once and placed
 four times. A 1,056-bit pass-through bus crosses the block through one
 register rank.
 
-![ilkn_tx routed, the four lanes along the south edge](runs/ilkn_tx_routed.png)
+![ilkn_tx at its clock tree stage: the four lanes along the south edge, the SRAM row with the pass-through rank through its middle, ingress above and framer, scheduler and striper below, control at the east end](runs/ilkn_tx_regions.png)
 
-The design is **not signed off**. Both levels were rebuilt from an empty
-build folder to GDS and signed off with every check (run record: *Clean
-rebuild and full sign-off, fifth pass*). The lane gives SIGNOFF PASS. The
-top, in its fifth pass, gives SIGNOFF OPEN with 27 checks passed and two
-open: slack, where hold misses by up to 7.8 ps on one to two endpoints in
-each mode and corner, and electrical, with pin slew over the limit at 95
-pins at SS. Its routing, drc, lvs, ir (VSS 1.83%, VDD 0.84%) and clocks
-checks pass. Flat timing across the hierarchy misses shift-mode hold on the
-pass-through inputs (-59.1 ps at SS), one lane 3 scan input's functional
-setup (-22.8 ps) and the top's clk_div4 skew (88.5 ps against 80). The top
-and the block as a whole are open.
+The design is **not signed off**. The last full sign-off runs are those of
+the fifth pass (run record: *Clean rebuild and full sign-off, fifth pass*):
+the lane gives SIGNOFF PASS, repeated on this machine with the same figures,
+and the top gives SIGNOFF OPEN with 27 checks passed and two open, slack
+(hold misses by up to 7.8 ps on one to two endpoints in each mode and
+corner) and electrical (95 pins over the slew limit at SS). Flat timing
+across the hierarchy and the top's clk_div4 skew (88.5 ps against 80) fail.
+
+A sixth pass of the top is under way and has not yet been through sign-off
+(run record: *Top sixth pass*). It orders the scan chains by clock, clocks
+the SRAMs ahead of the register mean (their hold buffers fell from 2,083 to
+397), puts the forwarded clock gates at their ports, splits the framer's
+high-fanout nets, replaces the bottom strip's illegal M8 pair with M6 straps,
+and adds a hold and slew ECO stage on the routed database. It also showed
+that the forwarded clock's new delay chain aims too early for the client
+inputs (their hold buffers rose from 779 to 3,822) and that the clk_div4
+skew is set by the ingress branch (87.8 ps at global route). The lane's
+timing views now carry the 5% derate that `write_timing_model` leaves out,
+which made the top read the lane pins up to 24.5 ps optimistically; the
+sixth pass was built with the views before that change.
 The specification is in doc/ (*Specification*, *Interface specification*,
 *Integration notes*, *Design review*) and the run records are in runs/.
 
@@ -44,7 +53,7 @@ those of its fifth pass, built with commit e039e75, unless a row says otherwise.
 | Equal latency on all lanes | equal | codewords start in the same cycle on every lane | top bench, every run |
 | Dividers in phase after alignment | all five | 50 passed, 0 failed | `checks/four_state.sh` |
 | Forwarded clock phases at reset | never short | shortest cl_clk phase 1,882 ps, s_axil_aclk 941 ps | `checks/four_state.sh` |
-| Lane sign-off | SIGNOFF PASS | PASS, 27 checks | lane build to GDS and its sign-off run; repeated with the same figures in the top rebuild, third pass |
+| Lane sign-off | SIGNOFF PASS | PASS, 27 checks | lane build to GDS and its sign-off run; repeated with the same figures on the rebuilds of the third pass, the fifth pass and commit 1383e2a |
 | Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 27 checks passed; slack and electrical miss, each on a pending row | clean rebuild and full sign-off, fifth pass |
 | Setup, lane, every corner and mode | no negative slack | +192 ps (func, SS) | lane sign-off run |
 | Hold, lane, every corner and mode | no negative slack | +8.7 ps (func, SS), +9.5 ps (shift, FF) | lane sign-off run |
@@ -63,22 +72,19 @@ those of its fifth pass, built with commit e039e75, unless a row says otherwise.
 | Scan chains | 20 chains, every flop without an asynchronous clear | lane 4 chains of 2,634 flops, top 20 chains of 15,384, all shift | `checks/scan_shift.sh` |
 | Cells, synthesis | at most 1.5 x 48,000 lane, 1.5 x 32,000 top | 32,829 lane, 37,334 top | lane and top synthesis, third pass |
 | Coverage | 90% of lines and branches | lane 100% / 99.4%, top 100% / 99.7% | `signoff run --only coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | lane 27 and 18, top 29 and 16 | *Mutant survivors* |
+| Mutants | 26 of 30, 14 of 20 in control | lane 28 and 18, top 29 and 16 | `signoff run --only design,bench,mutants`, *Mutant survivors* |
 
 Open at the top, from the fifth pass's full sign-off run and its flat
-timing: hold by up to 7.8 ps (functional, one scan input at each corner;
-shift mode, two pass-through inputs), pin slew at 95 pins at SS (76 of them
-in the framer), the top's clk_div4 skew (88.5 ps against 80 ps),
-shift-mode hold across the hierarchy on the pass-through inputs (flat
-timing, -59.1 ps at SS over 556 endpoints), the lane 3 scan input's
-functional setup across the hierarchy (-22.8 ps), and one shift-mode
-register input that flat timing counts as unconstrained. The grid also has two 0.2 um
-M8 straps 40 nm apart along the bottom strip, drawn by the grid
-generator's channel repair, which the kit deck's M8.S.6
-and M8.S.8 mark and sign-off counts among the rules that stock blocks break
-(not judged). Each open item stands in `signoff/pending` with its figure.
-The fourth pass's routing, DRC and LVS misses, its cl_xoff hold miss and its
-clk_div2 skew through the hierarchy are gone.
+timing: hold by up to 7.8 ps, pin slew at 95 pins at SS, the top's clk_div4
+skew, and flat timing across the hierarchy, whose two causes (the port
+reference of the flat session and the lane views' missing derate) are fixed
+in the scripts but not yet run on a top built with them. The M8 pair of the
+bottom strip is gone from the grid script's output but not yet checked by a
+routed sign-off run. The lane bench's `pin_cycle_reset` test fails on the
+RTL (a lane reset of one pin cycle after the first pull leaves stale words
+and pulls), which the interface specification's two-cycle minimum allows; it
+stays in the bench as a listed miss (*Mutant survivors*). Each open item
+stands in `signoff/pending` with its figure.
 
 ## Tools
 
@@ -115,6 +121,9 @@ hours and counts only SIGNOFF PASS.
 | `make lane-timing`, `make lane-views` | lane clock tree, routing, GDS and extracted timing; its LEF and one Liberty view a corner |
 | `make top-synth`, `make top-place` | top synthesis, then floorplan, grid and placement |
 | `make top-cts`, `make top-route`, `make top-finish`, `make top-timing` | top clock tree with hold repair in both modes; global route with the clock balance and design repair, shift-mode hold on its wires at SS and FF, then functional hold at FF and detailed routing; a setup ECO by LVT swaps on the routed wires; fill, GDS and extraction; extracted timing |
+| `make top-fix` | the hold and slew ECO on the routed top, before fill and GDS |
+| `make handoff`, `make handoff-check` | the hand-off views of both levels and their own checks |
+| `make top-regions` | the picture of the top's regions above |
 | `make model` | both Murphi models of the credit and queue protocol |
 | `make four-state`, `make scan-shift`, `make flat-timing`, `make ir-sum`, `make channels` | the project's own checks |
 
