@@ -127,8 +127,26 @@ standard cell area placed, taps aside.
      - 0
      - 0 judged markers in 185 of 924 windows, 0 in the routing check; 0 (detailed router)
      - 6,979
+   * - Commit 1383e2a rebuilt to global route, for the sixth pass's comparison
+     - ilkn_tx
+     - global route
+     - +9.4 ps (global route)
+     - 0
+     - +24.4 ps (SS, global route)
+     - 0
+     - not routed
+     - 6,928 (global route)
+   * - Top sixth pass
+     - ilkn_tx
+     - detailed route, stopped in its second iteration at landing
+     - +22.2 ps (global route)
+     - 0
+     - +23.2 ps (SS, global route)
+     - 0
+     - 27,501 after the detailed router's first iteration
+     - 6,828 (global route)
 
-Records: *Clean rebuild and full sign-off, fifth pass*, *Lane build to GDS and its sign-off run*, *Top route and sign-off,
+Records: *Top sixth pass*, *Hold buffers by clock, sixth pass*, *Hold on scan paths, sixth pass*, *Pin slew, sixth pass*, *Clock skew of the top's clk_div4, sixth pass*, *Bottom strip of the top's grid, sixth pass*, *Hand-off views and their checks*, *Clean rebuild and full sign-off, fifth pass*, *Lane build to GDS and its sign-off run*, *Top route and sign-off,
 fifth pass*, *Top route and sign-off, fourth pass*, *Top rebuild and sign-off, third pass*, *Top route and sign-off, second pass*, *Top clock tree and routing*, *Flat timing and clock figures across the hierarchy*, *Mutant
 survivors*, *Lane trial placement*, *Lane clock tree and routing*, *Channel
 count from the first synthesis*, *Top trial placement and global route*,
@@ -137,8 +155,9 @@ global route; its DRC figure is the detailed router's own count. The lane's fina
 figures are sign-off's (extracted parasitics, all corners); the top's are the
 finishing stage's, with extracted parasitics, except the fifth pass's, which
 are sign-off's.
-``signoff.csv`` holds the figures that sign-off recorded for the lane.
-Pictures: ``ilkn_lane_routed.png`` (routed lane), ``ilkn_tx_routed.png``
+``signoff.csv`` holds the figures that sign-off recorded for both levels. The sixth pass's
+areas are the global route stage's cell area less the four lanes and twelve SRAMs.
+Pictures: ``ilkn_tx_regions.png`` (top's regions at the sixth pass's clock tree stage), ``ilkn_lane_routed.png`` (routed lane), ``ilkn_tx_routed.png``
 (routed top, fifth pass), ``ilkn_lane_place.png``
 (lane at placement), ``ilkn_tx_cts.png`` and ``ilkn_tx_cts_congestion.png``
 (top after its clock tree and global route), ``ilkn_tx_place.png`` and
