@@ -138,12 +138,12 @@ standard cell area placed, taps aside.
      - 6,928 (global route)
    * - Top sixth pass
      - ilkn_tx
-     - detailed route, stopped in its second iteration at landing
+     - detailed route, stopped in its third iteration at landing
      - +22.2 ps (global route)
      - 0
      - +23.2 ps (SS, global route)
      - 0
-     - 27,501 after the detailed router's first iteration
+     - 27,501 and 7,735 after the detailed router's first two iterations
      - 6,828 (global route)
 
 Records: *Top sixth pass*, *Hold buffers by clock, sixth pass*, *Hold on scan paths, sixth pass*, *Pin slew, sixth pass*, *Clock skew of the top's clk_div4, sixth pass*, *Bottom strip of the top's grid, sixth pass*, *Hand-off views and their checks*, *Clean rebuild and full sign-off, fifth pass*, *Lane build to GDS and its sign-off run*, *Top route and sign-off,

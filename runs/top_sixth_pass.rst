@@ -100,9 +100,10 @@ other registers (886.6 against 900.3 ps), and put in 11 hold buffers at SS and
 at FF put in 58 buffers at 53 endpoints, and the detailed router reported::
 
    [INFO DRT-0199]   Number of violations = 27501.
+   [INFO DRT-0199]   Number of violations = 7735.
 
-after its first iteration, against 28,711 in the fifth pass. The session had
-to land while the router's second iteration ran, so the routed database, the
+after its first two iterations, against 28,711 and 8,166 in the fifth pass.
+The session had to land while the router's third iteration ran, so the routed database, the
 setup ECO, the new hold and slew ECO stage, the GDS and the sign-off run of
 this pass are still to come, and none of the class records has a routed or
 signed-off figure of this pass. The new ECO stage has not yet run at all.
