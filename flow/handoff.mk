@@ -71,7 +71,7 @@ $(ilkn_tx_HANDOFF)/ilkn_tx.lef: $(HANDOFF)/work/ilkn_tx/abstract.inputs
 	HANDOFF_LEVEL=ilkn_tx $(call handoff_stage,flow/handoff/abstract.tcl,abstract)
 
 $(HANDOFF)/work/ilkn_tx/model.inputs: $(TOP)/6_final.odb $(TOP)/6_final.spef $(LANE_LIBS) $(TOP_TCL) \
-    constraints/ilkn_tx.func.sdc flow/handoff/model.tcl FORCE
+    constraints/ilkn_tx.func.sdc flow/handoff/model.tcl flow/handoff/derate.tcl FORCE
 	$(call hash_inputs)
 
 $(ilkn_tx_HANDOFF)/ilkn_tx_%.lib: $(HANDOFF)/work/ilkn_tx/model.inputs

@@ -21,4 +21,9 @@ set_propagated_clock [all_clocks]
 read_spef build/$level/6_final.spef
 
 file mkdir build/handoff/$level
-write_timing_model -library_name ${level}_$corner -cell_name $level build/handoff/$level/${level}_$corner.lib
+set model build/handoff/$level/${level}_$corner.lib
+write_timing_model -library_name ${level}_$corner -cell_name $level $model
+
+# the same derate correction as the lane's own views
+set spef build/$level/6_final.spef
+source flow/handoff/derate.tcl

@@ -17,7 +17,8 @@ top-timing: $(TOP)/logs/6_timing_slow.log $(TOP)/logs/6_timing_fast.log
 
 # lane views
 # one corner a session, since write_timing_model with several corners loaded gives every view the slow clock-to-output
-$(LANE)/views/ilkn_lane.inputs: $(LANE)/6_final.odb $(LANE)/6_final.spef flow/kit.tcl flow/ilkn_tx/views.tcl constraints/ilkn_lane.func.sdc FORCE
+$(LANE)/views/ilkn_lane.inputs: $(LANE)/6_final.odb $(LANE)/6_final.spef flow/kit.tcl flow/ilkn_tx/views.tcl flow/handoff/derate.tcl \
+    constraints/ilkn_lane.func.sdc FORCE
 	$(call hash_inputs)
 
 $(LANE)/views/ilkn_lane.lef $(LANE)/views/ilkn_lane_slow.lib &: $(LANE)/views/ilkn_lane.inputs
