@@ -1180,10 +1180,13 @@ the end of phase 0. While ``lane_rst`` is high, ``st_pull``, ``sts_*`` and
 ``pma_data`` are 0 from the second cycle after the pin rises. The lane divider
 is not reset and keeps running. It takes a new phase only from ``lane_align``.
 
-``lane_rst`` must stay high for at least two core_clk cycles at the pin. A
-pulse of one cycle can leave a stale ``st_pull`` count and PMA word behind and
-misframe the stream that follows. The top never gives one, because it holds
-``lane_rst`` from ``rst_n`` until the start-up below. The top lets ``lane_rst`` fall at the pin in a phase 3 cycle, so the registered
+``lane_rst`` must stay high for at least two pin cycles (eight core_clk
+cycles) at the pin. A shorter pulse that comes after the first pull has been
+decided can leave a stale ``st_pull`` count and PMA words behind and misframe
+the stream that follows: a pulse of one pin cycle does so in the lane bench
+(test ``pin_cycle_reset``, kept as a listed miss). The top never gives a short
+pulse, because it holds ``lane_rst`` from ``rst_n`` until the start-up below.
+The top lets ``lane_rst`` fall at the pin in a phase 3 cycle, so the registered
 copy falls at the start of phase 0. With R the first cycle in which
 ``lane_rst`` is low at the pin, the lane starts in fixed cycles, equal on all
 lanes.

@@ -104,15 +104,19 @@ pull has been decided, and is therefore not in the lane's run list:
     lane2: codeword 0 ending in cycle 3620 has a nonzero syndrome
     BENCH FAIL
 
-The interface specification asks for lane_rst to be high for at least two
-core_clk cycles, and this reset meets that rule. A reset that the registered
+The interface specification asked for lane_rst to be high for at least two
+core_clk cycles, and this reset met that rule. A reset that the registered
 lane_rst shows at only one phase 0 edge clears ``pull_q`` at the same edge at
 which st_pull takes its old value again, so a pull decided before the reset
 leaves the lane after it. The same reset 300 pin cycles into
 a run also puts four stale PMA words out in cycles R + 2 to R + 5 and a pull of
-3 in R + 5 to R + 8 (scratch run, not kept). This miss stays open until the
-specification's minimum becomes two pin cycles or the RTL leaves nothing
-behind after such a reset.
+3 in R + 5 to R + 8 (scratch run, not kept). The RTL is frozen and the
+top holds ``lane_rst`` far longer, so the interface specification's minimum is
+now two pin cycles (eight core_clk cycles), which the ``startup`` test gives
+at every step of the start-up and while running. ``pin_cycle_reset`` stays in
+the bench and fails: it now lies outside the specification, and it stays
+listed as a miss until the RTL leaves nothing behind after a one-pin-cycle
+reset.
 
 Why each survivor escapes:
 

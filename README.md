@@ -82,8 +82,9 @@ in the scripts but not yet run on a top built with them. The M8 pair of the
 bottom strip is gone from the grid script's output but not yet checked by a
 routed sign-off run. The lane bench's `pin_cycle_reset` test fails on the
 RTL (a lane reset of one pin cycle after the first pull leaves stale words
-and pulls), which the interface specification's two-cycle minimum allows; it
-stays in the bench as a listed miss (*Mutant survivors*). Each open item
+and pulls); the interface specification's minimum lane_rst pulse is now two
+pin cycles, which the RTL meets, and the test stays in the bench as a listed
+miss (*Mutant survivors*). Each open item
 stands in `signoff/pending` with its figure.
 
 ## Tools
