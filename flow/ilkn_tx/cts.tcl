@@ -4,6 +4,7 @@ source flow/kit.tcl
 source flow/ilkn_tx/macros.tcl
 source flow/ilkn_lane/report.tcl
 source flow/ilkn_tx/report.tcl
+source flow/ilkn_tx/skew.tcl
 
 read_db build/ilkn_tx/4_place.odb
 read_sdc constraints/ilkn_tx.func.sdc
@@ -354,6 +355,11 @@ foreach name $sram_buffer_names {
 }
 report_clock_tree slow
 
+# the latest clk_div4 leaves climb a stage while that narrows the domain's spread (flow/ilkn_tx/skew.tcl). The
+# limit leaves room for the growth to the global route's wires, 18.5 ps in the sixth pass.
+trim_late_leaves clk_div4 60.0 {} {estimate_parasitics -placement}
+report_clock_tree slow
+
 # divided roots
 # the bypass multiplexer drives one strong buffer beside it, which carries the tree and the forwarded-clock gate
 foreach clock {clk_div2 clk_div4} {
@@ -456,9 +462,38 @@ report_clock_tree slow
 # forwarded clock latency
 # the client and control inputs count from the forwarded clock as it leaves its port, which reaches no register.
 # With each gate beside its port, cl_clk left earlier than through the fifth pass's slow wire, and the tree stage's
-# hold repair then put 5,724 buffers on 820 client inputs at SS. Each gate's clock input therefore
-# takes a delay chain until its port is clocked no earlier than the mean of its domain's registers.
-foreach {gate port clock} {u_clocking/u_cl_gate/u_cell cl_clk clk_div4 u_clocking/u_axi_gate/u_cell s_axil_aclk clk_div2} {
+# hold repair then put 5,724 buffers on 820 client inputs at SS. Held at the mean of all clk_div4 registers, the
+# sixth pass's port still came ahead of the ingress registers that capture those inputs, which are among the
+# domain's latest, and the functional hold stage put 3,822 buffers on 804 client inputs at FF. Each gate's clock
+# input therefore takes a delay chain until its port's early arrival, which the inputs' hold checks count from, is
+# no earlier than the late arrival of the latest register that captures one of its input ports (at FF in the sixth
+# pass the client inputs counted from 295.5 ps and the ingress registers took their clock at 382.4 ps, behind a
+# leaf of 58.8 ps). The margin that this leaves over the clock reconvergence credit covers the inputs' hold time
+# and uncertainty. The outputs' hold grows by as much, on a few dozen ports. The inputs' setup has the room: the
+# neighbour's share is half the period, and the clk_div4 domain's worst setup slack was +182.1 ps at the sixth
+# pass's global route.
+proc capture_latest {ports} {
+  set latest ""
+  # the ends are taken first, since reading an arrival frees the paths of the search
+  set ends {}
+  foreach path [find_timing_paths -from $ports -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    lappend ends [get_property $path endpoint]
+  }
+  foreach pin $ends {
+    foreach clock_pin [register_clock_pin $pin] {
+      set arrival [get_property $clock_pin arrival_max_rise]
+      if {abs($arrival) < 1e6 && ($latest eq "" || $arrival > $latest)} {
+        set latest $arrival
+      }
+    }
+  }
+  if {$latest eq ""} {
+    error "found no register that captures [llength $ports] input ports"
+  }
+  return $latest
+}
+foreach {gate port clock inputs} {u_clocking/u_cl_gate/u_cell cl_clk clk_div4 cl_* u_clocking/u_axi_gate/u_cell s_axil_aclk
+    clk_div2 s_axil_*} {
   set clock_pin [get_pins $gate/CLK]
   set box [[sta::sta_to_db_pin $clock_pin] getBBox]
   set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
@@ -466,15 +501,16 @@ foreach {gate port clock} {u_clocking/u_cl_gate/u_cell cl_clk clk_div4 u_clockin
   if {abs([get_property [sta::get_port_pin [get_ports $port]] arrival_max_rise]) > 1e6} {
     error "$port has no clock arrival"
   }
-  while {[get_property [sta::get_port_pin [get_ports $port]] arrival_max_rise] < [mean_insertion $clock]
-      && $chain < 20} {
+  set target [capture_latest [get_ports -filter "direction == input" $inputs]]
+  while {[get_property [sta::get_port_pin [get_ports $port]] arrival_min_rise] < $target && $chain < 30} {
     set_dont_touch [insert_buffer -net [get_nets -of_objects $clock_pin] -load_pins $clock_pin -buffer_cell BUFx2_ASAP7_75t_L \
       -location $location -buffer_name ${clock}_forward_delay -net_name ${clock}_forward_delay_net]
     estimate_parasitics -placement
     incr chain
   }
-  puts [format "%s: %d delay buffers, port at %.1f ps, %s registers' mean %.1f ps" $port $chain \
-    [get_property [sta::get_port_pin [get_ports $port]] arrival_max_rise] $clock [mean_insertion $clock]]
+  puts [format "%s: %d delay buffers, port at %.1f ps early and %.1f ps late, latest capture register %.1f ps" $port \
+    $chain [get_property [sta::get_port_pin [get_ports $port]] arrival_min_rise] \
+    [get_property [sta::get_port_pin [get_ports $port]] arrival_max_rise] $target]
 }
 detailed_placement
 estimate_parasitics -placement

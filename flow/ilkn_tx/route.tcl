@@ -3,6 +3,7 @@ source flow/kit.tcl
 source flow/ilkn_tx/macros.tcl
 source flow/ilkn_lane/report.tcl
 source flow/ilkn_tx/report.tcl
+source flow/ilkn_tx/skew.tcl
 
 read_db build/ilkn_tx/5_cts.odb
 set clock_tree_built 1
@@ -112,6 +113,12 @@ for {set round 1} {$round <= 2} {incr round} {
   report_clock_tree slow
 }
 
+# late clk_div4 leaves on the global route's wires, where the sixth pass's spread grew from 69.3 to 87.8 ps
+# (flow/ilkn_tx/skew.tcl); the limit leaves room for the growth to extraction, 2.1 ps in the fifth pass
+trim_late_leaves clk_div4 72.0 {global_route -start_incremental} \
+  {global_route -end_incremental; estimate_parasitics -global_routing}
+report_clock_tree slow
+
 # repair on the routed estimate
 # the long scan input wires to the lanes missed setup by up to 47 ps on the global route's wires, and the
 # routed top missed hold at SS by up to 35 ps where only the placement estimate had been repaired, so setup
@@ -141,9 +148,19 @@ if {[catch {
   repair_timing -setup -setup_margin 15 -skip_buffer_removal
   repair_timing -hold -hold_margin 10
 }
-global_route -start_incremental
+# the repair's changes are legalised and the whole design is routed again. In the seventh pass the repair had
+# taken out two buffers, and the incremental block that legalised its changes here stopped the router with a
+# segmentation fault in its callback for moved cells (grt::GlobalRouter::addDirtyNet).
 detailed_placement
-global_route -end_incremental -congestion_report_file build/ilkn_tx/logs/6_route_congestion.rpt
+global_route -congestion_iterations 30 -congestion_report_file build/ilkn_tx/logs/6_route_congestion.rpt
+
+# setup once more on the fresh wires, by sizing and threshold swaps alone, so that every net stays; the seventh
+# pass's fresh route left the control input s_axil_arvalid 21.5 ps and the lane 3 scan output 24.3 ps short of
+# setup at SS, where the repair's own wires had met them. The resized cells are legalised and routed once more.
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 15 -skip_buffering -skip_buffer_removal -skip_gate_cloning
+detailed_placement
+global_route -congestion_iterations 30 -congestion_report_file build/ilkn_tx/logs/6_route_congestion.rpt
 global_connect
 
 write_db build/ilkn_tx/6_1_global_route.odb

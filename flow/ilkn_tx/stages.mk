@@ -52,7 +52,7 @@ $(TOP)/4_place.odb: $(TOP)/4_place.inputs
 # the tree and setup repair run at the slow corner, and hold repair follows in sessions of its own
 TOP_REPORT := $(TOP_TCL) flow/ilkn_lane/report.tcl flow/ilkn_tx/report.tcl constraints/ilkn_tx.func.sdc
 
-$(TOP)/5_1_cts.inputs: $(TOP)/4_place.odb $(TOP_VIEWS) $(TOP_REPORT) flow/ilkn_tx/cts.tcl FORCE
+$(TOP)/5_1_cts.inputs: $(TOP)/4_place.odb $(TOP_VIEWS) $(TOP_REPORT) flow/ilkn_tx/skew.tcl flow/ilkn_tx/cts.tcl FORCE
 	$(call hash_inputs)
 
 $(TOP)/5_1_cts.odb: $(TOP)/5_1_cts.inputs
@@ -84,7 +84,7 @@ $(TOP)/5_cts.odb: $(TOP)/5_cts.inputs
 # routing
 # the global route stage balances the clock branches and repairs the slow corner, and draws the placement and
 # congestion pictures in an offscreen GUI session; the detailed route stage repairs hold at the fast corner first
-$(TOP)/6_1_global_route.inputs: $(TOP)/5_cts.odb $(TOP_VIEWS) $(TOP_REPORT) flow/ilkn_tx/layers.tcl flow/ilkn_tx/route.tcl \
+$(TOP)/6_1_global_route.inputs: $(TOP)/5_cts.odb $(TOP_VIEWS) $(TOP_REPORT) flow/ilkn_tx/layers.tcl flow/ilkn_tx/skew.tcl flow/ilkn_tx/route.tcl \
     flow/ilkn_tx/images.tcl FORCE
 	$(call hash_inputs)
 
