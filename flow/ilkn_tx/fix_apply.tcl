@@ -50,12 +50,21 @@ foreach file [glob build/ilkn_tx/6_fix_*.list] {
   close $stream
 }
 set inserted 0
+# an output port's buffers stand beside the port's present driver, the port buffer at the core's edge
 dict for {pin count} $needs {
-  set db_pin [sta::sta_to_db_pin [get_pins $pin]]
-  set box [$db_pin getBBox]
-  set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
   for {set n 0} {$n < $count} {incr n} {
-    insert_buffer -net [get_nets -of_objects [get_pins $pin]] -load_pins [get_pins $pin] -buffer_cell BUFx2_ASAP7_75t_R \
+    if {[llength [get_ports -quiet $pin]]} {
+      set net [[$block findBTerm $pin] getNet]
+      set load [sta::get_port_pin [get_ports $pin]]
+      set box [[$net getFirstOutput] getBBox]
+      set net [get_nets [$net getName]]
+    } else {
+      set load [get_pins $pin]
+      set net [get_nets -of_objects $load]
+      set box [[sta::sta_to_db_pin $load] getBBox]
+    }
+    set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+    insert_buffer -net $net -load_pins $load -buffer_cell BUFx2_ASAP7_75t_R \
       -location $location -buffer_name hold_fix -net_name hold_fix_net
     incr inserted
   }

@@ -25,14 +25,10 @@ read_spef build/ilkn_tx/6_fix.spef
 set margin 5.0
 set list [open $::env(FIX_LIST) w]
 puts $list "# hold endpoints under $margin ps, $mode mode, $::env(FIX_CORNER) corner (flow/ilkn_tx/fix_find.tcl):\
-  pin, hold slack and setup slack in ps"
+  pin or output port, hold slack and setup slack in ps"
 set count 0
 foreach path [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max $margin] {
   set pin [get_property $path endpoint]
-  if {[get_property $pin is_port]} {
-    puts "port [get_full_name $pin] at [format %.1f [get_property $path slack]] ps is left to the port budget"
-    continue
-  }
   set setup [get_property [lindex [find_timing_paths -to $pin -path_delay max -group_path_count 1] 0] slack]
   puts $list [format "%s %.1f %.1f" [get_full_name $pin] [get_property $path slack] $setup]
   incr count
