@@ -23,6 +23,26 @@ for mode in func shift; do
   done
 done
 
+# the same lane boundary with the lanes as their timing views, as the top's sign-off run reads them, and the table
+# of both sides
+for mode in func shift; do
+  for corner in slow fast; do
+    log=$out/hier_${mode}_$corner.log
+    MODE=$mode CORNER=$corner LANE_VIEWS=build/ilkn_lane/views TOP_RUN=$2 \
+      sta -no_init -no_splash -exit -threads 4 checks/boundary_hier.tcl > $log 2>&1
+    if ! grep -q "^session $mode $corner finished" $log; then
+      echo "$mode $corner  FAIL  the hierarchical boundary session stopped: $(grep -m1 -E '^(Error|FAIL)' $log)"
+      sessions="$sessions hier-$mode-$corner"
+    fi
+  done
+done
+python3 checks/boundary_table.py $out > $out/boundary.txt
+boundary=$?
+cat $out/boundary.txt
+if [ $boundary -ne 0 ]; then
+  sessions="$sessions boundary-table"
+fi
+
 # verdicts
 # the number of failures over all sessions, and the first few
 reasons() {
