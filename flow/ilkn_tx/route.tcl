@@ -154,11 +154,14 @@ if {[catch {
 detailed_placement
 global_route -congestion_iterations 30 -congestion_report_file build/ilkn_tx/logs/6_route_congestion.rpt
 
-# setup once more on the fresh wires, by sizing and threshold swaps alone, so that every net stays; the seventh
-# pass's fresh route left the control input s_axil_arvalid 21.5 ps and the lane 3 scan output 24.3 ps short of
-# setup at SS, where the repair's own wires had met them. The resized cells are legalised and routed once more.
+# setup once more on the fresh wires; the seventh pass's fresh route left the control input s_axil_arvalid
+# 21.5 ps and the lane 3 scan output 24.3 ps short of setup at SS, where the repair's own wires had met them. A
+# round by sizing alone at a 15 ps margin then left the scan output 34.1 ps short after the next fresh route: that
+# path is 425 um of wire from the lane 3 scan pins to the scan ports in the north-west corner, and moves by tens
+# of picoseconds between two global routes. This round buffers too, at a margin that covers that spread, and the
+# changed cells are legalised and routed once more.
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 15 -skip_buffering -skip_buffer_removal -skip_gate_cloning
+repair_timing -setup -setup_margin 40 -skip_buffer_removal -skip_gate_cloning
 detailed_placement
 global_route -congestion_iterations 30 -congestion_report_file build/ilkn_tx/logs/6_route_congestion.rpt
 global_connect
