@@ -114,3 +114,53 @@ group is the next to fix, at the forwarded clock's target, and the crossing
 skew targets are untouched by it. The counts of the routed database were not
 taken.
 
+
+Seventh pass
+------------
+
+Each forwarded clock's delay chain now runs until its port's early arrival,
+which the inputs' hold checks count from, reaches the late arrival of the
+latest register that captures one of its inputs (run record: *Top seventh
+pass*). The functional census at FF after the functional hold stage::
+
+   hold buffers at fast: 2344
+       879 buffers   684 endpoints  clk_div4   -> clk_div4   SRAM pin
+       836 buffers   731 endpoints  clk_div4   -> clk_div4   scan input
+       321 buffers   309 endpoints  pass_clk   -> pass_clk   scan input
+       112 buffers   112 endpoints  cl_clk     -> clk_div4   register D, from a port
+        42 buffers    42 endpoints  clk_div2   -> clk_div2   scan input
+        41 buffers    28 endpoints  clk_div2   -> s_axil_aclk other
+        ... 10 more groups of 3 to 20 buffers
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Group (FF)
+     - Commit 1383e2a
+     - Sixth pass
+     - Seventh pass
+   * - client inputs, functional
+     - 779 at 381 endpoints
+     - 3,822 at 804 endpoints
+     - 112 at 112 endpoints
+   * - SRAM inputs
+     - 2,083 at 1,403 endpoints
+     - 397 at 342 endpoints
+     - 879 at 684 endpoints
+   * - all, functional census
+     - 4,384
+     - 5,579
+     - 2,344
+   * - shift hold stage at FF
+     - not run
+     - 1,505
+     - 3,694
+
+The functional count fell by 3,235, but the shift hold stage added 2,189
+more than before, most of them on the same client inputs, which shift mode
+times into the ingress registers' D pins from the scan_clk register mean.
+Both modes meet the same cause, the lateness of the ingress registers in the
+clk_div4 tree; it is not fixed. Four SRAMs (0 to 3) could not climb their
+branch without going more than 70 ps ahead of the latest register, and SRAM
+9 stayed too, which raised the SRAM group from 397 to 879.

@@ -145,8 +145,17 @@ standard cell area placed, taps aside.
      - 0
      - 27,501 and 7,735 after the detailed router's first two iterations
      - 6,828 (global route)
+   * - Top seventh pass
+     - ilkn_tx
+     - global route; detailed routing under way at landing
+     - +40.6 ps (global route)
+     - 0
+     - +28.1 ps (SS, global route)
+     - 0
+     - not routed
+     - 6,883 (global route)
 
-Records: *Top sixth pass*, *Hold buffers by clock, sixth pass*, *Hold on scan paths, sixth pass*, *Pin slew, sixth pass*, *Clock skew of the top's clk_div4, sixth pass*, *Bottom strip of the top's grid, sixth pass*, *Hand-off views and their checks*, *Clean rebuild and full sign-off, fifth pass*, *Lane build to GDS and its sign-off run*, *Top route and sign-off,
+Records: *Top seventh pass*, *Top sixth pass*, *Hold buffers by clock, sixth pass*, *Hold on scan paths, sixth pass*, *Pin slew, sixth pass*, *Clock skew of the top's clk_div4, sixth pass*, *Bottom strip of the top's grid, sixth pass*, *Hand-off views and their checks*, *Clean rebuild and full sign-off, fifth pass*, *Lane build to GDS and its sign-off run*, *Top route and sign-off,
 fifth pass*, *Top route and sign-off, fourth pass*, *Top rebuild and sign-off, third pass*, *Top route and sign-off, second pass*, *Top clock tree and routing*, *Flat timing and clock figures across the hierarchy*, *Mutant
 survivors*, *Lane trial placement*, *Lane clock tree and routing*, *Channel
 count from the first synthesis*, *Top trial placement and global route*,
@@ -155,7 +164,7 @@ global route; its DRC figure is the detailed router's own count. The lane's fina
 figures are sign-off's (extracted parasitics, all corners); the top's are the
 finishing stage's, with extracted parasitics, except the fifth pass's, which
 are sign-off's.
-``signoff.csv`` holds the figures that sign-off recorded for both levels. The sixth pass's
+``signoff.csv`` holds the figures that sign-off recorded for both levels. The sixth and seventh passes'
 areas are the global route stage's cell area less the four lanes and twelve SRAMs.
 Pictures: ``ilkn_tx_regions.png`` (top's regions at the sixth pass's clock tree stage), ``ilkn_lane_routed.png`` (routed lane), ``ilkn_tx_routed.png``
 (routed top, fifth pass), ``ilkn_lane_place.png``

@@ -1,0 +1,149 @@
+Top seventh pass
+================
+
+The seventh pass rebuilt the top from its placement stage on the lane views
+with the derate correction (commit 05c8208 and later; the lane's database is
+the one of its sign-off run), with the flow of commits ffbcf86 and 2b57d01:
+forwarded clocks aimed at the registers that capture their inputs, and the
+late clk_div4 leaves climbing a stage (``flow/ilkn_tx/skew.tcl``). Eight
+threads a stage. The sixth pass's figures come from its own stage logs and
+its census (run record: *Top sixth pass*).
+
+Clock tree and hold stages
+--------------------------
+
+The forwarded clock chains at the clock tree stage (SS, placement estimate)::
+
+   cl_clk: 15 delay buffers, port at 621.1 ps early and 725.0 ps late, latest capture register 618.2 ps
+   s_axil_aclk: 5 delay buffers, port at 570.6 ps early and 663.8 ps late, latest capture register 568.5 ps
+
+The late-leaf step tried one leaf at the clock tree stage and took it back,
+since it widened the clk_div4 spread from 66.4 to 69.8 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Sixth pass
+     - Seventh pass
+   * - Hold buffers, clock tree stage at SS
+     - 942 at 695 endpoints
+     - 91 at 62 endpoints
+   * - Hold buffers, functional hold stage at FF
+     - 4,637 at 2,265 endpoints
+     - 2,253 at 1,660 endpoints
+   * - Hold buffers in the database after it (census, functional, FF)
+     - 5,579
+     - 2,344
+   * - of them on client inputs (from ``cl_clk``)
+     - 3,822 at 804 endpoints
+     - 112 at 112 endpoints
+   * - of them on SRAM inputs
+     - 397 at 342 endpoints
+     - 879 at 684 endpoints
+   * - Shift hold stage at FF
+     - 1,505 buffers at 958 endpoints
+     - 3,694 buffers at 1,057 endpoints
+   * - Pass-through rank's scan_clk chain (shift, FF)
+     - not recorded at this stage
+     - 25 buffers, rank at 546.8 ps against 561.4 ps
+   * - clk_div4 skew, clock tree stage (SS)
+     - 69.3 ps
+     - 66.4 ps
+
+The functional client-input group, the largest of the sixth pass, fell from
+3,822 to 112 buffers. The total over both modes did not fall: the shift hold
+stage put in 2,189 more buffers than in the sixth pass. A census of the
+database after the shift stage, in shift mode at FF, counted every hold
+buffer by the worst shift-mode hold path through it::
+
+   hold buffers at fast: 7924
+      5526 buffers   878 endpoints  scan_clk   -> scan_clk   register D, from a port
+      1227 buffers  1085 endpoints  scan_clk   -> scan_clk   scan input
+       883 buffers   686 endpoints  scan_clk   -> scan_clk   SRAM pin
+       160 buffers   158 endpoints  scan_clk   -> scan_clk   other, from a lane pin
+        ... 6 more groups of 3 to 56 buffers
+
+The client inputs are timed into the ingress registers' D pins in shift
+mode too (the SDFH cell's unconditioned D hold check, see *Hold on scan
+paths, sixth pass*), and there they count from the scan_clk register mean,
+not from the forwarded clock, while the ingress registers are among the
+latest of the tree. In the sixth pass the functional stage's buffers on those
+inputs had covered the shift-mode need as well; now the shift stage puts them
+in. The cause that both modes share is the lateness of the ingress
+registers: at FF on the clock tree stage's database, the 14 latest clk_div4
+leaves all hang below one level-5 buffer, ``clkbuf_5_26_0_clk_div4_regs``,
+which drives 16 loads over 53.5 um, against 4 to 15 loads for the other 31
+buffers of that level. A scratch split of that buffer into two, each half of
+its loads behind its own copy, did not move the domain's latest sink
+(66.4 ps spread before and after), because the striper's long leaf
+(``clkbuf_leaf_237``, 65 um wide) then set it. Neither change is in the flow.
+
+Global route
+------------
+
+The first global route stage stopped with a segmentation fault of the
+router, in its callback for moved cells (``grt::GlobalRouter::addDirtyNet``),
+when the placer legalised the repair's changes inside an incremental block;
+the repair had taken out two buffers, which it had not done in the sixth
+pass. The stage now routes the whole design again after its repair.
+
+The late-leaf step on the global route's wires, in each run of the stage::
+
+   clk_div4: spread 80.2 ps before the late leaves, limit 72.0 ps
+   clk_div4: clkbuf_leaf_237_clk_div4_regs one stage up, latest u_packet_path/u_striper/queue[4][149]$_DFF_P_/CLK, spread 80.2 to 73.2 ps
+   clk_div4: u_packet_path/u_queue/g_sram\[3\].u_sram/sram_clock24291 one stage up, latest u_packet_path/u_queue/g_sram[3].u_sram/u_macro/rclk, spread 73.2 to 65.6 ps
+   clk_div4: 2 leaves moved, spread 65.6 ps (577.4 to 643.0 ps)
+
+The second move is SRAM 3's own clock buffer. The step was meant to leave
+the SRAM buffers to their own step, but its name test does not match their
+hierarchical names; the move narrowed the spread and is kept in this pass,
+and the comment in ``flow/ilkn_tx/skew.tcl`` that says otherwise is wrong.
+
+The second run, with the whole design routed again after the repair, ended
+at the stage's own gate::
+
+   slow core_clk  setup wns    -24.3 ps  tns      -24.3 ps  failing     1
+   slow clk_div2  setup wns    -21.5 ps  tns      -53.9 ps  failing     5
+   Error: route.tcl, 177 setup at global route is -24.3 ps, too far from closure for detailed routing
+
+The core_clk miss is the functional-mode path from lane 3's scan output pin
+to ``scan_out[13]``, 425 um of wire from lane 3's scan pins to the scan ports
+in the north-west corner, with a budget of 0.3 of the period. The clk_div2
+miss is the control input ``s_axil_arvalid`` into ``s_axil_rdata[30]``, whose
+five hold buffers (two from the functional, three from the shift hold stage)
+and the later ``s_axil_aclk`` port leave its setup 21.5 ps short. A third run
+added a setup repair by sizing alone on the fresh wires: clk_div2 then met
+(+15.6 ps), and the scan output missed by 34.1 ps after the next fresh route.
+A fourth run repairs with buffering at a 40 ps margin before the last route.
+That fourth run met setup at the gate, with no overflow::
+
+   slow clk_div4  sinks  3549  insertion min  577.3 mean  600.5 max  642.1 ps  skew  64.8 ps
+   slow core_clk  setup wns     48.9 ps  tns        0.0 ps  failing     0
+   slow clk_div2  setup wns     40.6 ps  tns        0.0 ps  failing     0
+   slow clk_div4  setup wns    168.9 ps  tns        0.0 ps  failing     0
+   slow clk_div4  hold  wns     28.1 ps  tns        0.0 ps  failing     0
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Global route stage (SS)
+     - Sixth pass
+     - Seventh pass
+   * - Worst setup
+     - +22.2 ps (core_clk)
+     - +40.6 ps (clk_div2)
+   * - Worst hold
+     - +23.2 ps (core_clk)
+     - +28.1 ps (clk_div4)
+   * - clk_div4 skew
+     - 87.8 ps
+     - 64.8 ps
+   * - Overflow
+     - 0
+     - 0
+   * - Cells and area
+     - 55,389, 48,834 um2
+     - 56,099, 48,889 um2

@@ -20,18 +20,20 @@ and the top gives SIGNOFF OPEN with 27 checks passed and two open, slack
 corner) and electrical (95 pins over the slew limit at SS). Flat timing
 across the hierarchy and the top's clk_div4 skew (88.5 ps against 80) fail.
 
-A sixth pass of the top is under way and has not yet been through sign-off
-(run record: *Top sixth pass*). It orders the scan chains by clock, clocks
-the SRAMs ahead of the register mean (their hold buffers fell from 2,083 to
-397), puts the forwarded clock gates at their ports, splits the framer's
-high-fanout nets, replaces the bottom strip's illegal M8 pair with M6 straps,
-and adds a hold and slew ECO stage on the routed database. It also showed
-that the forwarded clock's new delay chain aims too early for the client
-inputs (their hold buffers rose from 779 to 3,822) and that the clk_div4
-skew is set by the ingress branch (87.8 ps at global route). The lane's
-timing views now carry the 5% derate that `write_timing_model` leaves out,
-which made the top read the lane pins up to 24.5 ps optimistically; the
-sixth pass was built with the views before that change.
+The sixth and seventh passes of the top have not been through sign-off.
+The sixth pass (run record: *Top sixth pass*) orders the scan chains by
+clock, clocks the SRAMs ahead of the register mean, puts the forwarded clock
+gates at their ports, splits the framer's high-fanout nets, replaces the
+bottom strip's illegal M8 pair with M6 straps, and adds a hold and slew ECO
+stage on the routed database. The seventh pass (run record: *Top seventh
+pass*) is built on lane views that carry the 5% derate, which
+`write_timing_model` leaves out. It aims each forwarded clock at the
+registers that capture its inputs, which cut the functional hold buffers at
+FF from 5,579 to 2,344, though shift mode now puts most of them back on the
+same client inputs, and it moves the latest clk_div4 leaves up a stage,
+which gave 64.8 ps of clk_div4 skew on the global route's wires (87.8 ps in
+the sixth pass). It met setup (+40.6 ps) and hold there with no overflow and
+was in detailed routing when this was written.
 The specification is in doc/ (*Specification*, *Interface specification*,
 *Integration notes*, *Design review*) and the run records are in runs/.
 
