@@ -241,3 +241,21 @@ session's treatment of the top's forwarded clocks, which it generates from
 mode (the models are functional only), the pin table and the written SDC
 against the constraints they come from, and the LEF obstructions against the
 GDS were not checked.
+
+Lane views from make, with the derate
+-------------------------------------
+
+The derate correction moved from the lane's view stage into
+``flow/handoff/derate.tcl``, which ``flow/handoff/model.tcl`` sources too,
+so the top's own models now get it as well; the lane's fast view written
+with the shared script was byte for byte the one before. ``make
+handoff-lane handoff-check-lane`` (three threads) then wrote the lane's views
+from its final database and gave::
+
+   LABELS PASS ilkn_lane
+   PORTS PASS ilkn_lane
+   slow model  note  largest max difference +7.7 ps at scan_out[3]
+   slow model  note  largest min difference -5.4 ps at scan_out[3]
+   fast model  note  largest max difference +4.3 ps at scan_out[3]
+   fast model  note  largest min difference -3.6 ps at scan_out[3]
+   MODEL PASS ilkn_lane within 10 ps

@@ -159,8 +159,12 @@ pass*). The functional census at FF after the functional hold stage::
 
 The functional count fell by 3,235, but the shift hold stage added 2,189
 more than before, most of them on the same client inputs, which shift mode
-times into the ingress registers' D pins from the scan_clk register mean.
-Both modes meet the same cause, the lateness of the ingress registers in the
-clk_div4 tree; it is not fixed. Four SRAMs (0 to 3) could not climb their
+times into the ingress registers' D pins from the scan_clk reference
+register. On the worst of them about 53 of the 57.6 ps to cover is the
+derate on the two clock paths, which the timer does not credit for an input
+delay through a reference pin (run record: *Top seventh pass*); the
+specification's budgets hold the minimum input delay at 0 in shift mode.
+That group is not reduced yet; a shorter shift-mode clock path would reduce
+it. Four SRAMs (0 to 3) could not climb their
 branch without going more than 70 ps ahead of the latest register, and SRAM
 9 stayed too, which raised the SRAM group from 397 to 879.

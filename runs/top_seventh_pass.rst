@@ -67,12 +67,34 @@ buffer by the worst shift-mode hold path through it::
 
 The client inputs are timed into the ingress registers' D pins in shift
 mode too (the SDFH cell's unconditioned D hold check, see *Hold on scan
-paths, sixth pass*), and there they count from the scan_clk register mean,
-not from the forwarded clock, while the ingress registers are among the
-latest of the tree. In the sixth pass the functional stage's buffers on those
-inputs had covered the shift-mode need as well; now the shift stage puts them
-in. The cause that both modes share is the lateness of the ingress
-registers: at FF on the clock tree stage's database, the 14 latest clk_div4
+paths, sixth pass*), and there they count from the scan_clk reference
+register that the shift constraints choose at the register mean, not from
+the forwarded clock. In the sixth pass the functional stage's buffers on
+those inputs had covered the shift-mode need as well; now the shift stage
+puts them in. A scratch session on the database after the shift hold stages
+(FF, shift mode, global route's wires) shows where the need comes from, on
+the worst client input::
+
+   503.57 ^ u_packet_path/u_ingress/beat_data[155]$_DFF_P_/CLK   (reference pin, early arrival)
+     0.00   input external delay
+   561.17 ^ u_packet_path/u_ingress/beat_data[575]$_DFF_P_/CLK   (capture, late arrival)
+     8.00   clock uncertainty
+     0.00   clock reconvergence pessimism
+     4.83   library hold time
+    15.23   slack (MET), after seven hold buffers and the input buffer
+
+The reference's early arrival and the capture register's late arrival take
+the 0.95 and 1.05 derates on about 530 ps of clock path each, and the timer
+gives an input delay through a reference pin no reconvergence credit, so
+about 53 ps of the 57.6 ps between them is derate; the capture register
+itself is only about 5 ps later than the reference's late arrival. The
+specification's port budgets leave the minimum input delay at 0 in shift
+mode (0% of the period), so this group is set by the shift clock's insertion,
+which runs through the core_clk delay chain that balances the functional
+trees, more than by the ingress registers' place in the tree.
+
+In functional mode the ingress registers are among the latest of the domain:
+at FF on the clock tree stage's database, the 14 latest clk_div4
 leaves all hang below one level-5 buffer, ``clkbuf_5_26_0_clk_div4_regs``,
 which drives 16 loads over 53.5 um, against 4 to 15 loads for the other 31
 buffers of that level. A scratch split of that buffer into two, each half of
@@ -147,3 +169,11 @@ That fourth run met setup at the gate, with no overflow::
    * - Cells and area
      - 55,389, 48,834 um2
      - 56,099, 48,889 um2
+
+Routing
+-------
+
+The shift-mode hold stages on the global route's wires set the rank's
+scan_clk chain to 23 buffers at SS (rank at 920.2 ps against 929.3 ps for
+the other registers) and put in 941 hold buffers at 879 endpoints at FF (706
+at 470 in the sixth pass).
