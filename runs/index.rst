@@ -147,12 +147,12 @@ standard cell area placed, taps aside.
      - 6,828 (global route)
    * - Top seventh pass
      - ilkn_tx
-     - global route; detailed routing under way at landing
-     - +40.6 ps (global route)
+     - detailed route and setup ECO; the hold and slew ECO stage's routing under way at landing
+     - +27.2 ps (extracted, after the setup ECO)
      - 0
-     - +28.1 ps (SS, global route)
+     - no endpoint under +5 ps (extracted, both modes, every corner)
      - 0
-     - not routed
+     - 0 (detailed router)
      - 6,883 (global route)
 
 Records: *Top seventh pass*, *Top sixth pass*, *Hold buffers by clock, sixth pass*, *Hold on scan paths, sixth pass*, *Pin slew, sixth pass*, *Clock skew of the top's clk_div4, sixth pass*, *Bottom strip of the top's grid, sixth pass*, *Hand-off views and their checks*, *Clean rebuild and full sign-off, fifth pass*, *Lane build to GDS and its sign-off run*, *Top route and sign-off,

@@ -59,6 +59,11 @@ damaged inputs is kept.
      - ``FAIL 50 unconstrained endpoints``; with the SDC as it stands, 0 and
        pass. The lane has no clock-source port, so the item's leaving out of
        such ports was not exercised.
+   * - ``checks/boundary_table.py`` (flat timing's boundary table)
+     - an empty folder, and then logs with the PMA group taken out of the
+       hierarchical side
+     - ``FAIL`` for each missing log, then ``FAIL`` for each mode and corner
+       whose PMA setup was seen on one side only; exit status 1 both times
    * - ``checks/ir_sum.py``
      - a level's report without the IR check
      - ``IR FAIL`` (no ir check, VDD measured at one level only)

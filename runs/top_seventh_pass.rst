@@ -177,3 +177,42 @@ The shift-mode hold stages on the global route's wires set the rank's
 scan_clk chain to 23 buffers at SS (rank at 920.2 ps against 929.3 ps for
 the other registers) and put in 941 hold buffers at 879 endpoints at FF (706
 at 470 in the sixth pass).
+The detailed route stage's functional hold repair at FF put in 49 buffers
+at 49 endpoints, and the detailed router (twelve threads) ended clean::
+
+   violations after each iteration: 27010 7452 6232 501 61 11 10 10 0
+
+against 27,501 and 7,735 after the sixth pass's first two iterations.
+
+Setup ECO and the hold and slew ECO stage
+-----------------------------------------
+
+The setup ECO on the extracted wires began at +12.7 ps (SS, at
+``u_control/s_axil_rdata[1]``) and swapped 17 cells in two rounds, to
++27.2 ps. The hold and slew ECO stage (``make top-fix``) ran for the first
+time. Its six listing sessions, one a mode and corner on the same
+extraction, found no hold endpoint under its 5 ps margin::
+
+   hold endpoints under 5.0 ps, func mode, fast corner: 0
+   hold endpoints under 5.0 ps, func mode, slow corner: 0
+   hold endpoints under 5.0 ps, func mode, typical corner: 0
+   hold endpoints under 5.0 ps, shift mode, fast corner: 0
+   hold endpoints under 5.0 ps, shift mode, slow corner: 0
+   hold endpoints under 5.0 ps, shift mode, typical corner: 0
+
+The functional SS session listed 95 pins over the 320 ps slew limit, worst
+the pass-through rank's ``data[450]`` D pin at 430.3 ps. Its nets are long
+wires with a weak driver: ``data[450]`` has one load at the end of 148.8 um
+of wire (55.0 fF) from a placement repair BUFx3, ``data[448]`` 145.2 um from
+another, a framer AO221x1 drives one load over 69.9 um (29.0 fF), and a
+striper BUFx2 fanout buffer drives 24 loads over 46.4 um. The applying
+session's design repair found 118 slew violations on the extracted wires but
+only resized 7 cells and inserted no buffer, because it warned::
+
+   [WARNING EST-0027] no estimated parasitics. Using wire load models.
+
+so it judged the buffering it could add on the kit's empty wire load. The
+stage's design repair therefore does not repair slew as written; it needs
+estimated parasitics (placement or global route) to buffer, and the long
+single-load wires call for a wire length limit in the earlier repairs. Both
+are for the next pass. The session routed the 34 changed nets again.

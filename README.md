@@ -32,8 +32,14 @@ registers that capture its inputs, which cut the functional hold buffers at
 FF from 5,579 to 2,344, though shift mode now puts most of them back on the
 same client inputs, and it moves the latest clk_div4 leaves up a stage,
 which gave 64.8 ps of clk_div4 skew on the global route's wires (87.8 ps in
-the sixth pass). It met setup (+40.6 ps) and hold there with no overflow and
-was in detailed routing when this was written.
+the sixth pass). It met setup (+40.6 ps) and hold there with no overflow, the
+detailed router ended with no violation, and on the extracted wires the
+setup ECO took setup from +12.7 to +27.2 ps at SS, while the hold and slew
+ECO stage found no hold endpoint under 5 ps in either mode at any corner.
+95 pins still exceed the slew limit at SS, which that stage's repair could
+not buffer (it had no estimated parasitics). The stage's incremental
+routing, the GDS and the sign-off run of this pass did not finish before
+this landing, so none of its figures is signed off.
 The specification is in doc/ (*Specification*, *Interface specification*,
 *Integration notes*, *Design review*) and the run records are in runs/.
 
