@@ -147,8 +147,8 @@ standard cell area placed, taps aside.
      - 6,828 (global route)
    * - Top seventh pass
      - ilkn_tx
-     - detailed route and setup ECO; the hold and slew ECO stage's routing under way at landing
-     - +27.2 ps (extracted, after the setup ECO)
+     - GDS, after the setup ECO and the hold and slew ECO stage
+     - +28.9 ps (finishing stage, extracted)
      - 0
      - no endpoint under +5 ps (extracted, both modes, every corner)
      - 0
@@ -167,7 +167,7 @@ are sign-off's.
 ``signoff.csv`` holds the figures that sign-off recorded for both levels. The sixth and seventh passes'
 areas are the global route stage's cell area less the four lanes and twelve SRAMs.
 Pictures: ``ilkn_tx_regions.png`` (top's regions at the sixth pass's clock tree stage), ``ilkn_lane_routed.png`` (routed lane), ``ilkn_tx_routed.png``
-(routed top, fifth pass), ``ilkn_lane_place.png``
+(routed top, seventh pass, after its ECO stages), ``ilkn_lane_place.png``
 (lane at placement), ``ilkn_tx_cts.png`` and ``ilkn_tx_cts_congestion.png``
 (top after its clock tree and global route), ``ilkn_tx_place.png`` and
 ``ilkn_tx_congestion.png`` (top trial after global route),

@@ -216,3 +216,26 @@ stage's design repair therefore does not repair slew as written; it needs
 estimated parasitics (placement or global route) to buffer, and the long
 single-load wires call for a wire length limit in the earlier repairs. Both
 are for the next pass. The session routed the 34 changed nets again.
+
+The stage's detailed route after its 7 resized cells and 34 rerouted nets::
+
+   violations after each iteration: 541 77 63 2 0
+
+Finishing
+---------
+
+The finishing stage (fill, GDS with the lanes, extraction) gave at SS on the
+extracted wires::
+
+   slow clk_div4  sinks  3549  insertion min  538.7 mean  566.4 max  612.4 ps  skew  73.7 ps
+   slow clk_div2  setup wns     28.9 ps  tns        0.0 ps  failing     0
+   slow core_clk  setup wns     36.9 ps  tns        0.0 ps  failing     0
+   slow clk_div4  hold  wns     35.5 ps  tns        0.0 ps  failing     0
+   cells 57087  area 48960.8 um2
+
+The top's clk_div4 registers spread over 73.7 ps there, inside the 80 ps
+target, against 88.5 ps in the fifth pass's flat timing; that is the
+finishing stage's own figure, not sign-off's. The top's clk_div2 registers
+sit at 490.9 to 502.7 ps there, earlier than on the global route's wires
+(587.5 to 610.2 ps), which matters for clk_div2 through the hierarchy; that
+was not measured. The routed picture is ``ilkn_tx_routed.png``.
