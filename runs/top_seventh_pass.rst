@@ -233,7 +233,9 @@ extracted wires::
    slow clk_div4  hold  wns     35.5 ps  tns        0.0 ps  failing     0
    cells 57087  area 48960.8 um2
 
-The top's clk_div4 registers spread over 73.7 ps there, inside the 80 ps
+and its session at FF (``6_timing_fast.log``) gave functional hold of
++7.1 ps at worst (clk_div4), +10.2 ps on core_clk and +13.7 ps on pass_clk.
+The top's clk_div4 registers spread over 73.7 ps at SS, inside the 80 ps
 target, against 88.5 ps in the fifth pass's flat timing; that is the
 finishing stage's own figure, not sign-off's. The top's clk_div2 registers
 sit at 490.9 to 502.7 ps there, earlier than on the global route's wires

@@ -36,7 +36,8 @@ proc set_max_delay {args} {
       lappend ::records [list max_delay [get_full_name $port] - max [lindex $args end]]
     }
   }
-  handoff_set_max_delay {*}$args
+  # the timer reads the text of each calling frame as a list to name the SDC line, and "{*}$args" is no list
+  eval [list handoff_set_max_delay] $args
 }
 
 rename set_case_analysis handoff_set_case_analysis
