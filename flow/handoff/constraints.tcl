@@ -30,10 +30,20 @@ proc ::sta::set_port_delay {cmd sta_cmd cmd_args port_dirs} {
 
 rename set_max_delay handoff_set_max_delay
 proc set_max_delay {args} {
+  # the delay is the one word that is neither an option nor an option's value
+  set delay ""
+  for {set i 0} {$i < [llength $args]} {incr i} {
+    set word [lindex $args $i]
+    if {$word in {-from -to -through -rise_from -fall_from -rise_to -fall_to -rise_through -fall_through -comment}} {
+      incr i
+    } elseif {[string is double -strict $word]} {
+      set delay $word
+    }
+  }
   set from [lsearch -exact $args -from]
   if {$from >= 0} {
     foreach port [get_ports -quiet [lindex $args $from+1]] {
-      lappend ::records [list max_delay [get_full_name $port] - max [lindex $args end]]
+      lappend ::records [list max_delay [get_full_name $port] - max $delay]
     }
   }
   # the timer reads the text of each calling frame as a list to name the SDC line, and "{*}$args" is no list
