@@ -241,3 +241,33 @@ finishing stage's own figure, not sign-off's. The top's clk_div2 registers
 sit at 490.9 to 502.7 ps there, earlier than on the global route's wires
 (587.5 to 610.2 ps), which matters for clk_div2 through the hierarchy; that
 was not measured. The routed picture is ``ilkn_tx_routed.png``.
+
+Sign-off
+--------
+
+``signoff run signoff/ilkn_tx.toml -j 14 --record`` started on this pass's
+final database once it was written. The session had to land while the run's
+drc and timing sessions were still going, so the run gave no verdict and
+none of its slack, clock, electrical, grid or IR figures exists. The checks
+that had ended by then, in the run's own lines::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 54 s
+   PASS  design       14 of 14 items passed, 97 s
+   PASS  structure    7 of 7 items passed, 100 s
+   PASS  equiv        6 of 6 items passed, 128 s
+   PASS  bench        14 of 14 items passed, 156 s
+   PASS  coverage     3 of 3 items passed, 181 s
+   PASS  gatesim      18 of 18 items passed, 297 s
+   PASS  placement    4 of 4 items passed, 770 s
+   PASS  crossings    5 of 5 items passed, 776 s
+   PASS  mutants      2 of 2 items passed, 788 s
+   PASS  rtl          7 of 7 items passed, 1350 s
+   PASS  lvs          7 of 7 items passed, 1361 s
+
+The equivalence and RTL checks cover the registers that synthesis merges
+(``second_chan`` into ``second_row``, the lanes' ``st_count`` copies): both
+passed, compared with ``scan_en = 0`` and with the scan outputs left out,
+and the RTL check notes that 512 of 18,586 compare points (the framer's
+``open_state`` bits among them) rest on 20,000 random cycles rather than a
+full proof.
