@@ -247,8 +247,8 @@ Sign-off
 
 ``signoff run signoff/ilkn_tx.toml -j 14 --record`` started on this pass's
 final database once it was written. The session had to land while the run's
-drc and timing sessions were still going, so the run gave no verdict and
-none of its slack, clock, electrical, grid or IR figures exists. The checks
+timing sessions were still going, so the run gave no verdict and
+none of its slack, clock, electrical or IR figures exists. The checks
 that had ended by then, in the run's own lines::
 
    PASS  lock         2 of 2 items passed, 0 s
@@ -264,6 +264,11 @@ that had ended by then, in the run's own lines::
    PASS  mutants      2 of 2 items passed, 788 s
    PASS  rtl          7 of 7 items passed, 1350 s
    PASS  lvs          7 of 7 items passed, 1361 s
+   PASS  grid         7 of 7 items passed, 2580 s
+   PASS  drc          3 of 3 items passed, 2623 s
+
+The drc and grid checks passed on the grid with the bottom strip's M6
+straps, so the M8 pair of the fifth pass is gone from a routed top.
 
 The equivalence and RTL checks cover the registers that synthesis merges
 (``second_chan`` into ``second_row``, the lanes' ``st_count`` copies): both
@@ -271,3 +276,17 @@ passed, compared with ``scan_en = 0`` and with the scan outputs left out,
 and the RTL check notes that 512 of 18,586 compare points (the framer's
 ``open_state`` bits among them) rest on 20,000 random cycles rather than a
 full proof.
+
+Hand-off views of the top
+-------------------------
+
+``make handoff-top handoff-check-top`` (two threads) beside the sign-off
+run stopped twice in ``flow/handoff/constraints.tcl`` on the top's
+``set_max_delay`` lines (both fixed, commits 297fc80 onward), and a third
+time in the derate correction of the SS model::
+
+   Error: model.tcl, 29 pass_rst_n has a setup arc but no rise time
+
+``pass_rst_n`` and ``rst_n`` carry only a ``set_max_delay`` and a hold false
+path, so the correction finds no boundary time for them. Not fixed; the
+top's views were not written.

@@ -39,8 +39,8 @@ ECO stage found no hold endpoint under 5 ps in either mode at any corner.
 95 pins still exceed the slew limit at SS, which that stage's repair could
 not buffer (it had no estimated parasitics). Its finishing stage gives
 +28.9 ps of setup at SS and a clk_div4 spread of 73.7 ps on the extracted
-wires, inside the 80 ps target. Its sign-off run had passed 13 checks,
-equivalence, RTL and LVS among them, and was still in its drc and timing
+wires, inside the 80 ps target. Its sign-off run had passed 15 checks,
+equivalence, RTL, LVS, grid and drc among them, and was still in its timing
 checks when this landed, so it has no verdict.
 The specification is in doc/ (*Specification*, *Interface specification*,
 *Integration notes*, *Design review*) and the run records are in runs/.
