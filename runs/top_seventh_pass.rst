@@ -282,7 +282,7 @@ Hand-off views of the top
 
 ``make handoff-top handoff-check-top`` (two threads) beside the sign-off
 run stopped twice in ``flow/handoff/constraints.tcl`` on the top's
-``set_max_delay`` lines (both fixed, commits 297fc80 onward), and a third
+``set_max_delay`` lines (both fixed), and a third
 time in the derate correction of the SS model::
 
    Error: model.tcl, 29 pass_rst_n has a setup arc but no rise time
