@@ -9,13 +9,15 @@ source flow/kit.tcl
 source flow/ilkn_tx/macros.tcl
 
 read_db build/ilkn_tx/6_route.odb
-set clock_tree_built 1
-read_sdc constraints/ilkn_tx.func.sdc
-set_propagated_clock [all_clocks]
-
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef build/ilkn_tx/6_eco.spef
+# parasitics before the constraints and again after them, as in sign-off's sessions, so that the port budgets'
+# reference register is chosen on the extracted wires
+read_spef build/ilkn_tx/6_eco.spef
+set clock_tree_built 1
+read_sdc constraints/ilkn_tx.func.sdc
+set_propagated_clock [all_clocks]
 read_spef build/ilkn_tx/6_eco.spef
 
 # margin

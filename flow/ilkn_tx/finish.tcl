@@ -4,9 +4,6 @@ source flow/ilkn_tx/macros.tcl
 source flow/ilkn_lane/report.tcl
 
 read_db build/ilkn_tx/6_fix.odb
-set clock_tree_built 1
-read_sdc constraints/ilkn_tx.func.sdc
-set_propagated_clock [all_clocks]
 
 # fill
 set fillers {}
@@ -48,6 +45,12 @@ exec klayout -zz -rd design_name=ilkn_tx -rd in_def=build/ilkn_tx/6_final.def -r
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef build/ilkn_tx/6_final.spef
+# parasitics before the constraints and again after them, as in sign-off's sessions, so that the port budgets'
+# reference register is chosen on the extracted wires
+read_spef build/ilkn_tx/6_final.spef
+set clock_tree_built 1
+read_sdc constraints/ilkn_tx.func.sdc
+set_propagated_clock [all_clocks]
 read_spef build/ilkn_tx/6_final.spef
 report_clock_tree slow
 report_clock_slack slow

@@ -1,18 +1,56 @@
-# hold and slew ECO on the routed database, last session: hold buffers at the endpoints that the sessions of
-# fix_find.tcl listed, design repair at SS on the extracted wires, then legalisation of the new and resized
-# cells alone and incremental routing. The database is the routed one as read, with the detailed router's
-# patches, and its wires are destroyed only on the nets that changed.
+# hold and slew ECO on the routed database, last session: slew buffers on the nets whose pins are over the
+# limit at SS on the extracted wires, hold buffers at the endpoints that the sessions of fix_find.tcl listed,
+# then legalisation of the new cells alone and incremental routing. The database is the routed one as read,
+# with the detailed router's patches, and its wires are destroyed only on the nets that changed.
 set corners {slow}
 source flow/kit.tcl
 source flow/ilkn_tx/macros.tcl
 
 read_db build/ilkn_tx/6_eco.odb
+# parasitics before the constraints and again after them, as in sign-off's sessions
+read_spef build/ilkn_tx/6_fix.spef
 set clock_tree_built 1
 read_sdc constraints/ilkn_tx.func.sdc
 set_propagated_clock [all_clocks]
 read_spef build/ilkn_tx/6_fix.spef
 source flow/ilkn_tx/layers.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# slew: the pins over the SDC's limit at SS on the extracted wires, read before any edit. In the seventh pass
+# they were 81 pins on 37 nets, all of them long wires: single loads at 120 to 165 um from a BUFx3 into the pass
+# rank, and framer nets of 70 to 140 um with 2 to 24 loads. Design repair cannot see them here, since it times
+# without the extracted wires (EST-0027, wire load models), so each net gets a buffer of its own, halfway
+# between its driver and the centroid of its pins over the limit, driving those pins.
+sta::with_output_to_variable report { report_check_types -max_slew -violators }
+set slew_loads [dict create]
+set listed 0
+foreach line [split $report "\n"] {
+  if {![string match "*VIOLATED*" $line]} {
+    continue
+  }
+  if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} [string trim $line] -> name]} {
+    error "slew report line not understood: $line"
+  }
+  incr listed
+  if {[llength [get_ports -quiet $name]]} {
+    set pin [sta::get_port_pin [get_ports $name]]
+  } else {
+    set pin [get_pins $name]
+  }
+  set net [get_nets -of_objects $pin]
+  set key [get_full_name $net]
+  # a driver's own pin over the limit is served by the buffer on its loads
+  if {[get_property $pin direction] eq "output" && ![llength [get_ports -quiet $name]]} {
+    if {![dict exists $slew_loads $key]} {
+      dict set slew_loads $key {}
+    }
+    continue
+  }
+  if {![dict exists $slew_loads $key] || $pin ni [dict get $slew_loads $key]} {
+    dict lappend slew_loads $key $pin
+  }
+}
+puts "slew pins over the limit at SS: $listed on [dict size $slew_loads] nets"
 
 # the incremental global route starts from the routed wires, ahead of any edit
 global_route -start_incremental
@@ -37,6 +75,16 @@ foreach file [glob build/ilkn_tx/6_fix_*.list] {
       continue
     }
     lassign $line pin hold setup
+    # a shift-mode endpoint's buffers also lengthen its functional paths: the functional setup slack at SS,
+    # from this session's extracted wires before any edit, binds as well
+    if {[llength [get_ports -quiet $pin]]} {
+      set paths [find_timing_paths -to [get_ports $pin] -path_delay max -group_path_count 1]
+    } else {
+      set paths [find_timing_paths -to [get_pins $pin] -path_delay max -group_path_count 1]
+    }
+    if {[llength $paths]} {
+      set setup [expr {min($setup, [get_property [lindex $paths 0] slack])}]
+    }
     set count [expr {int(ceil(($margin - $hold) / [dict get $step $corner]))}]
     set added [expr {$count * [dict get $step slow]}]
     if {$setup < $added + 20.0} {
@@ -49,6 +97,59 @@ foreach file [glob build/ilkn_tx/6_fix_*.list] {
   }
   close $stream
 }
+proc pin_point {pin} {
+  if {[$pin is_top_level_port]} {
+    set box [[[ord::get_db_block] findBTerm [get_full_name $pin]] getBBox]
+  } else {
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+  }
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set slew_buffers 0
+dict for {key loads} $slew_loads {
+  set net [get_nets $key]
+  set driver {}
+  set sinks {}
+  foreach pin [get_pins -quiet -of_objects $net] {
+    if {[get_property $pin direction] eq "output"} {
+      lappend driver $pin
+    } else {
+      lappend sinks $pin
+    }
+  }
+  foreach port [get_ports -quiet -of_objects $net] {
+    set pin [sta::get_port_pin $port]
+    if {[get_property $port direction] eq "input"} {
+      lappend driver $pin
+    } else {
+      lappend sinks $pin
+    }
+  }
+  if {[llength $driver] != 1} {
+    error "slew net $key has [llength $driver] drivers"
+  }
+  if {![llength $loads]} {
+    set loads $sinks
+  }
+  lassign [pin_point [lindex $driver 0]] x0 y0
+  set xs 0
+  set ys 0
+  foreach pin $loads {
+    lassign [pin_point $pin] x y
+    set xs [expr {$xs + $x}]
+    set ys [expr {$ys + $y}]
+  }
+  set n [llength $loads]
+  set x [expr {($x0 + $xs / $n) / 2}]
+  set y [expr {($y0 + $ys / $n) / 2}]
+  set cell [expr {$n >= 4 ? "BUFx6f_ASAP7_75t_R" : "BUFx4_ASAP7_75t_R"}]
+  insert_buffer -net $net -load_pins $loads -buffer_cell $cell \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name slew_fix -net_name slew_fix_net
+  incr slew_buffers
+}
+puts "slew buffers: $slew_buffers"
+
 set inserted 0
 # an output port's buffers stand beside the port's present driver, the port buffer at the core's edge
 dict for {pin count} $needs {
@@ -70,12 +171,6 @@ dict for {pin count} $needs {
   }
 }
 puts "hold buffers: $inserted at [dict size $needs] endpoints"
-
-# design rules at SS
-# the scan enable's case analysis is lifted as in the earlier repairs, so that its tree is judged too
-unset_case_analysis [get_ports {scan_en scan_mode}]
-repair_design -slew_margin 10
-set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
 # legalise the changes alone
 set changed {}

@@ -8,15 +8,19 @@ source flow/kit.tcl
 source flow/ilkn_tx/macros.tcl
 
 read_db build/ilkn_tx/6_eco.odb
-set clock_tree_built 1
-read_sdc constraints/ilkn_tx.$mode.sdc
-set_propagated_clock [all_clocks]
-
 if {[info exists ::env(FIX_EXTRACT)]} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef build/ilkn_tx/6_fix.spef
 }
+# the parasitics come before the constraints, and again after them, as in sign-off's sessions: the port
+# budgets' reference register is the one nearest the mean clock arrival when the constraints are read, and
+# read before the wires it was another register, 12 ps later at FF in shift mode in the seventh pass, which hid
+# five client-input hold misses from this listing
+read_spef build/ilkn_tx/6_fix.spef
+set clock_tree_built 1
+read_sdc constraints/ilkn_tx.$mode.sdc
+set_propagated_clock [all_clocks]
 read_spef build/ilkn_tx/6_fix.spef
 
 # endpoints under the margin

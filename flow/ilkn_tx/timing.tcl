@@ -5,6 +5,8 @@ source flow/ilkn_tx/macros.tcl
 source flow/ilkn_lane/report.tcl
 
 read_db build/ilkn_tx/6_final.odb
+# parasitics before the constraints and again after them, as in sign-off's sessions
+read_spef build/ilkn_tx/6_final.spef
 set clock_tree_built 1
 read_sdc constraints/ilkn_tx.func.sdc
 set_propagated_clock [all_clocks]
