@@ -51,9 +51,14 @@ set nominal [boundary_times]
 # arcs with the same pins and type.
 proc offset {kind pin transition} {
   global derated nominal moved
+  # a setup arc needs the late times alone and a hold arc the early ones: an input that only a set_max_delay
+  # bounds, such as an asynchronous reset with its hold check false, has no early time
+  set bounds [dict get {setup max hold min early {max min}} $kind]
   foreach times [list $derated $nominal] {
-    if {![dict exists $times $pin max $transition] || ![dict exists $times $pin min $transition]} {
-      error "$pin has a $kind arc but no $transition time"
+    foreach bound $bounds {
+      if {![dict exists $times $pin $bound $transition]} {
+        error "$pin has a $kind arc but no $bound $transition time"
+      }
     }
   }
   switch $kind {

@@ -30,11 +30,18 @@ set margin 5.0
 set list [open $::env(FIX_LIST) w]
 puts $list "# hold endpoints under $margin ps, $mode mode, $::env(FIX_CORNER) corner (flow/ilkn_tx/fix_find.tcl):\
   pin or output port, hold slack and setup slack in ps"
-set count 0
+# each search frees the path ends of the one before, so the hold ends are read out before any setup search
+set ends {}
 foreach path [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max $margin] {
-  set pin [get_property $path endpoint]
-  set setup [get_property [lindex [find_timing_paths -to $pin -path_delay max -group_path_count 1] 0] slack]
-  puts $list [format "%s %.1f %.1f" [get_full_name $pin] [get_property $path slack] $setup]
+  lappend ends [get_property $path endpoint] [get_property $path slack]
+}
+set count 0
+foreach {pin hold} $ends {
+  set paths [find_timing_paths -to $pin -path_delay max -group_path_count 1]
+  if {![llength $paths]} {
+    error "[get_full_name $pin] has a hold path but no setup path"
+  }
+  puts $list [format "%s %.1f %.1f" [get_full_name $pin] $hold [get_property [lindex $paths 0] slack]]
   incr count
 }
 close $list
