@@ -150,6 +150,45 @@ dict for {key loads} $slew_loads {
 }
 puts "slew buffers: $slew_buffers"
 
+# clock pins near the clock slew limit
+# in the seventh pass two striper registers hung 52 um from their leaf buffer, at the end of a thin leaf wire,
+# and reached 87 ps at TT against 60. The pins that fix_find.tcl listed get a clock buffer of their own,
+# halfway between their leaf buffer and them. Its delay comes on top of their arrival, and those two
+# registers were 12 ps earlier than the latest clk_div4 sink at SS.
+set stream [open build/ilkn_tx/6_fix_clock_pins.txt]
+set clock_loads [dict create]
+foreach line [split [read $stream] "\n"] {
+  if {$line eq "" || [string index $line 0] eq "#"} {
+    continue
+  }
+  set pin [get_pins [lindex $line 0]]
+  dict lappend clock_loads [get_full_name [get_nets -of_objects $pin]] $pin
+}
+close $stream
+set clock_buffers 0
+dict for {key loads} $clock_loads {
+  set net [get_nets $key]
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    error "clock net $key has [llength $driver] drivers"
+  }
+  lassign [pin_point $driver] x0 y0
+  set xs 0
+  set ys 0
+  foreach pin $loads {
+    lassign [pin_point $pin] x y
+    set xs [expr {$xs + $x}]
+    set ys [expr {$ys + $y}]
+  }
+  set n [llength $loads]
+  set x [expr {($x0 + $xs / $n) / 2}]
+  set y [expr {($y0 + $ys / $n) / 2}]
+  insert_buffer -net $net -load_pins $loads -buffer_cell BUFx4f_ASAP7_75t_L \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name clock_fix -net_name clock_fix_net
+  incr clock_buffers
+}
+puts "clock buffers: $clock_buffers on [dict size $clock_loads] nets"
+
 set inserted 0
 # an output port's buffers stand beside the port's present driver, the port buffer at the core's edge
 dict for {pin count} $needs {

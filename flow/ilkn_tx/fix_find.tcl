@@ -46,5 +46,21 @@ foreach {pin hold} $ends {
 }
 close $list
 puts "hold endpoints under $margin ps, $mode mode, $::env(FIX_CORNER) corner: $count"
+
+# register clock pins near the clock slew limit at TT, where sign-off holds clock pins to 60 ps
+if {$mode eq "func" && $::env(FIX_CORNER) eq "typical"} {
+  set stream [open build/ilkn_tx/6_fix_clock_pins.txt w]
+  puts $stream "# register clock pins over 55 ps of slew at TT (flow/ilkn_tx/fix_find.tcl): pin and slew in ps"
+  set count 0
+  foreach pin [all_registers -clock_pins] {
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew > 55.0} {
+      puts $stream [format "%s %.1f" [get_full_name $pin] $slew]
+      incr count
+    }
+  }
+  close $stream
+  puts "register clock pins over 55 ps of slew at TT: $count"
+}
 report_checks -path_delay min -group_path_count 3 -format end
 report_check_types -max_slew -max_capacitance -max_fanout -violators

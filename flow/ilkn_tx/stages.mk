@@ -136,7 +136,7 @@ $(TOP)/6_fix.inputs: $(TOP)/6_eco.odb $(TOP_VIEWS) $(TOP_TCL) constraints/ilkn_t
 	$(call hash_inputs)
 
 $(TOP)/6_fix.odb: $(TOP)/6_fix.inputs
-	rm -f $(TOP)/6_fix_*.list
+	rm -f $(TOP)/6_fix_*.list $(TOP)/6_fix_clock_pins.txt
 	FIX_EXTRACT=1 FIX_MODE=func FIX_CORNER=slow FIX_LIST=$(TOP)/6_fix_func_slow.list $(OPENROAD) -no_init -exit \
 	  -threads $(NUM_CORES) flow/ilkn_tx/fix_find.tcl 2>&1 | tee $(@D)/logs/6_fix_func_slow.log
 	for mode in func shift; do for corner in slow typical fast; do \
