@@ -48,19 +48,21 @@ close $list
 puts "hold endpoints under $margin ps, $mode mode, $::env(FIX_CORNER) corner: $count"
 
 # register clock pins near the clock slew limit at TT, where sign-off holds clock pins to 60 ps
+# the pass-through rank's own leaves reach 57.1 ps, and a buffer there would move those registers off the
+# rank's mean, which its port budgets count from, so the threshold stands between them and the limit
 if {$mode eq "func" && $::env(FIX_CORNER) eq "typical"} {
   set stream [open build/ilkn_tx/6_fix_clock_pins.txt w]
-  puts $stream "# register clock pins over 55 ps of slew at TT (flow/ilkn_tx/fix_find.tcl): pin and slew in ps"
+  puts $stream "# register clock pins over 58 ps of slew at TT (flow/ilkn_tx/fix_find.tcl): pin and slew in ps"
   set count 0
   foreach pin [all_registers -clock_pins] {
     set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-    if {$slew > 55.0} {
+    if {$slew > 58.0} {
       puts $stream [format "%s %.1f" [get_full_name $pin] $slew]
       incr count
     }
   }
   close $stream
-  puts "register clock pins over 55 ps of slew at TT: $count"
+  puts "register clock pins over 58 ps of slew at TT: $count"
 }
 report_checks -path_delay min -group_path_count 3 -format end
 report_check_types -max_slew -max_capacitance -max_fanout -violators
