@@ -28,7 +28,16 @@ read_liberty -corner $corner $view
 read_verilog $top_netlist
 link_design ilkn_tx
 set clock_tree_built 1
+# sign-off writes the constraints as read in ns, where this session counts in the kit's ps
+set_cmd_units -time ns -capacitance fF
 read_sdc $top_sdc
+set_cmd_units -time ps -capacitance fF
+lassign [dict get {func {core_clk 941.18} shift {scan_clk 10000.0}} $mode] first_clock first_period
+set period_read [get_property [get_clocks $first_clock] period]
+if {abs($period_read - $first_period) >= 1.0} {
+  puts "FAIL  $first_clock period $period_read ps as read"
+  exit 1
+}
 set_propagated_clock [all_clocks]
 set_operating_conditions -analysis_type on_chip_variation
 read_spef $top_spef

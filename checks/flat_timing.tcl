@@ -72,7 +72,13 @@ report [file exists $top_sdc] "input $top_sdc"
 if {![file exists $top_sdc]} {
   finish
 }
+# sign-off writes the constraints as read in ns, where this session counts in the kit's ps
+set_cmd_units -time ns -capacitance fF
 read_sdc $top_sdc
+set_cmd_units -time ps -capacitance fF
+lassign [dict get {func {core_clk 941.18} shift {scan_clk 10000.0}} $mode] first_clock first_period
+set period_read [get_property [get_clocks $first_clock] period]
+report [expr {abs($period_read - $first_period) < 1.0}] "$first_clock period [ps $period_read] ps as read"
 
 # lane dividers
 # the lane's own constraints create these clocks, so the flat session makes them again on each copy

@@ -309,10 +309,18 @@ top's grid, because a lane's drop adds to the top's drop at the lane's pins.
      - 3%
      - ``checks/ir_sum.py``, *Clean rebuild and full sign-off, fifth pass*
 
-The top's analysis spreads each lane's current over the lane by its abstract
-view rather than drawing it from the lane's own cells, which stays open as
-``top_ir_lane_current``. The drop of the chip's own grid and package above the
-block's M9 pins is not part of these figures.
+The top's analysis gives each lane instance its 10.73 mW as one load, and
+the solver draws it at the lane's own supply pins, the M6 straps of its
+abstract. Its current report puts the whole of each lane's current on the
+node where each M6 strap crosses the lane's centre line, an equal share for
+every strap (15.3 mA over 18 straps of VDD in lane 0 of the seventh pass's
+run), from where it flows along the strap to the top's M7 vias. The lane's
+cells draw their current along the whole length of those straps, so the
+top's figure carries more lateral drop in the straps than the real load
+would, and adding the lane's own drop from its pins to its cells
+(``checks/ir_sum.py``) does not count any part of the path twice. The drop of
+the chip's own grid and package above the block's M9 pins is not part of
+these figures.
 
 Pins
 ----
@@ -529,15 +537,6 @@ and the run record that gives its figure.
      - The top's clk_div4 registers spread over 88.5 ps at SS against 80 ps.
        Every other domain and crossing meets its target.
      - *Top route and sign-off, fifth pass*
-   * - Lane current in the top's IR analysis (``top_ir_lane_current``)
-     - The IR check passes, but each lane's current is spread by its view.
-     - *Clean rebuild and full sign-off, fifth pass*
-   * - M8 straps of the bottom strip (``top_grid_m8_spacing``)
-     - The fifth pass's grid had a 0.2 um VDD and a 0.2 um VSS M8 strap
-       40 nm apart along the bottom strip, which the kit deck's M8.S.6 and
-       M8.S.8 mark. The grid stage now draws M6 straps there instead, and
-       no M8 below the lanes. Not yet checked on a routed top.
-     - *Bottom strip of the top's grid, sixth pass*
 
 The hand-off views are outside the sign-off command. Their checks have run on
 the lane's views only. The lane's models as first written read up to 24.5 ps

@@ -259,3 +259,48 @@ from its final database and gave::
    fast model  note  largest max difference +4.3 ps at scan_out[3]
    fast model  note  largest min difference -3.6 ps at scan_out[3]
    MODEL PASS ilkn_lane within 10 ps
+
+Top views on the ECO rerun
+--------------------------
+
+``make handoff-top`` stopped in the SS model's derate correction on
+``pass_rst_n``, which only a ``set_max_delay`` bounds, so it has late times
+and no early ones. The correction now asks a setup arc for the late times
+alone and a hold arc for the early ones, and the top's views were then all
+written from the ECO rerun's final database (commit 6bc4308 flow, two threads).
+The lane's views, rebuilt because the shared script changed, came out
+byte for byte as before, so the top's stages did not run again. The derate
+correction moved the SS and FF models' values by::
+
+   SS  early: 2556 values moved by -37.3 to -18.6 ps
+   SS  setup: 2148 values moved by +11.3 to +26.4 ps
+   SS  hold: 2146 values moved by +15.1 to +26.6 ps
+   FF  early: 2556 values moved by -21.6 to -8.5 ps
+   FF  setup: 2148 values moved by +6.1 to +17.4 ps
+   FF  hold: 2146 values moved by +9.3 to +17.5 ps
+
+``make handoff-check-top`` gives::
+
+   LABELS PASS ilkn_tx
+   PORTS PASS ilkn_tx
+   slow model  FAIL  6044 port slacks differ by more than 10 ps
+   fast model  FAIL  4018 port slacks differ by more than 10 ps
+   MODEL FAIL ilkn_tx within 10 ps: slow-model fast-model
+
+The model check fails, and stays a listed miss (``top_handoff_model`` in
+``signoff/pending``). Two causes stand out in its port tables:
+
+* Every port timed against a forwarded clock (the client interface on
+  ``cl_clk`` and the control interface on ``s_axil_aclk``, 963 ports at each
+  corner) has a slack in the full netlist and none through the model. The
+  model session generates both clocks from ``core_clk`` on the model's
+  output pins, and no path through the model's arcs reaches them.
+* The pass-through ports read through the model up to 27.1 ps more setup
+  slack at ``pass_in`` and 16.1 ps less at ``pass_out`` at SS (13.4 and
+  10.3 ps at FF), and the scan ports of chains 16 to 19 up to 25.3 ps. These
+  are the ports whose paths run through the pass_clk and scan_clk trees
+  alone, and the size of the error tracks the 5% derate on their clock
+  paths, so the correction, which takes the derate's change of each port's
+  required time, is the likely place; not analysed further.
+
+The lane's model check, on the same script, still passes within 10 ps.

@@ -12,36 +12,17 @@ register rank.
 
 ![ilkn_tx at its clock tree stage: the four lanes along the south edge, the SRAM row with the pass-through rank through its middle, ingress above and framer, scheduler and striper below, control at the east end](runs/ilkn_tx_regions.png)
 
-The design is **not signed off**. The last full sign-off runs are those of
-the fifth pass (run record: *Clean rebuild and full sign-off, fifth pass*):
-the lane gives SIGNOFF PASS, repeated on this machine with the same figures,
-and the top gives SIGNOFF OPEN with 27 checks passed and two open, slack
-(hold misses by up to 7.8 ps on one to two endpoints in each mode and
-corner) and electrical (95 pins over the slew limit at SS). Flat timing
-across the hierarchy and the top's clk_div4 skew (88.5 ps against 80) fail.
+The design is **not signed off** as a whole, but both levels now give
+SIGNOFF PASS. The lane's run is that of the fifth pass's rebuild. The top,
+the seventh pass's routed database with its ECO stages run again (run
+record: *Top ECO rerun on the seventh pass*), gives SIGNOFF PASS with 29
+checks passed: setup +25.2 ps at SS, hold +5.4 ps, no pin over the slew
+limits, and IR drop within 2%. Three of the project's own checks still fail
+and stand in `signoff/pending`: flat timing across the hierarchy (one
+shift-mode endpoint counted as unconstrained), clk_div2 skew through the
+hierarchy (108.4 ps against 100), and the top's hand-off timing models
+against the full netlist. Release 1.0 has not been made.
 
-The sixth and seventh passes of the top have not been through sign-off.
-The sixth pass (run record: *Top sixth pass*) orders the scan chains by
-clock, clocks the SRAMs ahead of the register mean, puts the forwarded clock
-gates at their ports, splits the framer's high-fanout nets, replaces the
-bottom strip's illegal M8 pair with M6 straps, and adds a hold and slew ECO
-stage on the routed database. The seventh pass (run record: *Top seventh
-pass*) is built on lane views that carry the 5% derate, which
-`write_timing_model` leaves out. It aims each forwarded clock at the
-registers that capture its inputs, which cut the functional hold buffers at
-FF from 5,579 to 2,344, though shift mode now puts most of them back on the
-same client inputs, and it moves the latest clk_div4 leaves up a stage,
-which gave 64.8 ps of clk_div4 skew on the global route's wires (87.8 ps in
-the sixth pass). It met setup (+40.6 ps) and hold there with no overflow, the
-detailed router ended with no violation, and on the extracted wires the
-setup ECO took setup from +12.7 to +27.2 ps at SS, while the hold and slew
-ECO stage found no hold endpoint under 5 ps in either mode at any corner.
-95 pins still exceed the slew limit at SS, which that stage's repair could
-not buffer (it had no estimated parasitics). Its finishing stage gives
-+28.9 ps of setup at SS and a clk_div4 spread of 73.7 ps on the extracted
-wires, inside the 80 ps target. Its sign-off run had passed 15 checks,
-equivalence, RTL, LVS, grid and drc among them, and was still in its timing
-checks when this landed, so it has no verdict.
 The specification is in doc/ (*Specification*, *Interface specification*,
 *Integration notes*, *Design review*) and the run records are in runs/.
 
@@ -64,7 +45,7 @@ those of its fifth pass, built with commit e039e75, unless a row says otherwise.
 | Dividers in phase after alignment | all five | 50 passed, 0 failed | `checks/four_state.sh` |
 | Forwarded clock phases at reset | never short | shortest cl_clk phase 1,882 ps, s_axil_aclk 941 ps | `checks/four_state.sh` |
 | Lane sign-off | SIGNOFF PASS | PASS, 27 checks | lane build to GDS and its sign-off run; repeated with the same figures on the rebuilds of the third pass, the fifth pass and commit 1383e2a |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 27 checks passed; slack and electrical miss, each on a pending row | clean rebuild and full sign-off, fifth pass |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | *Top ECO rerun on the seventh pass*, commit 6bc4308 flow |
 | Setup, lane, every corner and mode | no negative slack | +192 ps (func, SS) | lane sign-off run |
 | Hold, lane, every corner and mode | no negative slack | +8.7 ps (func, SS), +9.5 ps (shift, FF) | lane sign-off run |
 | Setup, top | no negative slack | +29.5 ps (func, SS) after the setup ECO, met at every corner in both modes; flat timing -22.8 ps at the lane 3 scan input from scan_in[12] (func, SS) | top route and sign-off, fifth pass; flat timing |
