@@ -20,6 +20,37 @@ read_sdc constraints/ilkn_tx.func.sdc
 set_propagated_clock [all_clocks]
 read_spef build/ilkn_tx/6_eco.spef
 
+# divided tree balance
+# the clock tree stage balanced clk_div2 and clk_div4 to the lanes' registers on estimated wires. clk_div2's
+# trunk from the head buffer at the root to the control registers at the east end reads about 80 ps faster once
+# extracted (its mean fell from 585.8 ps at global route to 502.5 ps in the seventh pass, clk_div4's by 33 ps),
+# which spread clk_div2 over 108.4 ps through the hierarchy against 100. Delay buffers therefore go ahead of the
+# head buffer until the top's clk_div2 registers reach the mean of its clk_div4 registers, which stayed level
+# with the lanes. The forwarded s_axil_aclk hangs below the head buffer and moves with them.
+source flow/ilkn_lane/report.tcl
+set reference [mean_insertion clk_div4]
+set head [get_cells clk_div2_head*]
+if {[llength $head] != 1} {
+  error "expected one clk_div2 head buffer, found [llength $head]"
+}
+set head_box [[[ord::get_db_block] findInst [get_full_name $head]] getBBox]
+set head_xy [list [ord::dbu_to_microns [$head_box xMin]] [ord::dbu_to_microns [$head_box yMin]]]
+set balance 0
+puts [format "clk_div2 mean %.1f ps, clk_div4 mean %.1f ps" [mean_insertion clk_div2] $reference]
+# the head buffer is held since the clock tree stage, and is freed for the insertion alone
+unset_dont_touch $head
+while {[mean_insertion clk_div2] < $reference - 10.0 && $balance < 8} {
+  insert_buffer -net [get_nets -of_objects [get_pins [get_full_name $head]/A]] -load_pins [get_pins [get_full_name $head]/A] \
+    -buffer_cell BUFx2_ASAP7_75t_L -location $head_xy -buffer_name clk_div2_balance -net_name clk_div2_balance_net
+  incr balance
+  puts [format "clk_div2 balance buffers %d: mean %.1f ps" $balance [mean_insertion clk_div2]]
+}
+set_dont_touch $head
+set list [open build/ilkn_tx/6_eco.clock w]
+puts $list "# clk_div2 balance buffers ahead of the head buffer (flow/ilkn_tx/eco.tcl)"
+puts $list $balance
+close $list
+
 # margin
 # the second pass's sign-off run found 16 ps less setup slack than its finishing stage (-1.0 against +15.3 ps)
 set margin 25

@@ -1,6 +1,12 @@
-# setup ECO, second session: the swaps that eco.tcl chose are applied to the routed database as it was read,
-# with no extraction in this session, so the detailed router's patches stay in the wires
+# setup ECO, second session: the swaps and the clk_div2 balance buffers that eco.tcl chose are applied to the
+# routed database as it was read, with no extraction in this session, so the detailed router's patches stay in
+# the wires
+set corners {slow}
+source flow/kit.tcl
+source flow/ilkn_tx/macros.tcl
+
 read_db build/ilkn_tx/6_route.odb
+source flow/ilkn_tx/layers.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -23,5 +29,82 @@ foreach line [split [read $list] "\n"] {
 }
 close $list
 puts "eco: $applied cells swapped in the routed database"
+
+# clk_div2 balance buffers
+set list [open build/ilkn_tx/6_eco.clock]
+set balance ""
+foreach line [split [read $list] "\n"] {
+  if {$line ne "" && [string index $line 0] ne "#"} {
+    set balance $line
+  }
+}
+close $list
+if {![string is integer -strict $balance]} {
+  error "the clock list gives no buffer count"
+}
+if {$balance > 0} {
+  global_route -start_incremental
+  set head [get_cells clk_div2_head*]
+  set head_inst [$block findInst [get_full_name $head]]
+  set head_box [$head_inst getBBox]
+  set head_xy [list [ord::dbu_to_microns [$head_box xMin]] [ord::dbu_to_microns [$head_box yMin]]]
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
+  }
+  unset_dont_touch $head
+  for {set n 0} {$n < $balance} {incr n} {
+    insert_buffer -net [get_nets -of_objects [get_pins [get_full_name $head]/A]] \
+      -load_pins [get_pins [get_full_name $head]/A] -buffer_cell BUFx2_ASAP7_75t_L -location $head_xy \
+      -buffer_name clk_div2_balance -net_name clk_div2_balance_net
+  }
+  set_dont_touch $head
+
+  # legalise the new buffers alone
+  set added {}
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+      }
+    } else {
+      lappend added $inst
+    }
+  }
+  if {[llength $added] != $balance} {
+    error "[llength $added] new cells for $balance balance buffers"
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+
+  # route the buffers' nets again
+  set nets [dict create]
+  foreach inst $added {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  # held only once they have their supplies, since global_connect skips a held cell
+  global_connect
+  foreach inst $added {
+    $inst setDoNotTouch 1
+  }
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental -congestion_report_file build/ilkn_tx/logs/6_eco_congestion.rpt
+  puts "clk_div2 balance buffers: $balance, nets routed again: [dict size $nets]"
+  detailed_route -output_drc build/ilkn_tx/logs/6_eco_drc.rpt -drc_report_iter_step 5 -verbose 1
+}
 
 write_db build/ilkn_tx/6_eco.odb

@@ -117,14 +117,14 @@ $(TOP)/6_route.inputs: $(TOP)/6_3_hold.odb $(TOP_VIEWS) $(TOP_REPORT) flow/ilkn_
 $(TOP)/6_route.odb: $(TOP)/6_route.inputs
 	$(OPENROAD) -no_init -exit -threads $(ROUTE_CORES) flow/ilkn_tx/detail.tcl 2>&1 | tee $(@D)/logs/$(basename $(@F)).log
 
-# setup ECO on the routed wires, by threshold swaps only
-$(TOP)/6_eco.inputs: $(TOP)/6_route.odb $(TOP_VIEWS) $(TOP_TCL) constraints/ilkn_tx.func.sdc flow/ilkn_tx/eco.tcl \
-    flow/ilkn_tx/eco_apply.tcl FORCE
+# setup ECO on the routed wires, by threshold swaps, and the clk_div2 balance buffers, whose nets alone are routed
+$(TOP)/6_eco.inputs: $(TOP)/6_route.odb $(TOP_VIEWS) $(TOP_TCL) flow/ilkn_lane/report.tcl constraints/ilkn_tx.func.sdc \
+    flow/ilkn_tx/layers.tcl flow/ilkn_tx/eco.tcl flow/ilkn_tx/eco_apply.tcl FORCE
 	$(call hash_inputs)
 
 $(TOP)/6_eco.odb: $(TOP)/6_eco.inputs
 	$(call openroad_stage,flow/ilkn_tx/eco.tcl)
-	$(OPENROAD) -no_init -exit -threads $(NUM_CORES) flow/ilkn_tx/eco_apply.tcl 2>&1 | tee $(@D)/logs/6_eco_apply.log
+	$(OPENROAD) -no_init -exit -threads $(ROUTE_CORES) flow/ilkn_tx/eco_apply.tcl 2>&1 | tee $(@D)/logs/6_eco_apply.log
 
 # hold and slew ECO on the routed wires: one session a mode and corner lists the hold endpoints under the
 # margin, the first of them extracting, and a last session inserts the buffers, repairs slew and routes the
