@@ -430,6 +430,31 @@ regexp {There (?:is|are) (\d+)} [read_text $reports.setup] -> count
 if {$count != [llength $endpoints] + [llength $sources]} {
   report 0 "check_setup counted $count unconstrained endpoints and listed [expr {[llength $endpoints] + [llength $sources]}]"
 }
+# check_setup also lists a data pin whose only arrival comes from an unclocked port under a set_max_delay, such as
+# a reset synchroniser's D input in shift mode, where scan_mode passes rst_n straight through. Such a pin counts as
+# constrained only where report_checks finds that path delay check on it.
+set bounded {}
+set unbounded {}
+foreach name $endpoints {
+  set pins [get_pins -quiet $name]
+  set bound 0
+  if {[llength $pins]} {
+    foreach path [find_timing_paths -to $pins -path_delay max -group_path_count 1] {
+      if {[$path is_path_delay] && ![$path is_unconstrained]} {
+        set bound 1
+      }
+    }
+  }
+  if {$bound} {
+    lappend bounded $name
+  } else {
+    lappend unbounded $name
+  }
+}
+if {[llength $bounded]} {
+  puts "note  [llength $bounded] endpoints bounded only by a max delay from an unclocked port: [join [lrange $bounded 0 2] {, }]"
+}
+set endpoints $unbounded
 set text "[llength $endpoints] unconstrained endpoints"
 if {[llength $endpoints]} {
   append text ", [join [lrange $endpoints 0 2] {, }]"

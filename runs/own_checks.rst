@@ -59,6 +59,18 @@ damaged inputs is kept.
      - ``FAIL 50 unconstrained endpoints``; with the SDC as it stands, 0 and
        pass. The lane has no clock-source port, so the item's leaving out of
        such ports was not exercised.
+   * - ``checks/flat_timing.tcl``, its unconstrained endpoint item alone,
+       after it learned to count a pin that only a ``set_max_delay`` from an
+       unclocked port reaches as bounded
+     - the top's final database in shift mode at SS (the item's code run on
+       the top alone), first with the ``pma_l*_data`` output delays taken out
+       of the shift SDC, then with the ``set_max_delay`` and hold false path
+       of ``rst_n`` and ``pass_rst_n`` taken out
+     - ``FAIL 200 unconstrained endpoints, pma_l0_data[0], ...``, then
+       ``FAIL 1 unconstrained endpoints,
+       u_sequencer/u_sequence_reset/stage1$_DFF_PN0_/D``; with the SDC as it
+       stands, ``pass 0 unconstrained endpoints`` and a note naming that pin
+       as bounded by a max delay only
    * - ``checks/boundary_table.py`` (flat timing's boundary table)
      - an empty folder, and then logs with the PMA group taken out of the
        hierarchical side
