@@ -52,15 +52,15 @@ signoff_step() {
   record "$name" $status
 }
 
-# the mutant proofs give up after about a minute, so nothing else runs beside them
+# the lane's flow and the top's synthesis run in the background beside the function checks. The mutant proofs
+# give up after about a minute, so the jobs together stay under the machine's 15 cores: 8 for the checks, 4 for
+# the lane's flow and 2 for the synthesis, which is mostly one thread.
 step model_tests python3 -m pytest -q -p no:cacheprovider tests
+rm -f "$out"/*.status
+start_step lane_flow make lane-place NUM_CORES=4
+start_step top_synth make top-synth NUM_CORES=2
 signoff_step lane_function signoff/ilkn_lane.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_lane
 signoff_step top_function signoff/ilkn_tx.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_top
-
-# the lane's flow and the top's synthesis, which is mostly one thread, run side by side
-rm -f "$out"/*.status
-start_step lane_flow make lane-place NUM_CORES=8
-start_step top_synth make top-synth NUM_CORES=4
 finish_step lane_flow top_synth
 signoff_step lane_early signoff/ilkn_lane.toml --early build/ilkn_lane/4_place.odb -j 8 --out build/signoff/ci_lane_early
 step lane_scan_shift bash checks/scan_shift.sh ilkn_lane build/ilkn_lane/4_place.odb
