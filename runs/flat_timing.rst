@@ -99,3 +99,86 @@ Flat timing was not run again in this session, and the table of boundary
 slacks, flat against hierarchical, at SS and FF in both modes, which needs a
 top built with the corrected views and its sign-off output, was not made.
 
+Boundary table, flat against the lane views
+-------------------------------------------
+
+The table of the ECO rerun's flat timing (*Top ECO rerun on the seventh pass*)
+read less setup slack flat than through the lane's views in every pin group
+(down to -43.6 ps into the lanes at SS) and more hold slack in most. The worst
+path into a lane at SS, from the striper's ``st_count[1]`` (clk_div4) to
+``u_lane1/u_input/pin_count[1]`` (core_clk), reported with
+``full_clock_expanded`` on both sides:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Term (ps)
+     - Flat
+     - Views
+     - Flat minus views
+   * - launch clock to the striper register
+     - 568.21
+     - 568.21
+     - 0.00
+   * - data at the lane pin
+     - 1193.10
+     - 1193.02
+     - -0.08
+   * - capture clock at the lane pin
+     - 1172.04
+     - 1172.30
+     - -0.26
+   * - uncertainty
+     - -28.23
+     - -28.23
+     - 0.00
+   * - clock reconvergence pessimism
+     - +9.88
+     - +9.88
+     - 0.00
+   * - inside the lane: data + setup - capture clock
+     - 182.53 + 24.96 - 268.32 = -60.83
+     - setup value -104.10
+     - -43.27
+   * - slack
+     - 21.42
+     - 65.03
+     - -43.61
+
+Clock pessimism is removed on both sides down to the top's root multiplexer,
+above the lane, and the derate correction of the views reproduces the lane's
+own derated timing exactly. The whole difference lies in the lane: the top
+drives ``st_count[1]`` with a 240 ps edge, which slows the lane's first hold
+buffer from 23 to 74 ps, and ``core_clk`` with 41 ps, which delays the lane's
+clock tree by about 10 ps. The views were written at 0 ps on every pin, with
+single setup and hold values. Timed alone at those two transitions, the lane
+gives -61.0 ps for the setup value, against -60.8 ps flat. The smaller differences of the other
+groups are the clock transition alone: it delays the lane's clock-to-output
+(-13.0 ps out setup, +9.0 ps out hold) and its capture clock (-6.0 ps into
+hold). Flat timing was right; the views were optimistic for setup.
+
+A change to ``flow/handoff/derate.tcl`` writes each setup and hold value as
+a table over the clock and data transitions and each clock-to-output arc as a
+table over the clock transition and the load, when the view stage names the
+transitions (0 to 320 ps at data pins, 0 to 100 ps at ``core_clk``); without
+them it writes the same file as before (the FF view came out byte for byte).
+The hierarchical side with scratch views written so, against the same flat
+logs:
+
+::
+
+   mode   corner pins      check       flat      hier flat-hier
+   func   slow   into      setup       21.4      65.0     -43.6    before
+   func   slow   into      setup       21.4      21.5      -0.1    after
+
+With the scratch views every line of the table is within 3.1 ps, the largest at scan_out hold
+(+2.5 ps at SS, +3.1 ps at FF). The model check passes on those views with
++2.3 / +0.9 ps at SS and +2.5 / -1.9 ps at FF, and the damaged-view test still
+catches its changed arc. The LEF is unchanged, but the Liberty views are
+inputs of the top's floorplan stage, so the change makes the top's whole
+physical flow run again. It is therefore not in the flow of the databases
+signed off with this record, and goes in with the next full rebuild. Until
+then the top's timing through the lane views reads up to 43.6 ps more setup
+slack at the lane inputs than flat timing, which meets every boundary path
+(+21.4 ps worst).

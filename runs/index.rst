@@ -163,8 +163,17 @@ standard cell area placed, taps aside.
      - 0
      - 0 (sign-off drc)
      - 6,992 (sign-off cell area)
+   * - Top clk_div2 balance ECO
+     - ilkn_tx
+     - GDS and full sign-off, SIGNOFF PASS
+     - +14.4 ps (sign-off)
+     - 0
+     - +3.3 ps (sign-off)
+     - 0
+     - 0 (sign-off drc)
+     - 6,986 (sign-off cell area)
 
-Records: *Top ECO rerun on the seventh pass*, *Top seventh pass*, *Top sixth pass*, *Hold buffers by clock, sixth pass*, *Hold on scan paths, sixth pass*, *Pin slew, sixth pass*, *Clock skew of the top's clk_div4, sixth pass*, *Bottom strip of the top's grid, sixth pass*, *Hand-off views and their checks*, *Clean rebuild and full sign-off, fifth pass*, *Lane build to GDS and its sign-off run*, *Top route and sign-off,
+Records: *Top clk_div2 balance ECO*, *Top ECO rerun on the seventh pass*, *Top seventh pass*, *Top sixth pass*, *Hold buffers by clock, sixth pass*, *Hold on scan paths, sixth pass*, *Pin slew, sixth pass*, *Clock skew of the top's clk_div4, sixth pass*, *Bottom strip of the top's grid, sixth pass*, *Hand-off views and their checks*, *Clean rebuild and full sign-off, fifth pass*, *Lane build to GDS and its sign-off run*, *Top route and sign-off,
 fifth pass*, *Top route and sign-off, fourth pass*, *Top rebuild and sign-off, third pass*, *Top route and sign-off, second pass*, *Top clock tree and routing*, *Flat timing and clock figures across the hierarchy*, *Mutant
 survivors*, *Lane trial placement*, *Lane clock tree and routing*, *Channel
 count from the first synthesis*, *Top trial placement and global route*,
@@ -176,7 +185,7 @@ are sign-off's.
 ``signoff.csv`` holds the figures that sign-off recorded for both levels. The sixth and seventh passes'
 areas are the global route stage's cell area less the four lanes and twelve SRAMs.
 Pictures: ``ilkn_tx_regions.png`` (top's regions at the sixth pass's clock tree stage), ``ilkn_lane_routed.png`` (routed lane), ``ilkn_tx_routed.png``
-(routed top, seventh pass, after its ECO stages), ``ilkn_lane_place.png``
+(routed top, clk_div2 balance run), ``ilkn_lane_place.png``
 (lane at placement), ``ilkn_tx_cts.png`` and ``ilkn_tx_cts_congestion.png``
 (top after its clock tree and global route), ``ilkn_tx_place.png`` and
 ``ilkn_tx_congestion.png`` (top trial after global route),
