@@ -253,10 +253,9 @@ the lane's own run.
      - Current, VDD and VSS each
      - Run
    * - Block, workload run
-     - 96.6 mW
+     - 96.4 mW
      - 138 mA
-     - *Clean rebuild and full sign-off, fifth pass* (``power_mw`` in
-       ``runs/signoff.csv``)
+     - *Top clk_div2 balance ECO* (``power_mw`` in ``runs/signoff.csv``)
    * - One lane, its steady run
      - 10.73 mW
      - 15.3 mA
@@ -290,24 +289,24 @@ top's grid, because a lane's drop adds to the top's drop at the lane's pins.
        and sign-off, second pass*
    * - ilkn_tx
      - VDD
-     - 0.84%
+     - 1.43% (10.0 mV)
      - 2%
-     - *Clean rebuild and full sign-off, fifth pass*
+     - *Top clk_div2 balance ECO*
    * - ilkn_tx
      - VSS
-     - 1.83% (12.8 mV)
+     - 1.98% (13.9 mV)
      - 2%
-     - *Clean rebuild and full sign-off, fifth pass*
+     - *Top clk_div2 balance ECO*
    * - both, added
      - VDD
-     - 1.11%
+     - 1.71%
      - 3%
-     - ``checks/ir_sum.py``, *Clean rebuild and full sign-off, fifth pass*
+     - ``checks/ir_sum.py``, *Top clk_div2 balance ECO*
    * - both, added
      - VSS
-     - 2.07%
+     - 2.22%
      - 3%
-     - ``checks/ir_sum.py``, *Clean rebuild and full sign-off, fifth pass*
+     - ``checks/ir_sum.py``, *Top clk_div2 balance ECO*
 
 The top's analysis gives each lane instance its 10.73 mW as one load, and
 the solver draws it at the lane's own supply pins, the M6 straps of its
@@ -501,11 +500,11 @@ place needs the block's timing, power and IR drop to be run again.
 Open items
 ----------
 
-The block is not signed off. Its last full sign-off run ended SIGNOFF OPEN with
-27 checks passed and two open, slack and electrical, and the lane's ended
-SIGNOFF PASS (run record: *Clean rebuild and full sign-off, fifth pass*). The
-items below are the current state, each with its row in ``signoff/pending``
-and the run record that gives its figure.
+The block is not signed off as a whole. The top's last full sign-off run
+ended SIGNOFF PASS with 29 checks, and the lane's SIGNOFF PASS (run records:
+*Top clk_div2 balance ECO*, *Clean rebuild and full sign-off, fifth pass*).
+Flat timing across the hierarchy passes. The items below are the current
+state, each open one with its row in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -514,37 +513,25 @@ and the run record that gives its figure.
    * - Item (pending row)
      - Current state
      - Run record
-   * - Hold (``top_hold`` and the ``slack`` rows)
-     - Misses by up to 7.8 ps. In shift mode on 2 of 11,564 endpoints at each
-       corner, worst ``pass_in[677]`` into the rank (-4.9 ps SS, -6.5 ps TT,
-       -7.8 ps FF). In functional mode on one scan input at each corner
-       (-7.7 ps SS, -0.8 ps TT, -1.3 ps FF).
-     - *Clean rebuild and full sign-off, fifth pass*
-   * - Pin slew (``electrical`` rows)
-     - 95 pins over the 320 ps limit at SS, 47 at TT and 56 at FF. Among
-       them are the input of an output port buffer at 441 ps and the
-       ``cl_clk`` gate output at 423 ps, so ``cl_clk`` leaves the block with
-       a slower edge than the limit. 76 of the 95 are inputs in the framer.
-     - *Clean rebuild and full sign-off, fifth pass*
-   * - Flat timing across the hierarchy (``flat_timing``)
-     - Shift-mode hold misses by 59.1 ps over 556 endpoints at SS and by
-       44.4 ps over 970 at FF, worst at the pass-through inputs. Functional
-       setup misses by 22.8 ps from ``scan_in[12]`` into the lane 3 scan
-       input. One reset synchroniser input is counted as unconstrained in
-       shift mode, not analysed.
-     - *Top route and sign-off, fifth pass*
    * - Clock skew (``top_clock_skew``)
-     - The top's clk_div4 registers spread over 88.5 ps at SS against 80 ps.
-       Every other domain and crossing meets its target.
-     - *Top route and sign-off, fifth pass*
-
-The hand-off views are outside the sign-off command. Their checks have run on
-the lane's views only. The lane's models as first written read up to 24.5 ps
-more slack than the full netlist, because ``write_timing_model`` leaves out
-the 5% derate; the view stage now corrects them, and the model check passes
-on the corrected views at SS and FF within 10 ps, while the top's own models
-have the same gap and have not yet been written (run record: *Hand-off views
-and their checks*).
+     - The top's clk_div4 registers spread over 80.1 ps at SS against 80 ps.
+       The latest are two striper registers behind a clock buffer of the
+       hold and slew ECO stage. Every other domain and crossing meets its
+       target, clk_div2 through the hierarchy at 38.4 ps.
+     - *Top clk_div2 balance ECO*
+   * - Top timing models (``top_handoff_model``)
+     - The top's Liberty models read more than 10 ps off the full netlist:
+       the ports on ``cl_clk`` and ``s_axil_aclk`` have no path through the
+       model, and the pass-through ports read up to 27.1 ps more setup
+       slack at SS. Time the block with its netlist and SPEF until this is
+       closed.
+     - *Hand-off views and their checks*
+   * - Lane views and transitions (no row, a weakness)
+     - The lane's views were written at 0 ps of transition on every pin. At
+       the top the lane inputs see edges up to 240 ps, and timing through
+       the views reads up to 43.6 ps more setup slack there than flat timing,
+       which meets every boundary path (+21.4 ps worst at SS).
+     - *Flat timing and clock figures across the hierarchy*
 
 The sign-off checks also leave the following unjudged, as their runs note. The
 DRC deck ran on 185 of 924 windows of the top, and 111,210 markers in 19 rules

@@ -12,16 +12,16 @@ register rank.
 
 ![ilkn_tx at its clock tree stage: the four lanes along the south edge, the SRAM row with the pass-through rank through its middle, ingress above and framer, scheduler and striper below, control at the east end](runs/ilkn_tx_regions.png)
 
-The design is **not signed off** as a whole, but both levels now give
-SIGNOFF PASS. The lane's run is that of the fifth pass's rebuild. The top,
-the seventh pass's routed database with its ECO stages run again (run
-record: *Top ECO rerun on the seventh pass*), gives SIGNOFF PASS with 29
-checks passed: setup +25.2 ps at SS, hold +5.4 ps, no pin over the slew
-limits, and IR drop within 2%. Three of the project's own checks still fail
-and stand in `signoff/pending`: flat timing across the hierarchy (one
-shift-mode endpoint counted as unconstrained), clk_div2 skew through the
-hierarchy (108.4 ps against 100), and the top's hand-off timing models
-against the full netlist. Release 1.0 has not been made.
+The design is **not signed off** as a whole, but both levels give SIGNOFF
+PASS. The lane's run is that of the fifth pass's rebuild. The top, the
+seventh pass's routed database with its ECO stages run again and the clk_div2
+balance buffers added (run record: *Top clk_div2 balance ECO*), gives SIGNOFF
+PASS with 29 checks passed: setup +14.4 ps at SS, hold +3.3 ps, no pin over
+the slew limits, and IR drop within 2%. Flat timing across the hierarchy
+passes. Two of the project's own checks still fail and stand in
+`signoff/pending`: the top's clk_div4 skew (80.1 ps against 80) and the
+top's hand-off timing models against the full netlist. Release 1.0 has not
+been made, and no clean rebuild has run with the current flow.
 
 The specification is in doc/ (*Specification*, *Interface specification*,
 *Integration notes*, *Design review*) and the run records are in runs/.
@@ -35,7 +35,9 @@ from a report, a review or a failing test.
 
 "Run" names the bench run, the record in runs/ or the check that gave the
 figure; the records say which commit each run used. The top's figures are
-those of its fifth pass, built with commit e039e75, unless a row says otherwise.
+those of the clk_div2 balance run (flow of commit aca24b4, record *Top clk_div2
+balance ECO*) and its sign-off and flat timing runs, unless a row says
+otherwise.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -45,19 +47,19 @@ those of its fifth pass, built with commit e039e75, unless a row says otherwise.
 | Dividers in phase after alignment | all five | 50 passed, 0 failed | `checks/four_state.sh` |
 | Forwarded clock phases at reset | never short | shortest cl_clk phase 1,882 ps, s_axil_aclk 941 ps | `checks/four_state.sh` |
 | Lane sign-off | SIGNOFF PASS | PASS, 27 checks | lane build to GDS and its sign-off run; repeated with the same figures on the rebuilds of the third pass, the fifth pass and commit 1383e2a |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | *Top ECO rerun on the seventh pass*, commit 6bc4308 flow |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | top sign-off run, *Top clk_div2 balance ECO*, commit aca24b4 flow |
 | Setup, lane, every corner and mode | no negative slack | +192 ps (func, SS) | lane sign-off run |
 | Hold, lane, every corner and mode | no negative slack | +8.7 ps (func, SS), +9.5 ps (shift, FF) | lane sign-off run |
-| Setup, top | no negative slack | +29.5 ps (func, SS) after the setup ECO, met at every corner in both modes; flat timing -22.8 ps at the lane 3 scan input from scan_in[12] (func, SS) | top route and sign-off, fifth pass; flat timing |
-| Hold, top | no negative slack | functional -7.7 ps (SS), -0.8 ps (TT), -1.3 ps (FF) on one scan input each; shift -4.9 to -7.8 ps on 2 pass_in endpoints; flat -59.1 ps on 556 shift endpoints (SS) | top route and sign-off, fifth pass; flat timing |
+| Setup, top | no negative slack | +14.4 ps (func, SS, AXI read path), met at every corner in both modes; flat +14.4 ps | top sign-off run; flat timing |
+| Hold, top | no negative slack | +3.3 ps (shift, FF, `cl_data[431]`), functional +6.8 ps (FF); flat +3.3 ps | top sign-off run; flat timing |
 | Insertion, lane 350 / 420 ps | at most | 318.6 ps core_clk, 335.5 and 330.6 ps divided (max, SS) | lane build to GDS |
-| Insertion, block 595 / 714 ps | at most | met through the hierarchy at SS: core_clk 588.7 ps, clk_div2 605.3 ps, clk_div4 626.8 ps max | flat timing, fifth pass |
-| Skew in a domain, 80 ps (lane), 100 ps through the hierarchy | at most | lane 14, 16 and 26 ps; top core_clk 39.6, clk_div2 16.5, clk_div4 88.5 ps (misses); through the hierarchy core_clk 60.7, clk_div2 96.9, clk_div4 88.5 ps (SS) | lane build to GDS; flat timing, fifth pass |
-| Crossing skew, 80 ps in a lane, 100 ps top to lane | at most | met at every crossing; top clk_div4 to clk_div2 60.1 ps, top to lane 49.1 ps at most (SS) | flat timing, fifth pass |
+| Insertion, block 595 / 714 ps | at most | met through the hierarchy at SS: core_clk 588.3 ps, clk_div2 604.9 ps, clk_div4 618.4 ps max | flat timing |
+| Skew in a domain, 80 ps, 100 ps through the hierarchy | at most | lane 14, 16 and 26 ps; top core_clk 42.3, clk_div2 11.7, clk_div4 80.1 ps (miss by 0.1 ps); through the hierarchy core_clk 59.0, clk_div2 38.4, clk_div4 80.1 ps (SS) | lane build to GDS; flat timing |
+| Crossing skew, 80 ps in a lane, 100 ps top to lane | at most | met at every crossing; top crossings 44.7 ps at most (clk_div2 to core_clk), top to lane 49.3 ps at most (SS) | flat timing |
 | SLVT share | at most 35% of cells | 0% at both levels | `checks/cell_share.tcl` |
-| Static IR drop | 1% lane, 2% top, 3% together | lane 0.27% (VDD), 0.24% (VSS); top 0.84% (VDD) and 1.83% (VSS); together 1.11% and 2.07% | lane sign-off run; top route and sign-off, fifth pass; `checks/ir_sum.py` |
+| Static IR drop | 1% lane, 2% top, 3% together | lane 0.27% (VDD), 0.24% (VSS); top 1.43% (VDD) and 1.98% (VSS); together 1.71% and 2.22% | lane sign-off run; top sign-off run; `checks/ir_sum.py` |
 | Channels between lanes | at most 12 um | 6.264 um | `checks/channels.tcl` |
-| Utilization | 52% lane, 54% top at the start | lane 52.0%; top 55.8% routed (fifth pass) | `checks/utilization.tcl` |
+| Utilization | 52% lane, 54% top at the start | lane 52.0%; top 55.8% routed | `checks/utilization.tcl` |
 | Macro keep-out | no cell within 1.08 um of a macro | the lane has no macro; top 0 cells, routed (fifth pass) | `checks/floorplan_check.tcl` |
 | Top strip tracks | no global route overflow | 0 overflow, worst cut 71.6% of M4 and 62.9% of M6 tracks, with a 10% reserve on M4 to M7 | top route and sign-off, fifth pass |
 | Scan chains | 20 chains, every flop without an asynchronous clear | lane 4 chains of 2,634 flops, top 20 chains of 15,384, all shift | `checks/scan_shift.sh` |
@@ -65,17 +67,19 @@ those of its fifth pass, built with commit e039e75, unless a row says otherwise.
 | Coverage | 90% of lines and branches | lane 100% / 99.4%, top 100% / 99.7% | `signoff run --only coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | lane 28 and 18, top 29 and 16 | `signoff run --only design,bench,mutants`, *Mutant survivors* |
 
-Open at the top, from the fifth pass's full sign-off run and its flat
-timing: hold by up to 7.8 ps, pin slew at 95 pins at SS, the top's clk_div4
-skew, and flat timing across the hierarchy, whose two causes (the port
-reference of the flat session and the lane views' missing derate) are fixed
-in the scripts but not yet run on a top built with them. The M8 pair of the
-bottom strip is gone from the grid script's output but not yet checked by a
-routed sign-off run. The lane bench's `pin_cycle_reset` test fails on the
-RTL (a lane reset of one pin cycle after the first pull leaves stale words
-and pulls); the interface specification's minimum lane_rst pulse is now two
-pin cycles, which the RTL meets, and the test stays in the bench as a listed
-miss (*Mutant survivors*). Each open item
+Open at the top: the clk_div4 registers spread 0.1 ps over their 80 ps
+target, because the fix stage's clock buffer for two striper registers makes
+them the latest; and the top's Liberty models read more than 10 ps off the
+full netlist at the forwarded-clock and pass-through ports. The lane's
+timing views were written at 0 ps of transition, so the top's timing through
+them reads up to 43.6 ps more setup slack at the lane inputs than flat
+timing, which meets every boundary path; a writer that makes the views
+depend on transition is recorded but not in the flow, since it rebuilds the
+top (*Flat timing and clock figures across the hierarchy*). The lane bench's
+`pin_cycle_reset` test fails on the RTL (a lane reset of one pin cycle after
+the first pull leaves stale words and pulls); the interface specification's
+minimum lane_rst pulse is now two pin cycles, which the RTL meets, and the
+test stays in the bench as a listed miss (*Mutant survivors*). Each open item
 stands in `signoff/pending` with its figure.
 
 ## Tools
