@@ -304,3 +304,21 @@ The model check fails, and stays a listed miss (``top_handoff_model`` in
   required time, is the likely place; not analysed further.
 
 The lane's model check, on the same script, still passes within 10 ps.
+
+Top views of the clk_div2 balance run
+-------------------------------------
+
+``make handoff-top`` and ``make handoff-check-top`` (four threads) rebuilt
+every top view from that run's final database and checked them::
+
+   LABELS PASS ilkn_tx
+   PORTS PASS ilkn_tx
+   slow model  note  largest max difference +27.1 ps at pass_in[272]
+   slow model  FAIL  6044 port slacks differ by more than 10 ps, the largest: cl_chan[0] max full 1297.6 model none; ...
+   fast model  note  largest max difference +20.5 ps at scan_out[16]
+   fast model  FAIL  4020 port slacks differ by more than 10 ps, the largest: cl_chan[0] max full 1555.6 model none; ...
+   MODEL FAIL ilkn_tx within 10 ps: slow-model fast-model
+
+The model check fails as on the ECO rerun's views, for the same two causes
+(ports on the forwarded clocks without a path through the model, and the
+pass-through and scan ports), which were not analysed further in this run.
