@@ -24,26 +24,53 @@ step() {
   record "$name" $?
 }
 
-# only SIGNOFF PASS signs a level off, so OPEN and PARTIAL count as failures here
-signoff_step() {
+# a step in the background; finish_step waits for it and records its status
+start_step() {
   local name=$1
   shift
-  signoff run "$@" > "$out/$name.log" 2>&1
-  local status=$?
-  if [ $status -eq 0 ] && ! tail -1 "$out/$name.log" | grep -q "^SIGNOFF PASS"; then
-    status=1
-  fi
-  tail -1 "$out/$name.log"
-  record "$name" $status
+  ( "$@" > "$out/$name.log" 2>&1; echo $? > "$out/$name.status" ) &
 }
 
-# lane to GDS and views, then its sign-off
-step lane_build make lane-timing lane-views NUM_CORES=8
-signoff_step lane_signoff signoff/ilkn_lane.toml -j 8 --out build/signoff/ilkn_lane
+finish_step() {
+  wait
+  local name
+  for name in "$@"; do
+    record "$name" "$(cat "$out/$name.status" 2>/dev/null || echo 1)"
+  done
+}
 
-# top to GDS, then its sign-off
+# only SIGNOFF PASS signs a level off, so OPEN and PARTIAL count as failures here; SIGNOFF_FLAGS passes more
+# options to both runs, such as --release
+signoff_pass() {
+  local log=$1
+  shift
+  signoff run "$@" ${SIGNOFF_FLAGS:-} > "$log" 2>&1
+  local status=$?
+  if [ $status -eq 0 ] && ! tail -1 "$log" | grep -q "^SIGNOFF PASS"; then
+    status=1
+  fi
+  return $status
+}
+
+rm -f "$out"/*.status
+
+# the top's synthesis, mostly one thread, runs beside the lane's build, and the lane's sign-off beside the
+# top's build, whose detailed routing stages take 14 threads
+start_step top_synth make top-synth NUM_CORES=2
+step lane_build make lane-timing lane-views NUM_CORES=8
+finish_step top_synth
+( signoff_pass "$out/lane_signoff.log" signoff/ilkn_lane.toml -j 3 --out build/signoff/ilkn_lane
+  echo $? > "$out/lane_signoff.status" ) &
 step top_build make top-timing NUM_CORES=8
-signoff_step top_signoff signoff/ilkn_tx.toml -j 8 --out build/signoff/ilkn_tx
+wait
+tail -1 "$out/lane_signoff.log"
+record lane_signoff "$(cat "$out/lane_signoff.status" 2>/dev/null || echo 1)"
+
+# the top's sign-off has the machine to itself
+signoff_pass "$out/top_signoff.log" signoff/ilkn_tx.toml -j 14 --out build/signoff/ilkn_tx
+status=$?
+tail -1 "$out/top_signoff.log"
+record top_signoff $status
 
 # checks across both levels
 step flat_timing checks/flat_timing.sh build/signoff/ilkn_lane build/signoff/ilkn_tx
