@@ -61,7 +61,8 @@ if {$side eq "model"} {
   }
 
   # clocks generated on pins inside the block have no pin here, and the model's arcs already hold their paths.
-  # A clock generated on a port from such a clock is generated from that clock's own source instead.
+  # A clock generated on a port from such a clock is generated from that clock's own source instead, on the
+  # model's own pin, since the model's checks and output arcs of its ports are related to that pin.
   set inside {}
   rename create_generated_clock handoff_create_generated_clock
   proc create_generated_clock {args} {
@@ -84,7 +85,9 @@ if {$side eq "model"} {
       set args [lreplace $args $source $source+1 -source $root]
       set divide [lsearch -exact $args -divide_by]
       set args [lreplace $args $divide $divide+1 -divide_by [expr {$ratio * $root_ratio}]]
-      puts "note  $name is generated from [get_full_name $root] divided by [expr {$ratio * $root_ratio}]"
+      set pin [get_pins u_model/[get_full_name [lindex $args end]]]
+      set args [lreplace $args end end $pin]
+      puts "note  $name is generated from [get_full_name $root] divided by [expr {$ratio * $root_ratio}] on [get_full_name $pin]"
     }
     handoff_create_generated_clock {*}$args
   }

@@ -33,7 +33,7 @@ $(HANDOFF)/$(1)/$(1).v: $(HANDOFF)/work/$(1)/netlist.inputs
 	HANDOFF_LEVEL=$(1) $$(call handoff_stage,flow/handoff/netlist.tcl,netlist)
 
 $(HANDOFF)/work/$(1)/constraints_%.inputs: build/$(1)/6_final.odb build/$(1)/6_final.spef flow/kit.tcl \
-    flow/handoff/constraints.tcl constraints/$(1).%.sdc $(2) FORCE
+    flow/handoff/constraints.tcl flow/handoff/records.tcl constraints/$(1).%.sdc $(2) FORCE
 	$$(call hash_inputs)
 
 $(HANDOFF)/$(1)/$(1).%.sdc $(HANDOFF)/work/$(1)/ports.% &: $(HANDOFF)/work/$(1)/constraints_%.inputs
@@ -71,7 +71,8 @@ $(ilkn_tx_HANDOFF)/ilkn_tx.lef: $(HANDOFF)/work/ilkn_tx/abstract.inputs
 	HANDOFF_LEVEL=ilkn_tx $(call handoff_stage,flow/handoff/abstract.tcl,abstract)
 
 $(HANDOFF)/work/ilkn_tx/model.inputs: $(TOP)/6_final.odb $(TOP)/6_final.spef $(LANE_LIBS) $(TOP_TCL) \
-    constraints/ilkn_tx.func.sdc flow/handoff/model.tcl flow/handoff/derate.tcl FORCE
+    constraints/ilkn_tx.func.sdc flow/handoff/model.tcl flow/handoff/records.tcl flow/handoff/forwarded.tcl \
+    flow/handoff/derate.tcl FORCE
 	$(call hash_inputs)
 
 $(ilkn_tx_HANDOFF)/ilkn_tx_%.lib: $(HANDOFF)/work/ilkn_tx/model.inputs

@@ -11,22 +11,7 @@ read_spef build/$level/6_final.spef
 
 # port constraints as the constraints set them
 # each call of the commands below is kept for the pin table before it goes to the timer
-set records {}
-
-rename ::sta::set_port_delay ::sta::handoff_set_port_delay
-proc ::sta::set_port_delay {cmd sta_cmd cmd_args port_dirs} {
-  set clock [expr {"-clock" in $cmd_args ? [lindex $cmd_args [lsearch -exact $cmd_args -clock]+1] : "-"}]
-  set bounds [lmap bound {max min} {expr {"-$bound" in $cmd_args ? $bound : [continue]}}]
-  if {![llength $bounds]} {
-    set bounds {max min}
-  }
-  foreach port [get_ports [lindex $cmd_args end]] {
-    foreach bound $bounds {
-      lappend ::records [list delay [get_full_name $port] $clock $bound [lindex $cmd_args end-1]]
-    }
-  }
-  ::sta::handoff_set_port_delay $cmd $sta_cmd $cmd_args $port_dirs
-}
+source flow/handoff/records.tcl
 
 rename set_max_delay handoff_set_max_delay
 proc set_max_delay {args} {

@@ -14,6 +14,7 @@ set timing_views 1
 set clock_tree_built 1
 rename set_driving_cell handoff_set_driving_cell
 proc set_driving_cell {args} {}
+source flow/handoff/records.tcl
 read_sdc constraints/$level.func.sdc
 rename set_driving_cell {}
 rename handoff_set_driving_cell set_driving_cell
@@ -23,7 +24,9 @@ read_spef build/$level/6_final.spef
 file mkdir build/handoff/$level
 set model build/handoff/$level/${level}_$corner.lib
 write_timing_model -library_name ${level}_$corner -cell_name $level $model
-
-# the same derate correction as the lane's own views
 set spef build/$level/6_final.spef
+source flow/handoff/forwarded.tcl
+
+# the same derate correction as the lane's own views, which leaves the session at nominal delays
 source flow/handoff/derate.tcl
+forwarded_arcs $model

@@ -99,12 +99,19 @@ Corners: slow is SS, typical is TT and fast is FF of the ASAP7 NLDM libraries.
 Liberty: ${level}_slow.lib, ${level}_typical.lib and ${level}_fast.lib, each written by write_timing_model in a
 session with that corner alone, in functional mode, from the extracted parasitics. The model has no driver on
 its ports, since write_timing_model would add the clock port's driver to every arc, so the chip's own drivers
-and transitions apply at its pins. Its arcs are nominal. write_timing_model leaves the on-chip variation
-derate of the block's constraints (-early 0.95, -late 1.05) out of the setup and hold values, and gives each
-output one arc, which holds the latest path for the hold check as well. The model therefore reads more slack
-at the ports than the full netlist with its SPEF. The model check of the hand-off compares the two at SS and
-FF, and its figures must be kept as margin at the block's pins.
-
+and transitions apply at its pins. Its delay arcs are nominal, and the chip must derate the instance as the
+block's constraints do (-early 0.95, -late 1.05). Its setup and hold values already carry that derate's share,
+and each output has a late arc and an early arc (sdf_cond early). The model check of the hand-off compares the
+model with the full netlist at SS and FF, and its figures must be kept as margin at the block's pins."
+if {$level eq "ilkn_tx"} {
+  puts $stream "
+The forwarded clocks cl_clk and s_axil_aclk have an arc from core_clk, and the client and control ports have
+checks and output arcs related to the forwarded clock pin. Generate each forwarded clock on the instance's own
+pin, so that those arcs see it (the timer warns that a timing group comes from an output pin, and keeps it):
+  create_generated_clock -name cl_clk -source \[get_pins INSTANCE/core_clk\] -divide_by 4 \[get_pins INSTANCE/cl_clk\]
+  create_generated_clock -name s_axil_aclk -source \[get_pins INSTANCE/core_clk\] -divide_by 2 \[get_pins INSTANCE/s_axil_aclk\]"
+}
+puts $stream "
 SPEF: ${level}_slow.spef, ${level}_typical.spef and ${level}_fast.spef. The kit has one set of extraction
 rules with one process corner, so the three files are the same extraction and differ only in name.
 
