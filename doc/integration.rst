@@ -13,8 +13,8 @@ section Floorplan, and the port formats, registers and reset behaviour in
 *Interface specification*.
 
 The block is not signed off. Its open items are listed at the end of these
-notes, as they stand after the clean rebuild and full sign-off run of the
-fifth pass.
+notes, as they stand after the release 1.0 run, which rebuilt both levels from
+a clean checkout (run record: *Release 1.0*).
 
 Clocks
 ------
@@ -408,7 +408,8 @@ have no lockup latches, since all of them shift on that one clock and the
 block's shift-mode hold is repaired by the flow. A chip-level chain that joins
 these ports to flip-flops on another clock needs its own lockup latch. Capture
 with ``scan_en`` low is not constrained and was not timed. A shift through all
-20 chains by ``checks/scan_shift.sh`` passes on the fifth pass's database.
+20 chains by ``checks/scan_shift.sh`` passes on the release 1.0 run's
+database.
 
 Hand-off views
 --------------
@@ -446,8 +447,8 @@ copies of it.
        both modes, with the pin positions of the LEF.
 
 The views of the lane were written and checked in *Hand-off views and their
-checks*. At the time of that run the top's final database did not exist, so
-no view of the top has been written or checked yet.
+checks*, and those of the top from the release 1.0 run's databases, in the
+same record.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -481,13 +482,41 @@ The models were written with 0 ps of transition at every pin and their arcs
 do not depend on it, so a chip that drives the block's clock or data pins
 with slow edges must allow for the difference (a 50 ps transition at the
 lane's clock pin put 116 port slacks more than 10 ps off). The top's own
-models are written by the hand-off stage without that correction.
+models get the same correction in the hand-off stage.
 
 The clocks that the block makes inside (clk_div2 and clk_div4) have no pin in
-the models. The client and control ports are therefore timed at chip level
-against the forwarded clocks at the block's pins, with the budgets of
-*Specification*, section Port budgets, and the PMA and pass-through ports
-against the clock arrivals given under Clocks.
+the models. The model writer keeps arcs only against clocks that enter on a
+port, so it gives the client and control ports, whose budgets count from the
+forwarded clocks, no arc at all. The hand-off stage adds them
+(``flow/handoff/forwarded.tcl``). ``cl_clk`` and ``s_axil_aclk`` each get a
+late and an early rising-edge arc from ``core_clk`` with the clock's nominal
+latency to the pin, and each client and control port gets a setup and hold
+check, or a late and an early output arc, related to its forwarded clock pin.
+The values come from the full netlist's port slacks at that corner, with the
+derate and without clock uncertainty, which the chip's constraints add again.
+The chip must generate each forwarded clock on the instance's own pin, not on
+the net beyond it, so that these arcs see it::
+
+   create_generated_clock -name cl_clk -source [get_pins INSTANCE/core_clk] \
+     -divide_by 4 [get_pins INSTANCE/cl_clk]
+   create_generated_clock -name s_axil_aclk -source [get_pins INSTANCE/core_clk] \
+     -divide_by 2 [get_pins INSTANCE/s_axil_aclk]
+
+The clock's latency through the model is then common to launch and capture,
+and clock reconvergence pessimism removal takes the derate on it out again,
+as it does in the full netlist. OpenSTA warns (STA-1212) that these checks
+are timing groups from an output pin, and times them. The PMA and
+pass-through ports are timed against the clock arrivals given under Clocks.
+
+On the release run, the model check (``make handoff-check-top``) puts every
+client, control and PMA port within 9.8 ps of the full netlist with its SPEF
+at SS and within 3.4 ps at FF. The pass-through ports read up to 27.1 ps more
+setup slack at ``pass_in`` and 16.1 ps less at ``pass_out`` at SS (13.9 ps at
+FF), because the model cannot carry the resistive net from the ``pass_clk``
+pin to the clock root (4.5 kOhm, 39.3 fF), and the scan ports of chains 16 to
+19 are up to 25.2 ps off or, at ``scan_in[16]`` to ``[18]``, have no arc.
+Time the pass-through interface and the scan ports with the netlist and SPEF
+(run record: *Hand-off views and their checks*).
 
 The SRAMs are the kit's ``fakeregfile_128x64``, whose Liberty view is typical
 only. The block's own timing uses that view at every corner with a 10% derate,
@@ -500,10 +529,10 @@ place needs the block's timing, power and IR drop to be run again.
 Open items
 ----------
 
-The block is not signed off as a whole. The top's last full sign-off run
-ended SIGNOFF PASS with 29 checks, and the lane's SIGNOFF PASS (run records:
-*Top clk_div2 balance ECO*, *Clean rebuild and full sign-off, fifth pass*).
-Flat timing across the hierarchy passes. The items below are the current
+The block is not signed off as a whole. The release 1.0 run rebuilt both
+levels from a clean checkout and its ``signoff run --release`` ended SIGNOFF
+PASS at both, with 27 checks at the lane and 29 at the top (run record:
+*Release 1.0*). Flat timing across the hierarchy passes. The items below are the current
 state, each open one with its row in ``signoff/pending``.
 
 .. list-table::
@@ -518,13 +547,13 @@ state, each open one with its row in ``signoff/pending``.
        The latest are two striper registers behind a clock buffer of the
        hold and slew ECO stage. Every other domain and crossing meets its
        target, clk_div2 through the hierarchy at 38.4 ps.
-     - *Top clk_div2 balance ECO*
+     - *Top clk_div2 balance ECO*, *Release 1.0*
    * - Top timing models (``top_handoff_model``)
-     - The top's Liberty models read more than 10 ps off the full netlist:
-       the ports on ``cl_clk`` and ``s_axil_aclk`` have no path through the
-       model, and the pass-through ports read up to 27.1 ps more setup
-       slack at SS. Time the block with its netlist and SPEF until this is
-       closed.
+     - The client, control and PMA ports of the top's Liberty models lie
+       within 9.8 ps of the full netlist. The pass-through ports read up to
+       27.1 ps off at SS, ``scan_in[16]`` to ``[18]`` have no arc, and chain
+       19's input and chains 16 to 18's outputs read up to 25.2 ps off. Time
+       those ports with the netlist and SPEF.
      - *Hand-off views and their checks*
    * - Lane views and transitions (no row, a weakness)
      - The lane's views were written at 0 ps of transition on every pin. At

@@ -322,3 +322,91 @@ every top view from that run's final database and checked them::
 The model check fails as on the ECO rerun's views, for the same two causes
 (ports on the forwarded clocks without a path through the model, and the
 pass-through and scan ports), which were not analysed further in this run.
+
+Forwarded clocks in the top's models, release run
+-------------------------------------------------
+
+The model writer keeps arcs only against clocks that enter on a port. A
+scratch design of a divider, a forwarded clock on an output port, and an input
+and an output timed against it gave the forwarded clock pin an arc related to
+itself and the two data ports none, with the input delay counted from the
+forwarded clock or from ``core_clk`` alike. That is why the 963 client and
+control ports had no path through the top's models.
+
+``flow/handoff/forwarded.tcl`` now adds, after ``write_timing_model``, a late
+and an early rising-edge arc from ``core_clk`` to each forwarded clock pin
+(nominal latency at the pin), and for each port on a forwarded clock a setup
+and hold check, or a late and an early output arc, related to that pin. The
+values come from the full netlist's port slacks with the derate and without
+clock uncertainty, over one period of the forwarded clock, and an output arc
+is divided by the constraints' derate, which the reading timer applies again.
+The model check generates the forwarded clocks on the model's own pin
+(``u_model/cl_clk``); generated on the port beyond it, the scratch design's
+checks found no path. On the scratch design the model then gave all eight
+port slacks of the full netlist to 0.1 ps, with a 5% derate and clock
+uncertainty.
+
+``make handoff-top handoff-check-top`` (three threads) on the release run's
+databases, in a checkout of the release commit with this change, took 17
+minutes. The first try measured the slacks before reading the SPEF again,
+since ``write_timing_model`` had dropped the port nets' parasitics, and it
+gave arcs to 23 unconnected address and write-data bits; both were fixed and
+the run repeated::
+
+   forwarded clock cl_clk: latency 685.5 ps late, 655.8 ps early at nominal
+   forwarded clock arcs: 2 clocks, 857 inputs, 46 outputs
+   LABELS PASS ilkn_tx
+   PORTS PASS ilkn_tx
+   slow model  note  25 ports without a path in either session {s_axil_araddr[0]} ...
+   slow model  FAIL  4238 port slacks differ by more than 10 ps, the largest: scan_in[16] max full 205.5 model none; ...
+   fast model  FAIL  2214 port slacks differ by more than 10 ps, the largest: scan_in[16] max full 389.9 model none; ...
+   MODEL FAIL ilkn_tx within 10 ps: slow-model fast-model
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 28 28
+
+   * - Model minus full slack (ps)
+     - Ports
+     - SS
+     - FF
+   * - client, setup and hold
+     - 821
+     - -6.8 to +7.6
+     - -2.6 to +3.0
+   * - control (AXI4-Lite), setup and hold
+     - 107
+     - -9.0 to +9.8
+     - -2.9 to +3.4
+   * - PMA outputs
+     - 200
+     - -4.1 to +6.1
+     - -1.8 to +2.6
+   * - ``pass_in``, setup and hold
+     - 1,056
+     - -25.4 to +27.1
+     - -13.9 to +13.5
+   * - ``pass_out``, setup and hold
+     - 1,056
+     - -16.1 to +15.1
+     - -10.4 to +9.5
+   * - ``scan_in[16]`` to ``[18]``
+     - 3
+     - no arc in the model
+     - no arc in the model
+   * - ``scan_in[19]``, ``scan_out[16]`` to ``[18]``
+     - 4
+     - up to 25.2
+     - up to 20.5
+
+Every client and control port now lies within the 10 ps margin at both
+corners, which leaves the pass-through ports, chain 19's input and the
+three top chains' ends. The pass-through errors are even and opposite in
+setup and hold, as a shift of ``pass_clk`` inside the model would be, and
+were traced in a scratch session to the net from the ``pass_clk`` pin to the
+root multiplexer (4.5 kOhm, 39.3 fF): the model session drives the pin's
+lumped 39.3 fF from the BUFx4 of the constraints, the full netlist drives the
+resistive net, and a Liberty pin carries a capacitance only. Why
+``write_timing_model`` gives ``scan_in[16]`` to ``[18]`` no arc in functional
+mode, and the output wire of ``scan_out[16]`` to ``[18]``, were not analysed.
+The model check stays a listed miss (``top_handoff_model``).

@@ -13,15 +13,15 @@ register rank.
 ![ilkn_tx at its clock tree stage: the four lanes along the south edge, the SRAM row with the pass-through rank through its middle, ingress above and framer, scheduler and striper below, control at the east end](runs/ilkn_tx_regions.png)
 
 The design is **not signed off** as a whole, but both levels give SIGNOFF
-PASS. The lane's run is that of the fifth pass's rebuild. The top, the
-seventh pass's routed database with its ECO stages run again and the clk_div2
-balance buffers added (run record: *Top clk_div2 balance ECO*), gives SIGNOFF
-PASS with 29 checks passed: setup +14.4 ps at SS, hold +3.3 ps, no pin over
-the slew limits, and IR drop within 2%. Flat timing across the hierarchy
-passes. Two of the project's own checks still fail and stand in
-`signoff/pending`: the top's clk_div4 skew (80.1 ps against 80) and the
-top's hand-off timing models against the full netlist. Release 1.0 has not
-been made, and no clean rebuild has run with the current flow.
+PASS. Release 1.0 (commit given under Release 1.0 below) is one `make signoff`
+run from a clean checkout with an empty build folder, whose sign-off runs were
+`signoff run --release`: `SIGNOFF PASS ilkn_lane: 27 passed` and `SIGNOFF PASS
+ilkn_tx: 29 passed`, with setup +14.4 ps at SS, hold +3.3 ps, no pin over the
+slew limits and IR drop within 2% at the top. Every recorded figure equalled
+that of the earlier runs. Flat timing across the hierarchy passes. Two of the
+project's own checks still fail and stand in `signoff/pending`: the top's
+clk_div4 skew (80.1 ps against 80) and the top's hand-off timing models at the
+pass-through and three scan chains' ports (run record: *Release 1.0*).
 
 The specification is in doc/ (*Specification*, *Interface specification*,
 *Integration notes*, *Design review*) and the run records are in runs/.
@@ -37,7 +37,9 @@ from a report, a review or a failing test.
 figure; the records say which commit each run used. The top's figures are
 those of the clk_div2 balance run (flow of commit aca24b4, record *Top clk_div2
 balance ECO*) and its sign-off and flat timing runs, unless a row says
-otherwise.
+otherwise. The release 1.0 run (record *Release 1.0*, flow of commit cd33629,
+which equals aca24b4 in every stage) rebuilt both levels from a clean checkout
+and gave the same figures at every row that its sign-off and checks measure.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -46,6 +48,7 @@ otherwise.
 | Equal latency on all lanes | equal | codewords start in the same cycle on every lane | top bench, every run |
 | Dividers in phase after alignment | all five | 50 passed, 0 failed | `checks/four_state.sh` |
 | Forwarded clock phases at reset | never short | shortest cl_clk phase 1,882 ps, s_axil_aclk 941 ps | `checks/four_state.sh` |
+| Release sign-off, both levels | `signoff run --release` passes | SIGNOFF PASS, lane 27 and top 29 checks | `make signoff`, *Release 1.0* |
 | Lane sign-off | SIGNOFF PASS | PASS, 27 checks | lane build to GDS and its sign-off run; repeated with the same figures on the rebuilds of the third pass, the fifth pass and commit 1383e2a |
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | top sign-off run, *Top clk_div2 balance ECO*, commit aca24b4 flow |
 | Setup, lane, every corner and mode | no negative slack | +192 ps (func, SS) | lane sign-off run |
@@ -69,18 +72,26 @@ otherwise.
 
 Open at the top: the clk_div4 registers spread 0.1 ps over their 80 ps
 target, because the fix stage's clock buffer for two striper registers makes
-them the latest; and the top's Liberty models read more than 10 ps off the
-full netlist at the forwarded-clock and pass-through ports. The lane's
-timing views were written at 0 ps of transition, so the top's timing through
-them reads up to 43.6 ps more setup slack at the lane inputs than flat
-timing, which meets every boundary path; a writer that makes the views
-depend on transition is recorded but not in the flow, since it rebuilds the
-top (*Flat timing and clock figures across the hierarchy*). The lane bench's
-`pin_cycle_reset` test fails on the RTL (a lane reset of one pin cycle after
-the first pull leaves stale words and pulls); the interface specification's
-minimum lane_rst pulse is now two pin cycles, which the RTL meets, and the
-test stays in the bench as a listed miss (*Mutant survivors*). Each open item
-stands in `signoff/pending` with its figure.
+them the latest. The top's Liberty models put every client,
+control and PMA port within 9.8 ps of the full netlist, but the pass-through
+ports read up to 27.1 ps off and three scan inputs have no arc (*Hand-off
+views and their checks*). The lane's timing views were written at 0 ps of
+transition, so the top's timing through them reads up to 43.6 ps more setup
+slack at the lane inputs than flat timing, which meets every boundary path; a
+writer that makes the views depend on transition is recorded but not in the
+flow, since it rebuilds the top (*Flat timing and clock figures across the
+hierarchy*). The lane bench's `pin_cycle_reset` test fails on the RTL (a lane
+reset of one pin cycle after the first pull leaves stale words and pulls); the
+interface specification's minimum lane_rst pulse is now two pin cycles, which
+the RTL meets, and the test stays in the bench as a listed miss (*Mutant
+survivors*). Each open item stands in `signoff/pending` with its figure.
+
+## Release 1.0
+
+Release 1.0 is the commit that adds the record *Release 1.0* to runs/. Its
+flow, RTL and constraints are those of commit cd33629, from which the release
+run rebuilt both levels, and its hand-off stage is that of commit 9851b88,
+which built the hand-off views from the release run's databases.
 
 ## Tools
 
