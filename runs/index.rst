@@ -181,8 +181,17 @@ standard cell area placed, taps aside.
      - 0
      - 0 (sign-off drc)
      - 6,986 top, 4,593 lane (sign-off cell area)
+   * - Top clock pins far from their leaf (release run's database)
+     - ilkn_tx
+     - setup ECO stage's decision session only
+     - +38.9 ps (SS, extracted)
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - not measured
 
-Records: *Release 1.0*, *Top clk_div2 balance ECO*, *Top ECO rerun on the seventh pass*, *Top seventh pass*, *Top sixth pass*, *Hold buffers by clock, sixth pass*, *Hold on scan paths, sixth pass*, *Pin slew, sixth pass*, *Clock skew of the top's clk_div4, sixth pass*, *Bottom strip of the top's grid, sixth pass*, *Hand-off views and their checks*, *Clean rebuild and full sign-off, fifth pass*, *Lane build to GDS and its sign-off run*, *Top route and sign-off,
+Records: *Top clock pins far from their leaf, setup ECO stage*, *Release 1.0*, *Top clk_div2 balance ECO*, *Top ECO rerun on the seventh pass*, *Top seventh pass*, *Top sixth pass*, *Hold buffers by clock, sixth pass*, *Hold on scan paths, sixth pass*, *Pin slew, sixth pass*, *Clock skew of the top's clk_div4, sixth pass*, *Bottom strip of the top's grid, sixth pass*, *Hand-off views and their checks*, *Clean rebuild and full sign-off, fifth pass*, *Lane build to GDS and its sign-off run*, *Top route and sign-off,
 fifth pass*, *Top route and sign-off, fourth pass*, *Top rebuild and sign-off, third pass*, *Top route and sign-off, second pass*, *Top clock tree and routing*, *Flat timing and clock figures across the hierarchy*, *Mutant
 survivors*, *Lane trial placement*, *Lane clock tree and routing*, *Channel
 count from the first synthesis*, *Top trial placement and global route*,

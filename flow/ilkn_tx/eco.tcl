@@ -56,6 +56,103 @@ close $list
 set margin 25
 set rounds 30
 
+# distant clock pins
+# the tree builder left two striper registers 52 um from their leaf buffer, at the end of a thin leaf wire, with
+# another leaf of the same tree 6 um away. Their clock slew then took a clock buffer in the fix stage, whose delay
+# made them the latest clk_div4 sinks and spread the domain over 80.1 ps. A register clock pin more than 30 um from
+# its leaf buffer therefore moves to the nearest leaf net of the same tree within 15 um, which takes at most two
+# such pins, and takes that leaf's arrival. A move whose earlier or later clock would leave the register's own
+# setup paths under the margin is left out. eco_apply.tcl makes the moves, so the fix stage lists the moved
+# registers' hold.
+proc term_point {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc worst_setup {args} {
+  set path [find_timing_paths {*}$args -path_delay max -group_path_count 1 -sort_by_slack]
+  return [expr {[llength $path] ? [get_property [lindex $path 0] slack] : 1e9}]
+}
+
+# leaf nets by tree
+set block [ord::get_db_block]
+set leaves [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^clkbuf_leaf_\d+_(.+)$} [$inst getName] -> tree]} {
+    set output [$inst findITerm Y]
+    dict lappend leaves $tree [list [$output getNet] {*}[term_point $output]]
+  }
+}
+
+set far [ord::microns_to_dbu 30.0]
+set near [ord::microns_to_dbu 15.0]
+set moves {}
+set added [dict create]
+foreach pin [all_registers -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![regexp {^clkbuf_leaf_\d+_(.+)$} [[$driver getInst] getName] -> tree]} {
+    continue
+  }
+  lassign [term_point $iterm] x y
+  lassign [term_point $driver] driver_x driver_y
+  if {abs($x - $driver_x) + abs($y - $driver_y) <= $far} {
+    continue
+  }
+  set target ""
+  set best $near
+  foreach leaf [dict get $leaves $tree] {
+    lassign $leaf leaf_net leaf_x leaf_y
+    set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+    set taken [expr {[dict exists $added [$leaf_net getName]] ? [dict get $added [$leaf_net getName]] : 0}]
+    if {$leaf_net ne $net && $distance < $best && $taken < 2} {
+      set target $leaf_net
+      set best $distance
+    }
+  }
+  set name [get_full_name $pin]
+  set away [ord::dbu_to_microns [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
+  if {$target eq ""} {
+    puts [format "clock pin %s: %.1f um from its leaf, no leaf of %s within 15 um with room" $name $away $tree]
+    continue
+  }
+
+  # the new arrival is that of the target leaf's latest register
+  set arrival -1e9
+  foreach sink [get_pins -of_objects [get_nets [$target getName]] -filter "is_register_clock == 1"] {
+    set arrival [expr {max($arrival, [get_property $sink arrival_max_rise])}]
+  }
+  if {$arrival < -1e8} {
+    puts "clock pin $name: leaf net [$target getName] has no register"
+    continue
+  }
+  set shift [expr {$arrival - [get_property $pin arrival_max_rise]}]
+  set cell [get_cells -of_objects $pin]
+  set inputs [lmap data [get_pins -of_objects $cell -filter "direction == input"] {
+    expr {$data eq $pin ? [continue] : $data}
+  }]
+  set outputs [get_pins -of_objects $cell -filter "direction == output"]
+  set capture [expr {[worst_setup -to $inputs] + min($shift, 0.0)}]
+  set launch [expr {[worst_setup -from $outputs] - max($shift, 0.0)}]
+  if {min($capture, $launch) < $margin} {
+    puts [format "clock pin %s: %.1f um from its leaf, a move to %s (%+.1f ps) leaves %.1f ps of setup" $name $away \
+      [$target getName] $shift [expr {min($capture, $launch)}]]
+    continue
+  }
+  puts [format "clock pin %s: %.1f um from its leaf, moves to %s %.1f um away, arrival %+.1f ps" $name $away \
+    [$target getName] [ord::dbu_to_microns $best] $shift]
+  lappend moves [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$target getName]]
+  dict incr added [$target getName]
+}
+set list [open build/ilkn_tx/6_eco.pins w]
+puts $list "# register clock pins moved to a nearer leaf net (flow/ilkn_tx/eco.tcl): instance, pin and new net"
+foreach move $moves {
+  puts $list $move
+}
+close $list
+puts "clock pins moved: [llength $moves]"
+
 proc worst_path {} {
   return [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0]
 }

@@ -1,6 +1,6 @@
-# setup ECO, second session: the swaps and the clk_div2 balance buffers that eco.tcl chose are applied to the
-# routed database as it was read, with no extraction in this session, so the detailed router's patches stay in
-# the wires
+# setup ECO, second session: the swaps, the clk_div2 balance buffers and the clock pin moves that eco.tcl chose
+# are applied to the routed database as it was read, with no extraction in this session, so the detailed router's
+# patches stay in the wires
 set corners {slow}
 source flow/kit.tcl
 source flow/ilkn_tx/macros.tcl
@@ -42,8 +42,37 @@ close $list
 if {![string is integer -strict $balance]} {
   error "the clock list gives no buffer count"
 }
-if {$balance > 0} {
+
+# clock pin moves
+set list [open build/ilkn_tx/6_eco.pins]
+set moves {}
+foreach line [split [read $list] "\n"] {
+  if {$line ne "" && [string index $line 0] ne "#"} {
+    lappend moves $line
+  }
+}
+close $list
+
+if {$balance > 0 || [llength $moves] > 0} {
   global_route -start_incremental
+  set nets [dict create]
+
+  foreach move $moves {
+    lassign $move inst_name term_name net_name
+    set inst [$block findInst $inst_name]
+    set net [$block findNet $net_name]
+    if {$inst eq "NULL" || $net eq "NULL"} {
+      error "the clock pin list names $inst_name and $net_name, which the routed database does not have"
+    }
+    set iterm [$inst findITerm $term_name]
+    set old [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $net
+    dict set nets [$old getName] $old
+    dict set nets $net_name $net
+  }
+  puts "clock pins moved: [llength $moves]"
+
   set head [get_cells clk_div2_head*]
   set head_inst [$block findInst [get_full_name $head]]
   set head_box [$head_inst getBBox]
@@ -76,13 +105,14 @@ if {$balance > 0} {
   if {[llength $added] != $balance} {
     error "[llength $added] new cells for $balance balance buffers"
   }
-  detailed_placement
+  if {$balance > 0} {
+    detailed_placement
+  }
   foreach inst $held {
     $inst setPlacementStatus PLACED
   }
 
-  # route the buffers' nets again
-  set nets [dict create]
+  # route the changed nets again
   foreach inst $added {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]

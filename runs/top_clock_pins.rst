@@ -1,0 +1,82 @@
+Top clock pins far from their leaf, setup ECO stage
+===================================================
+
+The top's clk_div4 registers spread over 80.1 ps at SS against 80 ps in the
+clk_div2 balance run. The latest two, the striper registers ``queue[4][149]``
+and ``queue[6][149]``, stood behind the clock buffer that the hold and slew
+ECO stage had put on their leaf wire. This record covers the change that
+takes that buffer's cause away, and how far it was run.
+
+Cause
+-----
+
+The clock tree stage left both registers on ``clknet_leaf_237_clk_div4_regs``,
+62.3 and 58.5 um from its buffer, at the end of a thin leaf wire. Their clock
+slew reached 87 ps at TT against the 60 ps that sign-off allows at a clock
+pin, so the fix stage listed them and drove them from a BUFx4f of their own,
+whose delay made them the latest clk_div4 sinks (618.4 ps). Another leaf of
+the same tree, ``clknet_leaf_241_clk_div4_regs``, stands about 6 um from both.
+
+On the release run's routed database (``6_route.odb`` with the extraction of
+its setup ECO stage), 20 register clock pins lie more than 30 um from their
+leaf buffer, all of them on clk_div4's tree.
+
+Change
+------
+
+The setup ECO stage's first session (``flow/ilkn_tx/eco.tcl``) now moves each
+register clock pin that lies more than 30 um from its leaf buffer to the
+nearest leaf net of the same tree within 15 um. A leaf net takes at most two
+such pins, and a move is left out when the earlier or later clock would leave
+the register's setup paths under the stage's 25 ps margin. The list goes to
+``6_eco.pins``, and the second session (``flow/ilkn_tx/eco_apply.tcl``)
+reconnects the pins in the routed database and routes the old and new leaf
+nets again, with the clk_div2 balance buffers' nets. The fix stage, which
+extracts the result, then lists hold and clock slew on the moved registers.
+
+Decision on the release run's database
+--------------------------------------
+
+``eco.tcl`` of this change ran on the release run's ``6_route.odb`` in a
+scratch folder (four threads). It chose the same four clk_div2 balance
+buffers and no swap as the release run's own stage, and 16 moves; four pins
+had no leaf within 15 um with room. Arrivals at SS on the extracted wires,
+read in a separate session (pin before the move, latest register of the new
+leaf)::
+
+   moved u_packet_path/u_striper/queue[4][149]$_DFF_P_/CLK now 600.5, leaf clknet_leaf_241_clk_div4_regs latest 560.7
+   moved u_packet_path/u_striper/queue[6][149]$_DFF_P_/CLK now 600.4, leaf clknet_leaf_241_clk_div4_regs latest 560.7
+   moved u_packet_path/u_ingress/beat_data[177]$_DFF_P_/CLK now 559.8, leaf clknet_leaf_76_clk_div4_regs latest 592.7
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - clk_div4 registers at SS, setup ECO stage
+     - Earliest
+     - Latest
+   * - before the moves, 3,549 registers
+     - 539.3 ps (``u_queue/side[125]``)
+     - 613.0 ps (``u_ingress/beat_data[195]``)
+   * - the 3,533 registers that do not move
+     - 539.3 ps
+     - 613.0 ps
+   * - the 16 moved registers, at their new leaf's latest register
+     - 542.9 ps
+     - 592.7 ps
+
+Each moved register takes the arrival of a leaf whose registers already lie
+inside the domain's spread, so the moves leave the ends at 73.7 ps, and the
+two striper registers come 39.7 ps earlier with a wire of about 6 um, which
+the fix stage's slew listing should no longer catch.
+
+Not run
+-------
+
+The second session, the fix stage, the finishing stage, sign-off and flat
+timing were not run with this change: the release run's detailed routing
+stages took up to 31 GB, and a second routing session beside them would not
+have fitted in memory. The spread after the fix stage, the hold buffers that
+the moved registers take, and the routed slew at the two striper registers
+are therefore not known yet. The release 1.0 run (flow of commit cd33629)
+does not contain the change.

@@ -72,7 +72,11 @@ and gave the same figures at every row that its sign-off and checks measure.
 
 Open at the top: the clk_div4 registers spread 0.1 ps over their 80 ps
 target, because the fix stage's clock buffer for two striper registers makes
-them the latest. The top's Liberty models put every client,
+them the latest. The setup ECO stage now moves register clock pins that lie
+more than 30 um from their leaf onto a nearer leaf, which takes that buffer's
+cause away; it has been run only to its decision on the release run's
+database, where it leaves the domain's ends at 73.7 ps (*Top clock pins far
+from their leaf, setup ECO stage*). The top's Liberty models put every client,
 control and PMA port within 9.8 ps of the full netlist, but the pass-through
 ports read up to 27.1 ps off and three scan inputs have no arc (*Hand-off
 views and their checks*). The lane's timing views were written at 0 ps of
@@ -91,7 +95,9 @@ survivors*). Each open item stands in `signoff/pending` with its figure.
 Release 1.0 is the commit that adds the record *Release 1.0* to runs/. Its
 flow, RTL and constraints are those of commit cd33629, from which the release
 run rebuilt both levels, and its hand-off stage is that of commit 9851b88,
-which built the hand-off views from the release run's databases.
+which built the hand-off views from the release run's databases. The flow
+change recorded in *Top clock pins far from their leaf, setup ECO stage*
+follows the release and has not been through a full run.
 
 ## Tools
 
