@@ -546,8 +546,11 @@ state, each open one with its row in ``signoff/pending``.
      - The top's clk_div4 registers spread over 80.1 ps at SS against 80 ps.
        The latest are two striper registers behind a clock buffer of the
        hold and slew ECO stage. Every other domain and crossing meets its
-       target, clk_div2 through the hierarchy at 38.4 ps.
-     - *Top clk_div2 balance ECO*, *Release 1.0*
+       target, clk_div2 through the hierarchy at 38.4 ps. The flow after
+       the release moves those registers' clock pins to a nearer leaf, and
+       its finishing stage reads 74.1 ps; sign-off has not run on it.
+     - *Top clk_div2 balance ECO*, *Release 1.0*, *Top clock pins far from
+       their leaf, setup ECO stage*
    * - Top timing models (``top_handoff_model``)
      - The client, control and PMA ports of the top's Liberty models lie
        within 9.8 ps of the full netlist. The pass-through ports read up to

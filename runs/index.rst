@@ -183,12 +183,12 @@ standard cell area placed, taps aside.
      - 6,986 top, 4,593 lane (sign-off cell area)
    * - Top clock pins far from their leaf (release run's database)
      - ilkn_tx
-     - setup ECO stage's decision session only
-     - +38.9 ps (SS, extracted)
+     - GDS, finishing stage; no sign-off
+     - +14.5 ps (finishing stage, extracted)
      - 0
-     - not timed
-     - not routed
-     - not routed
+     - +6.8 ps (functional, FF, finishing stage)
+     - 0
+     - 0 (detailed router)
      - not measured
 
 Records: *Top clock pins far from their leaf, setup ECO stage*, *Release 1.0*, *Top clk_div2 balance ECO*, *Top ECO rerun on the seventh pass*, *Top seventh pass*, *Top sixth pass*, *Hold buffers by clock, sixth pass*, *Hold on scan paths, sixth pass*, *Pin slew, sixth pass*, *Clock skew of the top's clk_div4, sixth pass*, *Bottom strip of the top's grid, sixth pass*, *Hand-off views and their checks*, *Clean rebuild and full sign-off, fifth pass*, *Lane build to GDS and its sign-off run*, *Top route and sign-off,

@@ -70,13 +70,53 @@ inside the domain's spread, so the moves leave the ends at 73.7 ps, and the
 two striper registers come 39.7 ps earlier with a wire of about 6 um, which
 the fix stage's slew listing should no longer catch.
 
+Routed run
+----------
+
+After the release run, ``make top-timing`` in a copy of its build folder ran
+the setup ECO stage and everything after it with this change (eight threads,
+fourteen for detailed routing, as the release). The second session moved the
+16 pins and routed 24 nets (the old and new leaf nets and the balance
+buffers' nets) to 0 violations. The fix stage's listing then found no clock pin
+over 58 ps of slew at TT, so no clock buffer was added, and three new hold
+endpoints: ``beat_data[177]`` and ``[181]``, whose clock came 32.9 ps later
+(-21.6 ps of shift-mode hold at TT), and ``queue[4][57]``'s scan input
+(-0.1 ps at FF). The stage routed its changes to 0 violations.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Finishing stage, extracted
+     - Release 1.0 run
+     - With the moves
+   * - top clk_div4 registers at SS
+     - 538.3 to 618.4 ps, 80.1 ps
+     - 538.5 to 612.6 ps, 74.1 ps
+   * - clk_div2 registers at SS
+     - 566.5 to 578.3 ps
+     - 566.2 to 578.0 ps
+   * - functional setup, SS
+     - +14.4 ps (clk_div2)
+     - +14.5 ps (clk_div2)
+   * - functional hold, FF
+     - +6.8 ps (clk_div4)
+     - +6.8 ps (clk_div4)
+   * - fix stage: slew, clock and hold buffers
+     - 44, 1, 371 at 343 endpoints
+     - 44, 0, 386 at 348 endpoints
+   * - nets routed again by the fix stage
+     - 804
+     - 822
+
+The finishing stage's spread is the figure that flat timing checks for the top
+(both read 80.1 ps on the release run).
+
 Not run
 -------
 
-The second session, the fix stage, the finishing stage, sign-off and flat
-timing were not run with this change: the release run's detailed routing
-stages took up to 31 GB, and a second routing session beside them would not
-have fitted in memory. The spread after the fix stage, the hold buffers that
-the moved registers take, and the routed slew at the two striper registers
-are therefore not known yet. The release 1.0 run (flow of commit cd33629)
-does not contain the change.
+Sign-off and flat timing were not run on this database before the end of the
+session, so shift-mode hold after the fix stage, the electrical checks at the
+moved registers and the flat figure are not known, and ``top_clock_skew``
+stays in ``signoff/pending`` until a full run gives them. The release 1.0
+run (flow of commit cd33629) does not contain the change.

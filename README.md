@@ -74,9 +74,10 @@ Open at the top: the clk_div4 registers spread 0.1 ps over their 80 ps
 target, because the fix stage's clock buffer for two striper registers makes
 them the latest. The setup ECO stage now moves register clock pins that lie
 more than 30 um from their leaf onto a nearer leaf, which takes that buffer's
-cause away; it has been run only to its decision on the release run's
-database, where it leaves the domain's ends at 73.7 ps (*Top clock pins far
-from their leaf, setup ECO stage*). The top's Liberty models put every client,
+cause away. Run from the release run's routed database through the
+finishing stage, it brought the spread to 74.1 ps at SS with setup and
+functional hold unchanged; sign-off and flat timing have not run on that
+database yet (*Top clock pins far from their leaf, setup ECO stage*). The top's Liberty models put every client,
 control and PMA port within 9.8 ps of the full netlist, but the pass-through
 ports read up to 27.1 ps off and three scan inputs have no arc (*Hand-off
 views and their checks*). The lane's timing views were written at 0 ps of
@@ -97,7 +98,8 @@ flow, RTL and constraints are those of commit cd33629, from which the release
 run rebuilt both levels, and its hand-off stage is that of commit 9851b88,
 which built the hand-off views from the release run's databases. The flow
 change recorded in *Top clock pins far from their leaf, setup ECO stage*
-follows the release and has not been through a full run.
+follows the release and has been run only from the release run's routed
+database to the finishing stage.
 
 ## Tools
 
