@@ -94,6 +94,47 @@ insert_buffer -net core_clk -load_pins [get_pins -of_objects [get_nets core_clk]
   -buffer_cell BUFx12f_ASAP7_75t_L -location [list $root_x [expr {$port_y + 2.0}]] \
   -buffer_name core_clk_trunk -net_name core_clk_strip
 
+# the pass_clk port likewise gets a strong buffer beside it. Without one, the chip's driver saw the 200 um wire to
+# the root multiplexer at the rank (4.5 kohm, 39 fF), which a timing model's pin capacitance cannot stand for.
+set pass_box [[$block findBTerm pass_clk] getBBox]
+set pass_x [expr {max(([$pass_box xMin] + [$pass_box xMax]) / 2, [$core_box xMin] + 2 * $micron) / double($micron)}]
+set pass_y [expr {([$pass_box yMin] + [$pass_box yMax]) / 2.0 / $micron}]
+insert_buffer -net pass_clk -load_pins [get_pins -of_objects [get_nets pass_clk] -filter "direction == input"] \
+  -buffer_cell BUFx12f_ASAP7_75t_L -location [list $pass_x $pass_y] \
+  -buffer_name pass_clk_trunk -net_name pass_clk_strip
+
+# scan outputs
+# the top's chains end on registers up to 225 um from their test ports, and that last wire (315 ps of slew at SS)
+# fell outside the block's timing model, so each output whose driver is far away gets a buffer beside its port
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  if {![string match scan_out* [$bterm getName]]} {
+    continue
+  }
+  set net [$bterm getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core_box xMin] + 2 * $micron), [$core_box xMax] - 4 * $micron)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core_box yMin] + 2 * $micron), [$core_box yMax] - 2 * $micron)}]
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  if {abs($driver_x - $x) + abs($driver_y - $y) < 30 * $micron} {
+    continue
+  }
+  set name [string map {[ _ ] {}} [$bterm getName]]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] ${name}_port_buffer]
+  set port_net [odb::dbNet_create $block ${name}_port]
+  $bterm connect $port_net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
+  place_inst -name [$buffer getName] -location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]] \
+    -status PLACED
+  incr port_buffers
+}
+puts "scan output port buffers: $port_buffers"
+
 # SRAM clocks
 # the SRAMs come off the divided tree before it is built and go back on its leaves afterwards, since the
 # tree builder would give them a macro tree of their own, clocked well ahead of the registers
