@@ -6,18 +6,23 @@
 # output arc related to the forwarded clock pin. The values are taken from the slacks of the full netlist, so that a
 # session which generates the clock on the model's pin reads the same slacks: the clock's latency through the model
 # is common to launch and capture, and reconvergence pessimism removal takes its derate out again.
+# A port whose delay counts from a clock that enters on a port, but whose registers run on a clock divided inside
+# the block (the top's scan chains 16 to 18), gets no arc from write_timing_model or one that leaves out part of
+# the divided clock's latency. Its arcs are taken from the slacks in the same way, related to the clock's own port.
 
 # port delays and generated clocks of the constraints (flow/handoff/records.tcl)
 set forwarded_ports [dict create]
 set forwarded_ports_delay [dict create]
 set generated [dict create]
 set derates [dict create]
+set forwarded_ports_reference [dict create]
 foreach record $records {
-  lassign $record kind name clock bound value
+  lassign $record kind name clock bound value reference
   switch $kind {
     delay {
       dict set forwarded_ports $name $clock
       dict set forwarded_ports_delay $name $bound $value
+      dict set forwarded_ports_reference $name $bound $reference
     }
     generated {
       dict set generated $name [list $clock $bound]
@@ -62,9 +67,56 @@ foreach clock [all_clocks] {
 read_spef $spef
 set_clock_uncertainty -setup 0 [all_clocks]
 set_clock_uncertainty -hold 0 [all_clocks]
-set forwarded_slacks [dict create]
+
+# related pin and period of each port that takes arcs from its slacks
+set related [dict create]
 dict for {port clock} $forwarded_ports {
-  if {![dict exists $forwarded $clock]} {
+  if {[dict exists $forwarded $clock]} {
+    dict set related $port [lrange [dict get $forwarded $clock] 0 1]
+  }
+}
+
+# ports on a clock that enters on a port, whose worst path at either bound starts or ends on a register of a clock
+# divided inside the block
+proc divided_inside {clock} {
+  if {$clock eq "" || ![get_property $clock is_generated]} {
+    return 0
+  }
+  foreach source [get_property $clock sources] {
+    if {[get_property $source is_port]} {
+      return 0
+    }
+  }
+  return 1
+}
+set divided_ports {}
+dict for {port clock} $forwarded_ports {
+  if {[dict exists $related $port] || $clock eq "-"} {
+    continue
+  }
+  set clock_port [lindex [get_property [get_clocks $clock] sources] 0]
+  if {![get_property $clock_port is_port] || [get_property $clock_port direction] ne "input"} {
+    continue
+  }
+  set input [expr {[get_property [get_ports $port] direction] eq "input"}]
+  set far [expr {$input ? "endpoint_clock" : "startpoint_clock"}]
+  foreach bound {max min} {
+    foreach path [find_timing_paths [expr {$input ? "-from" : "-to"}] [get_ports $port] -path_delay $bound \
+        -group_path_count 1] {
+      if {[divided_inside [get_property $path $far]] && ![dict exists $related $port]} {
+        dict set related $port [list [get_full_name $clock_port] [get_property [get_clocks $clock] period]]
+        lappend divided_ports $port
+      }
+    }
+  }
+}
+puts "ports on registers of clocks divided inside the block: [join $divided_ports {, }]"
+
+
+set forwarded_slacks [dict create]
+set forwarded_offsets [dict create]
+dict for {port clock} $forwarded_ports {
+  if {![dict exists $related $port]} {
     continue
   }
   set side [expr {[get_property [get_ports $port] direction] eq "input" ? "-from" : "-to"}]
@@ -79,6 +131,20 @@ dict for {port clock} $forwarded_ports {
       }
     }
   }
+  # the arrival at the delay's reference pin, with the derate, which the model's session adds to the delay. A
+  # forwarded clock's delays have none, and its latency to the port counts at launch and capture alike.
+  foreach bound {max min} {
+    if {[dict exists $forwarded_ports_reference $port $bound]} {
+      set reference [dict get $forwarded_ports_reference $port $bound]
+      set arrival [expr {$reference eq "-" ? 0.0 : [get_property [get_pins $reference] arrival_${bound}_rise]}]
+      dict set forwarded_offsets $port $bound $arrival
+    }
+  }
+}
+set offsets [lsort -real [concat {*}[lmap {port bounds} $forwarded_offsets {dict values $bounds}]]]
+if {[llength $offsets]} {
+  puts [format "reference arrivals of %d ports: %.1f to %.1f ps" [dict size $forwarded_offsets] [lindex $offsets 0] \
+    [lindex $offsets end]]
 }
 
 # latency of each forwarded clock at its port
@@ -106,7 +172,7 @@ proc scalar_group {indent related type tables {condition ""}} {
 }
 
 proc forwarded_arcs {model} {
-  global forwarded forwarded_ports forwarded_ports_delay forwarded_slacks derates
+  global forwarded forwarded_ports forwarded_ports_delay forwarded_slacks forwarded_offsets related derates
 
   # nominal latency
   set groups [dict create]
@@ -126,13 +192,13 @@ proc forwarded_arcs {model} {
   }
 
   # a check at an input needs the slack that a check related to the forwarded pin gives over one period of that
-  # clock, and an output arc the same after the timer's derate
+  # clock, and an output arc the same after the timer's derate, each moved by the delay's reference arrival
   set counts [dict create input 0 output 0]
   dict for {port clock} $forwarded_ports {
-    if {![dict exists $forwarded $clock] || ![dict exists $forwarded_slacks $port]} {
+    if {![dict exists $related $port] || ![dict exists $forwarded_slacks $port]} {
       continue
     }
-    lassign [dict get $forwarded $clock] source period
+    lassign [dict get $related $port] source period
     set slacks [dict get $forwarded_slacks $port]
     set delays [dict get $forwarded_ports_delay $port]
     set input [expr {[get_property [get_ports $port] direction] eq "input"}]
@@ -141,19 +207,22 @@ proc forwarded_arcs {model} {
     foreach transition {rise fall} {
       if {[dict exists $slacks max $transition] && [dict exists $delays max]} {
         set slack [dict get $slacks max $transition]
-        set value [expr {$period - [dict get $delays max] - $slack}]
+        set offset [dict get $forwarded_offsets $port max]
         if {$input} {
-          lappend tables(max) ${transition}_constraint $value
+          lappend tables(max) ${transition}_constraint [expr {$period - [dict get $delays max] - $slack - $offset}]
         } else {
+          set value [expr {$period - [dict get $delays max] - $slack + $offset}]
           lappend tables(max) cell_$transition [expr {$value / [dict get $derates max]}]
         }
       }
       if {[dict exists $slacks min $transition] && [dict exists $delays min]} {
         set slack [dict get $slacks min $transition]
+        set offset [dict get $forwarded_offsets $port min]
         if {$input} {
-          lappend tables(min) ${transition}_constraint [expr {[dict get $delays min] - $slack}]
+          lappend tables(min) ${transition}_constraint [expr {[dict get $delays min] - $slack + $offset}]
         } else {
-          lappend tables(min) cell_$transition [expr {($slack - [dict get $delays min]) / [dict get $derates min]}]
+          set value [expr {$slack - [dict get $delays min] + $offset}]
+          lappend tables(min) cell_$transition [expr {$value / [dict get $derates min]}]
         }
       }
     }

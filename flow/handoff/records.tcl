@@ -1,18 +1,22 @@
 # every input and output delay, every generated clock and the whole design's derates of the constraints, kept in
-# ::records as they reach the timer: {delay port clock bound value}, {generated clock source master -} and
-# {derate - - bound value}
+# ::records as they reach the timer: {delay port clock bound value reference}, {generated clock source master -}
+# and {derate - - bound value}, where reference is the delay's reference pin or -
 set records {}
 
 rename ::sta::set_port_delay ::sta::handoff_set_port_delay
 proc ::sta::set_port_delay {cmd sta_cmd cmd_args port_dirs} {
   set clock [expr {"-clock" in $cmd_args ? [lindex $cmd_args [lsearch -exact $cmd_args -clock]+1] : "-"}]
+  set reference [expr {"-reference_pin" in $cmd_args ? [lindex $cmd_args [lsearch -exact $cmd_args -reference_pin]+1] : "-"}]
+  if {$reference ne "-"} {
+    set reference [get_full_name [get_pins $reference]]
+  }
   set bounds [lmap bound {max min} {expr {"-$bound" in $cmd_args ? $bound : [continue]}}]
   if {![llength $bounds]} {
     set bounds {max min}
   }
   foreach port [get_ports [lindex $cmd_args end]] {
     foreach bound $bounds {
-      lappend ::records [list delay [get_full_name $port] $clock $bound [lindex $cmd_args end-1]]
+      lappend ::records [list delay [get_full_name $port] $clock $bound [lindex $cmd_args end-1] $reference]
     }
   }
   ::sta::handoff_set_port_delay $cmd $sta_cmd $cmd_args $port_dirs
