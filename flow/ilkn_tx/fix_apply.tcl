@@ -21,6 +21,9 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 # rank, and framer nets of 70 to 140 um with 2 to 24 loads. Design repair cannot see them here, since it times
 # without the extracted wires (EST-0027, wire load models), so each net gets a buffer of its own, halfway
 # between its driver and the centroid of its pins over the limit, driving those pins.
+# Pins within 10 ps of the Liberty's 320 ps are listed as well, since this stage's own routing moved a pass-rank
+# input from under the limit to 320.1 ps (clock pin move run).
+set_max_transition 310 [current_design]
 sta::with_output_to_variable report { report_check_types -max_slew -violators }
 set slew_loads [dict create]
 set listed 0
