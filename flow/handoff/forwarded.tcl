@@ -15,6 +15,7 @@ set forwarded_ports [dict create]
 set forwarded_ports_delay [dict create]
 set generated [dict create]
 set derates [dict create]
+set uncertainties [dict create]
 set forwarded_ports_reference [dict create]
 foreach record $records {
   lassign $record kind name clock bound value reference
@@ -29,6 +30,9 @@ foreach record $records {
     }
     derate {
       dict set derates $bound $value
+    }
+    uncertainty {
+      dict set uncertainties $name $bound $value
     }
   }
 }
@@ -115,6 +119,7 @@ puts "ports on registers of clocks divided inside the block: [join $divided_port
 
 set forwarded_slacks [dict create]
 set forwarded_offsets [dict create]
+set forwarded_uncertainty [dict create]
 dict for {port clock} $forwarded_ports {
   if {![dict exists $related $port]} {
     continue
@@ -131,6 +136,22 @@ dict for {port clock} $forwarded_ports {
       }
     }
   }
+  # the model's session takes the related clock's uncertainty at an input's check, and sign-off the capturing
+  # register's: clk_div4 has 112.9 ps at setup where core_clk has 28.2. The difference moves the check.
+  if {[get_property [get_ports $port] direction] eq "input"} {
+    foreach bound {max min} kind {setup hold} {
+      set path [find_timing_paths -from [get_ports $port] -path_delay $bound -group_path_count 1]
+      set far [expr {[llength $path] ? [get_name [get_property $path endpoint_clock]] : $clock}]
+      foreach name [list $far $clock] {
+        if {![dict exists $uncertainties $name $kind]} {
+          error "the constraints set no $kind uncertainty on $name"
+        }
+      }
+      dict set forwarded_uncertainty $port $bound \
+        [expr {[dict get $uncertainties $far $kind] - [dict get $uncertainties $clock $kind]}]
+    }
+  }
+
   # the arrival at the delay's reference pin, with the derate, which the model's session adds to the delay. A
   # forwarded clock's delays have none, and its latency to the port counts at launch and capture alike.
   foreach bound {max min} {
@@ -172,7 +193,8 @@ proc scalar_group {indent related type tables {condition ""}} {
 }
 
 proc forwarded_arcs {model} {
-  global forwarded forwarded_ports forwarded_ports_delay forwarded_slacks forwarded_offsets related derates
+  global forwarded forwarded_ports forwarded_ports_delay forwarded_slacks forwarded_offsets forwarded_uncertainty \
+    related derates
 
   # nominal latency
   set groups [dict create]
@@ -209,7 +231,8 @@ proc forwarded_arcs {model} {
         set slack [dict get $slacks max $transition]
         set offset [dict get $forwarded_offsets $port max]
         if {$input} {
-          lappend tables(max) ${transition}_constraint [expr {$period - [dict get $delays max] - $slack - $offset}]
+          set value [expr {$period - [dict get $delays max] - $slack - $offset}]
+          lappend tables(max) ${transition}_constraint [expr {$value + [dict get $forwarded_uncertainty $port max]}]
         } else {
           set value [expr {$period - [dict get $delays max] - $slack + $offset}]
           lappend tables(max) cell_$transition [expr {$value / [dict get $derates max]}]
@@ -219,7 +242,8 @@ proc forwarded_arcs {model} {
         set slack [dict get $slacks min $transition]
         set offset [dict get $forwarded_offsets $port min]
         if {$input} {
-          lappend tables(min) ${transition}_constraint [expr {[dict get $delays min] - $slack + $offset}]
+          set value [expr {[dict get $delays min] - $slack + $offset}]
+          lappend tables(min) ${transition}_constraint [expr {$value + [dict get $forwarded_uncertainty $port min]}]
         } else {
           set value [expr {$slack - [dict get $delays min] + $offset}]
           lappend tables(min) cell_$transition [expr {$value / [dict get $derates min]}]

@@ -1,6 +1,6 @@
 # every input and output delay, every generated clock and the whole design's derates of the constraints, kept in
 # ::records as they reach the timer: {delay port clock bound value reference}, {generated clock source master -}
-# and {derate - - bound value}, where reference is the delay's reference pin or -
+# {derate - - bound value} and {uncertainty clock - bound value}, where reference is the delay's reference pin or -
 set records {}
 
 rename ::sta::set_port_delay ::sta::handoff_set_port_delay
@@ -40,4 +40,20 @@ proc set_timing_derate {args} {
     lappend ::records [list derate - - $bound [lindex $args end]]
   }
   eval [list handoff_set_timing_derate] $args
+}
+
+rename set_clock_uncertainty handoff_set_clock_uncertainty
+proc set_clock_uncertainty {args} {
+  if {![llength [lsearch -all -inline -regexp $args {^-(from|to|rise_from|fall_from|rise_to|fall_to)$}]]} {
+    set bounds [lmap bound {setup hold} {expr {"-$bound" in $args ? $bound : [continue]}}]
+    if {![llength $bounds]} {
+      set bounds {setup hold}
+    }
+    foreach clock [get_clocks [lindex $args end]] {
+      foreach bound $bounds {
+        lappend ::records [list uncertainty [get_name $clock] - $bound [lindex $args end-1]]
+      }
+    }
+  }
+  eval [list handoff_set_clock_uncertainty] $args
 }
