@@ -34,12 +34,16 @@ foreach line [split $report "\n"] {
   if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} [string trim $line] -> name]} {
     error "slew report line not understood: $line"
   }
-  incr listed
   if {[llength [get_ports -quiet $name]]} {
     set pin [sta::get_port_pin [get_ports $name]]
   } else {
     set pin [get_pins $name]
   }
+  # clock nets are the tree's, and a buffer cannot go ahead of the tree's root buffer (RSZ-3017)
+  if {[sta::is_clock $pin]} {
+    continue
+  }
+  incr listed
   set net [get_nets -of_objects $pin]
   set key [get_full_name $net]
   # a driver's own pin over the limit is served by the buffer on its loads
