@@ -25,189 +25,231 @@ ilkn_tx ports
 
 ``CHANNELS`` is 16 by default and may be set from 16 to 64.
 ``CHAN_WIDTH = ceil(log2(CHANNELS))`` and ``ENTRIES = floor(128 / CHANNELS)``.
+The reset column gives what a port does while the logic behind it is in reset.
+Cycle L is the cycle in which the top divider loads (see Reset sequence).
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 7 12 14 43
+   :widths: 22 6 10 11 22 29
 
    * - Port
      - Dir
      - Width
      - Clock
+     - Reset
      - Function
    * - ``core_clk``
      - in
      - 1
      -
+     - Must run while ``rst_n`` is low.
      - 1.0625 GHz from the port PLL.
    * - ``rst_n``
      - in
      - 1
      - async
+     -
      - Resets the core_clk family (top, lanes, AXI slave). Active low.
    * - ``cl_clk``
      - out
      - 1
      -
+     - Stopped low from the third core_clk edge after ``rst_n`` falls. First
+       rising edge at L + 9.
      - clk_div4 forwarded through a glitch-free gate.
    * - ``cl_valid``
      - in
      - 1
      - cl_clk
+     - Ignored while ``cl_ready`` is low.
      - Beat valid.
    * - ``cl_ready``
      - out
      - 1
      - cl_clk
-     - The block accepts beats. Low in reset and start-up.
+     - 0 as ``rst_n`` falls, 1 from L + 21.
+     - The block accepts beats.
    * - ``cl_data``
      - in
      - 768
      - cl_clk
+     -
      - Beat. Byte 0 is ``cl_data[767:760]``.
    * - ``cl_chan``
      - in
      - CHAN_WIDTH
      - cl_clk
+     -
      - Channel of the beat.
    * - ``cl_sop``
      - in
      - 1
      - cl_clk
+     -
      - First beat of a packet.
    * - ``cl_eop``
      - in
      - 1
      - cl_clk
+     -
      - Last beat of a packet.
    * - ``cl_mty``
      - in
      - 7
      - cl_clk
+     -
      - Empty bytes in an end beat (0 to 95). Read only with ``cl_eop``.
    * - ``cl_err``
      - in
      - 1
      - cl_clk
+     -
      - Packet errored. Read only with ``cl_eop``.
    * - ``cl_credit_valid``
      - out
      - 1
      - cl_clk
+     - 0 as ``rst_n`` falls.
      - One credit returned.
    * - ``cl_credit_chan``
      - out
      - CHAN_WIDTH
      - cl_clk
-     - Channel of that credit.
+     - 0.
+     - Channel of that credit. Read only with ``cl_credit_valid``.
    * - ``cl_xoff``
      - in
      - CHANNELS
      - cl_clk
+     - Sampled in reset too, for XOFF_LO and XOFF_HI.
      - Transmit off, one bit per channel.
    * - ``cl_fc_status``
      - in
      - 16
      - cl_clk
+     -
      - In-band flow-control bits, put in each control word.
    * - ``s_axil_aclk``
      - out
      - 1
      -
+     - Stopped low from the third core_clk edge after ``rst_n`` falls. First
+       rising edge at L + 7.
      - clk_div2 forwarded through a glitch-free gate.
    * - ``s_axil_aresetn``
      - out
      - 1
      - s_axil_aclk
+     - 0 as ``rst_n`` falls, 1 from L + 39.
      - Registered. Low while the AXI slave is in reset.
    * - ``s_axil_awaddr``, ``s_axil_araddr``
      - in
      - 12
      - s_axil_aclk
+     -
      - Byte addresses. Bits 1:0 are ignored.
    * - ``s_axil_awvalid``, ``s_axil_wvalid``, ``s_axil_arvalid``
      - in
      - 1
      - s_axil_aclk
+     - Ignored while ``s_axil_aresetn`` is low.
      - Request valid.
    * - ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``
      - out
      - 1
      - s_axil_aclk
+     - 0 as ``rst_n`` falls.
      - Request accepted.
    * - ``s_axil_wdata``, ``s_axil_rdata``
      - in, out
      - 32
      - s_axil_aclk
+     - ``s_axil_rdata`` 0.
      - Write and read data.
    * - ``s_axil_wstrb``
      - in
      - 4
      - s_axil_aclk
-     - Byte strobes.
+     -
+     - Byte strobes, bit i for ``s_axil_wdata[8i+7:8i]``.
    * - ``s_axil_bresp``, ``s_axil_rresp``
      - out
      - 2
      - s_axil_aclk
-     - OKAY (``2'b00``) or SLVERR (``2'b10``).
+     - OKAY.
+     - OKAY (``2'b00``) or SLVERR (``2'b10``). EXOKAY and DECERR are never
+       given.
    * - ``s_axil_bvalid``, ``s_axil_rvalid``
      - out
      - 1
      - s_axil_aclk
+     - 0 as ``rst_n`` falls.
      - Response valid.
    * - ``s_axil_bready``, ``s_axil_rready``
      - in
      - 1
      - s_axil_aclk
+     -
      - Response taken.
    * - ``pass_clk``
      - in
      - 1
      -
+     - Must run for ``pass_rst_n`` to be released.
      - 625 MHz from the Ethernet MAC, asynchronous to core_clk.
    * - ``pass_rst_n``
      - in
      - 1
      - async
+     -
      - Resets the pass-through rank only. Active low.
    * - ``pass_in``
      - in
      - 1056
      - pass_clk
+     -
      - Bus from the MAC. Bit 1055 is the MAC's valid.
    * - ``pass_out``
      - out
      - 1056
      - pass_clk
+     - Bit 1055 is 0 as ``pass_rst_n`` falls. Bits 1054:0 are not reset.
      - Registered copy of ``pass_in``, one pass_clk cycle later.
    * - ``pma_l0_data`` to ``pma_l3_data``
      - out
      - 50 each
      - core_clk
+     - 0 from the sixth core_clk edge after ``rst_n`` falls until the first
+       codeword at L + 284.
      - PMA words of lanes 0 to 3. Bit 0 is sent first.
    * - ``scan_clk``
      - in
      - 1
+     -
      -
      - Test clock, shift only, 100 MHz.
    * - ``scan_mode``
      - in
      - 1
      -
+     -
      - 1 in all test modes.
    * - ``scan_en``
      - in
      - 1
+     -
      -
      - 1 while shifting.
    * - ``scan_in``, ``scan_out``
      - in, out
      - 20
      - scan_clk
+     -
      - Scan chains. Chains 4i to 4i+3 run through lane i, chains 16 to 18
        through the top's other scan flip-flops, chain 19 through the
        pass-through rank.
 
+The AXI4-Lite protection signals ``AWPROT`` and ``ARPROT`` are not taken.
 Every output port is driven by a register, and the forwarded clocks by their
 gate. No path runs combinationally from an input port to an output port.
 
