@@ -278,9 +278,9 @@ One credit is one queue entry, that is one beat. When ``cl_ready`` rises each
 channel holds ENTRIES credits and the queue is empty. The client spends one
 credit of the channel for each beat it sends. The block returns one credit a
 cycle on ``cl_credit_valid`` and ``cl_credit_chan``, two cl_clk cycles after it
-has read the entry from the queue. A credit may be spent from the cycle after
-the cl_clk edge that samples ``cl_credit_valid`` high. A credit returned and a
-beat accepted for the same channel in the same cycle are both counted.
+has read the entry from the queue. A credit may already be spent by a beat
+transferred at the cl_clk edge that samples ``cl_credit_valid`` high, because
+the ingress counts the returned credit before it judges that beat.
 
 ``cl_ready`` is low only while the core_clk family is in reset or starting. The
 client treats its fall as the loss of all credits, and no credit is returned
@@ -294,7 +294,8 @@ Scheduling, XOFF and flow control
 A channel holds a burst when its head entry ends a packet, when it holds two
 entries, or when its head entry is a drop entry. The scheduler serves such
 channels in round robin order, starting after the channel that it served last
-and going up in channel number, and starts at most one burst a cycle. A burst
+and going up in channel number, and starts at most one burst a cycle. After a
+reset the lowest channel that holds a burst is served first. A burst
 takes two entries unless its first entry ends a packet or the entry after it
 starts one. The two entries of a burst are read with no other read between
 them, so a burst in progress always completes.
@@ -338,7 +339,12 @@ The ingress keeps an open-packet flag for each channel, cleared by ``rst_n``.
    * - on a channel with no credit left (ENTRIES entries written whose
        credits have not come back), or with ``cl_chan`` of CHANNELS or more
        (possible only when CHANNELS is not a power of two)
-     - Discarded. No credit is returned and ``STATUS.OVERFLOW`` is set.
+     - Discarded. No credit is returned and ``STATUS.OVERFLOW`` is set. This
+       check comes first, so a beat without credit is never a drop entry. The
+       open-packet flag does not change, so the beats that follow are judged
+       as if the discarded beat had not been sent. After a discarded start
+       beat, for example, the rest of that packet becomes drop entries, or
+       continues a packet that was already open.
    * - end beat with ``cl_err``
      - The packet's last burst is closed with EOP_Format 0001, and
        ``ERRORED`` counts it.
@@ -361,9 +367,10 @@ Requests that meet on the queue
        after it is written, and a row is written again only after the credit
        of its last entry has come back, so a read never meets a write of its
        own row.
-   * - A credit returned and a beat accepted for the same channel in the same
-       cycle.
-     - Both are counted.
+   * - A beat of channel c transferred at the cl_clk edge that samples a
+       credit of c.
+     - Both are counted. The beat is accepted even when that credit is the
+       channel's only free entry.
    * - A credit returned for channel c in the cycle in which ``cl_xoff[c]``
        is sampled high.
      - Independent. The credit is valid and may be spent, and XOFF stops
