@@ -784,24 +784,28 @@ The slave runs on ``s_axil_aclk`` with a 12-bit byte address and 32-bit data.
 One read and one write can be in flight at once, and the two channels are
 independent of each other.
 
-A write is accepted when the slave raises ``s_axil_awready`` and
-``s_axil_wready`` together, for one cycle. It does so in the cycle after it
-sees ``s_axil_awvalid`` and ``s_axil_wvalid`` both high, when no write response
-is pending and ``s_axil_aresetn`` is high. An address presented before its data,
-or data before its address, waits until both are valid. ``s_axil_bvalid`` rises
-in the cycle after acceptance. A read is accepted when ``s_axil_arready`` is
-high, which the slave raises in the cycle after it sees ``s_axil_arvalid``,
-when no read data is pending and ``s_axil_aresetn`` is high. ``s_axil_rvalid``
-rises in the cycle after acceptance. Response and read data are held until the
-master takes them. With ``s_axil_bready`` and ``s_axil_rready`` held high the
-slave accepts at most one write and one read every three cycles.
+The slave raises ``s_axil_awready`` and ``s_axil_wready`` together, for one
+cycle, from the first edge at which it samples ``s_axil_awvalid`` and
+``s_axil_wvalid`` both high, ``s_axil_bvalid`` low and ``s_axil_aresetn``
+high. The write is accepted at the next edge. An address presented before its
+data, or data before its address, waits, and the pair is then accepted as if
+both had come with the later one. ``s_axil_bvalid`` rises at the edge that
+accepts the write. The read channel works in the same way: ``s_axil_arready``
+is high for one cycle from the first edge that samples ``s_axil_arvalid``
+high, ``s_axil_rvalid`` low and ``s_axil_aresetn`` high, and ``s_axil_rvalid``
+rises at the edge that accepts the read. Response and read data are held until
+the master takes them. With ``s_axil_bready`` and ``s_axil_rready`` held high
+the slave accepts at most one write and one read every three cycles.
 
 A write takes effect at the edge that accepts it (a clear of the lanes' STATUS
 bits later, as given below), and a read returns the register as it was just
-before the edge that accepts it. Bytes whose
-``s_axil_wstrb`` bit is 0 are not written. A write to a read-only register is
-answered OKAY and has no effect. An unmapped address (``0x028`` to ``0xFFC``)
-is answered SLVERR, a read of it returns 0, and a write to it is ignored.
+before the edge that accepts it. Bytes whose ``s_axil_wstrb`` bit is 0 are
+not written, and a write with no strobe set is answered OKAY and changes
+nothing. A write to a read-only register is answered OKAY and has no effect.
+No register has a write-only field, so every read returns the current state.
+An unmapped address (``0x028`` to ``0xFFC``) is answered SLVERR, whatever the
+strobes, a read of it returns 0, and a write to it is ignored. Only address
+bits 11:2 are decoded.
 
 Register map
 ~~~~~~~~~~~~
@@ -846,7 +850,7 @@ Bits that no field names read as 0 and ignore writes.
      - STATUS
      - PHASE_ERROR
      - 3:0
-     - RO, W1C
+     - W1C
      - 0
      - Bit i is lane i's ``sts_phase_error``: the lane's registered
        ``lane_phase`` disagreed with its divider.
@@ -854,7 +858,7 @@ Bits that no field names read as 0 and ignore writes.
      - STATUS
      - BUFFER_ERROR
      - 7:4
-     - RO, W1C
+     - W1C
      - 0
      - Bit 4 + i is lane i's ``sts_buffer_error``: a word buffer of the lane
        overflowed or ran empty.
@@ -862,7 +866,7 @@ Bits that no field names read as 0 and ignore writes.
      - STATUS
      - PULL_MISMATCH
      - 8
-     - RO, W1C
+     - W1C
      - 0
      - The pull of lane 1, 2 or 3 differed from lane 0's. The top follows lane
        0's pull.
@@ -870,14 +874,14 @@ Bits that no field names read as 0 and ignore writes.
      - STATUS
      - OVERFLOW
      - 9
-     - RO, W1C
+     - W1C
      - 0
      - A beat was discarded.
    * - 0x008
      - STATUS
      - DROPPED
      - 10
-     - RO, W1C
+     - W1C
      - 0
      - A drop entry was written.
    * - 0x00C
@@ -949,7 +953,10 @@ reset, which runs while ``rst_n`` is low.
 STATUS bits are sticky, and writing 1 clears a bit. Bits 10:8 are held in the
 top. Bits 7:0 are held in the lanes, and a 1 written to any of them clears all
 eight: the write pulses ``cfg_status_clear`` to all four lanes for one
-clk_div2 cycle, which clears both sticky bits of each lane. The counters count
+clk_div2 cycle, which clears both sticky bits of each lane. A lane bit can
+therefore not be cleared alone. The strobes apply as for any write, so a clear
+of bits 7:0 needs ``s_axil_wstrb[0]`` and a clear of bits 10:8 needs
+``s_axil_wstrb[1]``. The counters count
 at most one event in each clk_div4 cycle. Events that come closer together (two
 packets can end in one cycle) wait and are counted in the following cycles, so
 none is lost.
@@ -994,13 +1001,14 @@ Requests that meet
    * - A read of STATUS[7:0] after a clear.
      - The clear passes through the lanes. A read accepted at the fourth
        s_axil_aclk edge after the write's acceptance, or later, returns the
-       cleared bits, unless a fault has occurred again. An earlier read may
-       return the bits as they were.
+       cleared bits, unless a fault has occurred again. A read accepted at
+       the write's edge or at one of the next three returns the bits as they
+       were.
    * - A clear of STATUS[7:0] and a lane fault in the same cycles at the
        lane pins.
-     - As given for the lane's status pins: a wrong ``lane_phase`` at the pin
-       in the first cycle of ``cfg_status_clear`` is cleared with the bit,
-       and one from the second cycle of the pulse on keeps the bit set.
+     - As given in ilkn_lane, Status pins. The ``cfg_status_clear`` pulse is
+       at the lane pins from the second to the fourth core_clk edge after
+       the edge that accepts the write.
    * - A read of a counter in the cycle in which it increments.
      - The old value. The increment is kept.
    * - A read of XOFF_LO or XOFF_HI while ``cl_xoff`` changes.
