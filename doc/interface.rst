@@ -1047,96 +1047,118 @@ Ports
 
 Every signal pin is registered inside the lane on core_clk (a boundary
 register), except ``core_clk``, ``scan_mode``, ``scan_en``, ``scan_in`` and
-``scan_out``.
+``scan_out``. The reset column gives what a pin does while ``lane_rst`` holds
+the lane. Cycle R is the first cycle in which ``lane_rst`` is low at the pin
+after a reset (see Lane reset and start-up).
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 7 8 11 52
+   :widths: 20 6 7 10 24 33
 
    * - Pin
      - Dir
      - Width
      - Rate
+     - Reset
      - Function
    * - ``core_clk``
      - in
      - 1
      -
+     - Must run while ``lane_rst`` is high.
      - Lane clock (scan_clk in shift mode).
    * - ``lane_rst``
      - in
      - 1
      - core_clk
+     -
      - Synchronous reset from the top, active high.
    * - ``lane_align``
      - in
      - 1
      - core_clk
+     - Acts in reset too.
      - Alignment pulse.
    * - ``lane_phase``
      - in
      - 2
      - core_clk
+     - Not checked while the registered ``lane_rst`` is high.
      - The phase that the lane divider must have one cycle later.
    * - ``lane_id``
      - in
      - 2
      - static
+     -
      - Tied at the top to the lane number.
    * - ``st_word``
      - in
      - 201
      - clk_div4
+     - Ignored while the lane's clk_div4 logic is in reset.
      - Three 67-bit words: word 0 in [66:0], word 1 in [133:67], word 2 in
-       [200:134].
+       [200:134]. Bit 66 of each word is not read, and any framing but
+       ``2'b10`` is taken as a data word.
    * - ``st_count``
      - in
      - 2
      - clk_div4
+     - Ignored while the lane's clk_div4 logic is in reset.
      - Number of valid words in ``st_word`` (0 to 3), packed from word 0.
    * - ``st_pull``
      - out
      - 2
      - clk_div4
+     - 0 from the second cycle after ``lane_rst`` rises at the pin. First
+       nonzero pull at R + 237.
      - Words requested (0 to 3).
    * - ``cfg_am_period``
      - in
      - 12
      - clk_div2
+     - Sampled in reset too.
      - Marker period minus one, in codewords.
    * - ``cfg_diag_status``
      - in
      - 2
      - clk_div2
+     - Sampled in reset too.
      - Bit 1 lane status, bit 0 link status for the diagnostic word.
    * - ``cfg_status_clear``
      - in
      - 1
      - clk_div2
+     - No effect, since the status bits are held at 0.
      - High for one clk_div2 cycle to clear the sticky status bits.
    * - ``sts_phase_error``
      - out
      - 1
      - clk_div2
+     - 0 from the second cycle after ``lane_rst`` rises at the pin.
      - Sticky: ``lane_phase`` disagreed with the lane divider.
    * - ``sts_buffer_error``
      - out
      - 1
      - clk_div2
+     - 0 from the second cycle after ``lane_rst`` rises at the pin.
      - Sticky: a word buffer overflowed or ran empty.
    * - ``pma_data``
      - out
      - 50
      - core_clk
+     - 0 from the second cycle after ``lane_rst`` rises at the pin until the
+       first codeword at R + 264.
      - PMA output register, bit 0 sent first.
    * - ``scan_mode``, ``scan_en``
      - in
      - 1
      -
+     -
      - As at the top.
    * - ``scan_in``, ``scan_out``
      - in, out
      - 4
+     -
      -
      - Four scan chains. The RTL ties ``scan_out`` low.
 
@@ -1157,7 +1179,7 @@ next to the lane, and both levels time each pin path in one core_clk cycle.
      - Change at the start of phase 0, sampled at the end of phase 0.
    * - ``st_pull``
      - Changes at the start of phase 0. The top samples it at the end of
-       phase 0.
+       phases 0 and 2 and uses the later sample.
    * - ``cfg_*``
      - Change at the start of phases 0 and 2, sampled at the end of phases 0
        and 2.
@@ -1169,6 +1191,9 @@ next to the lane, and both levels time each pin path in one core_clk cycle.
    * - ``pma_data``
      - Changes at each core_clk edge.
 
+The one exception is the reset of ``st_pull`` and ``sts_*``, which takes hold
+at whatever phase the registered ``lane_rst`` rises.
+
 Pull protocol
 ~~~~~~~~~~~~~
 
@@ -1179,6 +1204,12 @@ give, so ``st_count`` always equals the pull of three pin cycles earlier. All
 four lanes pull the same count in each pin cycle. The lane pulls only the
 words it will need, as its block slots approach, so that no word waits longer
 than the latency budget.
+
+A lane reset voids every pull made before it. Words for such a pull must not
+reach the pins once the lane's clk_div4 logic has left reset, because the lane
+would take them as the first words of the new stream. The top meets this
+because its striper is reset with the lanes by ``rst_n``, so it answers no
+pull made before the reset.
 
 Alignment depth
 ~~~~~~~~~~~~~~~
@@ -1221,32 +1252,39 @@ Status pins
 is set when the pull schedule cannot cover a block, when the word buffer would
 hold more than four words, or when the two-block queue ahead of the codeword
 framer overflows or runs empty. A word that the top fails to deliver shows as
-the last of these. A
-pulse on ``cfg_status_clear`` clears both bits. A fault in the pulse's first
-cycle at the pin is cleared with them, and a fault from its second cycle on
-keeps its bit set. A lasting fault therefore always shows again, and only a
-fault of a single cycle that meets the clear can be lost. ``lane_rst`` clears
-both.
+the last of these.
+
+A pulse on ``cfg_status_clear`` clears both bits. A fault that the lane sees
+in the first cycle after the pulse at the pin, or later, keeps its bit set,
+and one seen only earlier is cleared. The lane sees ``lane_phase`` one cycle
+after the pin, so a wrong ``lane_phase`` in the pulse's first cycle is cleared
+and one from its second cycle on is kept. A buffer fault is flagged for a whole
+clk_div4 cycle and is kept if that cycle includes the first cycle after the
+pulse. A lasting fault therefore always shows again, and only a short fault
+that meets the clear can be lost. ``lane_rst`` clears both bits.
 
 Lane reset and start-up
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The registered ``lane_rst`` resets the lane's core_clk logic directly and each
 divided domain through one register in that domain, taken from a copy made at
-the end of phase 0. While ``lane_rst`` is high, ``st_pull``, ``sts_*`` and
-``pma_data`` are 0 from the second cycle after the pin rises. The lane divider
-is not reset and keeps running. It takes a new phase only from ``lane_align``.
+the end of phase 0. The lane divider is not reset and keeps running. It takes
+a new phase only from ``lane_align``, which acts whether or not ``lane_rst`` is
+high.
 
 ``lane_rst`` must stay high for at least two pin cycles (eight core_clk
 cycles) at the pin. A shorter pulse that comes after the first pull has been
 decided can leave a stale ``st_pull`` count and PMA words behind and misframe
-the stream that follows: a pulse of one pin cycle does so in the lane bench
-(test ``pin_cycle_reset``, kept as a listed miss). The top never gives a short
-pulse, because it holds ``lane_rst`` from ``rst_n`` until the start-up below.
-The top lets ``lane_rst`` fall at the pin in a phase 3 cycle, so the registered
-copy falls at the start of phase 0. With R the first cycle in which
-``lane_rst`` is low at the pin, the lane starts in fixed cycles, equal on all
-lanes.
+the stream that follows. A pulse of one pin cycle does so in the lane
+testbench (test ``pin_cycle_reset``, which is kept out of the sign-off runs for
+that reason). The top never gives a short pulse, because it holds ``lane_rst``
+from ``rst_n`` until the start-up below.
+
+The top lets ``lane_rst`` fall at the pin in a phase 3 cycle, so that the
+registered copy falls at the start of phase 0. The start-up below is specified
+for that release only. With R the first cycle in
+which ``lane_rst`` is low at the pin, the lane starts in fixed cycles, equal on
+all lanes.
 
 .. list-table::
    :header-rows: 1
