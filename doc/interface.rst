@@ -1331,7 +1331,11 @@ Reset sequence
 flip-flops, followed by two more that give the sequencer a fully synchronous
 copy. Cycle L below is the cycle in which ``align_r3`` drives the top divider's
 load. It follows the fifteenth core_clk edge that sees ``rst_n`` high, or the
-sixteenth if the first synchroniser stage resolves late.
+sixteenth if the first synchroniser stage resolves late. Any low pulse of
+``rst_n`` that clears the synchroniser runs the whole sequence, so ``rst_n``
+has no minimum low time of its own. An assertion during the sequence restarts
+it. The alignment chain has no reset, so a pulse already in it still loads all
+five dividers, and the new sequence aligns them again.
 
 .. list-table::
    :header-rows: 1
@@ -1357,7 +1361,8 @@ sixteenth if the first synchroniser stage resolves late.
      - ``lane_rst`` low at the lane pins (phase 3).
    * - L + 21
      - ``cl_ready`` high. The first cl_clk edge that samples it high is L + 25,
-       the fifth since the clock restarted.
+       the fifth since the clock restarted, and a beat at that edge is
+       accepted.
    * - L + 39
      - ``s_axil_aresetn`` high, at the seventeenth ``s_axil_aclk`` rising
        edge, after 16 full cycles of the reopened clock.
@@ -1368,7 +1373,8 @@ rst_n alone
 ~~~~~~~~~~~
 
 ``rst_n`` needs core_clk running, because the gates, the lane resets and the
-sequence are core_clk registers.
+sequence are core_clk registers. The value of each port in reset is given in
+the reset column of the port table. The table below gives what follows from it.
 
 .. list-table::
    :header-rows: 1
@@ -1377,26 +1383,22 @@ sequence are core_clk registers.
    * - Port or state
      - While ``rst_n`` is low, and after it rises
    * - ``cl_ready``, ``cl_credit_valid``
-     - Cleared as ``rst_n`` falls, so no cl_clk edge after the fall samples
-       them high. ``cl_ready`` rises as in the sequence above.
+     - No cl_clk edge after the fall samples them high.
    * - ``cl_clk``, ``s_axil_aclk``
-     - Stop low at the third core_clk edge after ``rst_n`` falls. No rising
-       edge after that edge, and no pulse shorter than half a period, at the
-       fall or at the restart.
+     - No rising edge after the third core_clk edge after the fall, and no
+       pulse shorter than half a period, at the stop or at the restart.
    * - credits
-     - All credits are lost. Entries in the queue are discarded without a
-       credit. When ``cl_ready`` rises each channel holds ENTRIES credits
+     - All credits are lost. Entries in the queue, and beats transferred
+       before the fall that have not yet been written, are discarded without
+       a credit. When ``cl_ready`` rises each channel holds ENTRIES credits
        and the queue is empty.
    * - packets
      - All open packets are aborted. The open-packet flags are cleared, so a
        client that resumes a packet in its middle has its beats written as
        drop entries until its next ``cl_sop``.
    * - ``pma_l*_data``
-     - 0 from the sixth core_clk edge after ``rst_n`` falls until the first
-       codeword at L + 284. The far receiver loses the lanes and finds a new
-       marker and metaframe at the restart.
-   * - ``s_axil_aresetn``
-     - Low as ``rst_n`` falls, high at L + 39.
+     - The far receiver loses the lanes and finds a new marker and metaframe
+       at L + 284.
    * - open AXI transactions
      - Dropped. ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``,
        ``s_axil_bvalid`` and ``s_axil_rvalid`` fall with ``rst_n`` and no
@@ -1404,8 +1406,10 @@ sequence are core_clk registers.
        never accepted, and one accepted before the fall has its effect
        undone by the register reset. The master must abandon all open
        transactions while ``s_axil_aresetn`` is low. The ready signals stay low
-       until ``s_axil_aresetn`` is high, and a request presented in the first
-       cycle after it rises is accepted.
+       until ``s_axil_aresetn`` is high. The ready rule of the AXI4-Lite
+       control port applies from the first edge that samples
+       ``s_axil_aresetn`` high, so a request that is valid at that edge is
+       accepted at the next edge.
    * - registers
      - CONFIG, TEST, STATUS and the counters return to their reset values.
    * - dividers
