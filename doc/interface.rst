@@ -276,11 +276,11 @@ Credits
 
 One credit is one queue entry, that is one beat. When ``cl_ready`` rises each
 channel holds ENTRIES credits and the queue is empty. The client spends one
-credit of the channel for each beat it sends. The block returns one credit a
-cycle on ``cl_credit_valid`` and ``cl_credit_chan``, two cl_clk cycles after it
-has read the entry from the queue. A credit may already be spent by a beat
-transferred at the cl_clk edge that samples ``cl_credit_valid`` high, because
-the ingress counts the returned credit before it judges that beat.
+credit of the channel for each beat it sends. The block returns at most one
+credit a cycle on ``cl_credit_valid`` and ``cl_credit_chan``, two cl_clk cycles
+after it has read the entry from the queue. A beat transferred at the cl_clk
+edge that samples ``cl_credit_valid`` high may spend that credit, because the
+ingress counts the credit before it judges the beat.
 
 ``cl_ready`` is low only while the core_clk family is in reset or starting. The
 client treats its fall as the loss of all credits, and no credit is returned
@@ -790,7 +790,7 @@ cycle, from the first edge at which it samples ``s_axil_awvalid`` and
 high. The write is accepted at the next edge. An address presented before its
 data, or data before its address, waits, and the pair is then accepted as if
 both had come with the later one. ``s_axil_bvalid`` rises at the edge that
-accepts the write. The read channel works in the same way: ``s_axil_arready``
+accepts the write. The read channel works in the same way. ``s_axil_arready``
 is high for one cycle from the first edge that samples ``s_axil_arvalid``
 high, ``s_axil_rvalid`` low and ``s_axil_aresetn`` high, and ``s_axil_rvalid``
 rises at the edge that accepts the read. Response and read data are held until
@@ -800,12 +800,10 @@ the slave accepts at most one write and one read every three cycles.
 A write takes effect at the edge that accepts it (a clear of the lanes' STATUS
 bits later, as given below), and a read returns the register as it was just
 before the edge that accepts it. Bytes whose ``s_axil_wstrb`` bit is 0 are
-not written, and a write with no strobe set is answered OKAY and changes
-nothing. A write to a read-only register is answered OKAY and has no effect.
+not written, so a write with no strobe set changes nothing. A write to a read-only register is answered OKAY and has no effect.
 No register has a write-only field, so every read returns the current state.
 An unmapped address (``0x028`` to ``0xFFC``) is answered SLVERR, whatever the
-strobes, a read of it returns 0, and a write to it is ignored. Only address
-bits 11:2 are decoded.
+strobes, a read of it returns 0, and a write to it is ignored.
 
 Register map
 ~~~~~~~~~~~~
