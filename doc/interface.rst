@@ -960,15 +960,15 @@ packets can end in one cycle) wait and are counted in the following cycles, so
 none is lost.
 
 A write to CONFIG or TEST takes effect while traffic runs, and traffic is not
-stopped. The lane pins ``cfg_am_period`` and ``cfg_diag_status`` change two
-core_clk cycles after the edge that accepts the write, on all four lanes in the
-same cycle. At each codeword boundary of its block schedule a lane compares the
+stopped. The lane pins ``cfg_am_period`` and ``cfg_diag_status`` change at the
+second core_clk edge after the edge that accepts the write, on all four lanes
+at once. At each codeword boundary of its block schedule a lane compares the
 codewords counted since the last marker with AM_PERIOD, so a new value takes
 effect at the next boundary, in all four lanes together. A value below the
 count already reached puts a marker into the next codeword, and 0 puts a marker
 into every codeword. DIAG_STATUS is carried in every diagnostic word framed
 after the value reaches the lanes. PHASE_SKEW changes ``lane_phase`` at the
-pins in the core_clk cycle after the edge that accepts the write.
+pins at the first core_clk edge after the edge that accepts the write.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
