@@ -800,8 +800,9 @@ the slave accepts at most one write and one read every three cycles.
 A write takes effect at the edge that accepts it (a clear of the lanes' STATUS
 bits later, as given below), and a read returns the register as it was just
 before the edge that accepts it. Bytes whose ``s_axil_wstrb`` bit is 0 are
-not written, so a write with no strobe set changes nothing. A write to a read-only register is answered OKAY and has no effect.
-No register has a write-only field, so every read returns the current state.
+not written, so a write with no strobe set changes nothing. A write to a
+read-only register is answered OKAY and has no effect. No register has a
+write-only field, so every read returns the current state.
 An unmapped address (``0x028`` to ``0xFFC``) is answered SLVERR, whatever the
 strobes, a read of it returns 0, and a write to it is ignored.
 
@@ -954,10 +955,11 @@ eight: the write pulses ``cfg_status_clear`` to all four lanes for one
 clk_div2 cycle, which clears both sticky bits of each lane. A lane bit can
 therefore not be cleared alone. The strobes apply as for any write, so a clear
 of bits 7:0 needs ``s_axil_wstrb[0]`` and a clear of bits 10:8 needs
-``s_axil_wstrb[1]``. The counters count
-at most one event in each clk_div4 cycle. Events that come closer together (two
-packets can end in one cycle) wait and are counted in the following cycles, so
-none is lost.
+``s_axil_wstrb[1]``.
+
+The counters count at most one event in each clk_div4 cycle. Events that come
+closer together (two packets can end in one cycle) wait and are counted in the
+following cycles, so none is lost. The counters are cleared only by ``rst_n``.
 
 A write to CONFIG or TEST takes effect while traffic runs, and traffic is not
 stopped. The lane pins ``cfg_am_period`` and ``cfg_diag_status`` change at the
@@ -1280,9 +1282,8 @@ from ``rst_n`` until the start-up below.
 
 The top lets ``lane_rst`` fall at the pin in a phase 3 cycle, so that the
 registered copy falls at the start of phase 0. The start-up below is specified
-for that release only. With R the first cycle in
-which ``lane_rst`` is low at the pin, the lane starts in fixed cycles, equal on
-all lanes.
+for that release only. With R the first cycle in which ``lane_rst`` is low at
+the pin, the lane starts in fixed cycles, equal on all lanes.
 
 .. list-table::
    :header-rows: 1
