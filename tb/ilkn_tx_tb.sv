@@ -1837,6 +1837,91 @@ module ilkn_tx_tb;
     end
   endtask
 
+  // lane status in capture
+  // the divided domains run on scan_clk here, so a lane pin sampled in the wrong phase puts that lane's STATUS
+  // bit a cycle behind the other three, which zero-delay function runs cannot show
+
+  task automatic scan_bus_cycle();
+    @(posedge s_axil_aclk);
+    #1.0;
+  endtask
+
+  task automatic scan_write(logic [11:0] address, logic [31:0] data);
+    int waited = 0;
+    s_axil_awaddr = address;
+    s_axil_wdata = data;
+    s_axil_wstrb = 4'hF;
+    s_axil_awvalid = 1'b1;
+    s_axil_wvalid = 1'b1;
+    s_axil_bready = 1'b1;
+    while (!s_axil_awready) begin
+      scan_bus_cycle();
+      if (++waited > 20) fail($sformatf("write to 0x%03h not accepted in scan mode", address));
+    end
+    scan_bus_cycle();
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    if (!s_axil_bvalid || s_axil_bresp != RESP_OKAY) fail($sformatf("write to 0x%03h gave no OKAY in scan mode", address));
+  endtask
+
+  task automatic scan_read(logic [11:0] address, output logic [31:0] data);
+    int waited = 0;
+    s_axil_araddr = address;
+    s_axil_arvalid = 1'b1;
+    s_axil_rready = 1'b1;
+    while (!s_axil_arready) begin
+      scan_bus_cycle();
+      if (++waited > 20) fail($sformatf("read of 0x%03h not accepted in scan mode", address));
+    end
+    scan_bus_cycle();
+    s_axil_arvalid = 1'b0;
+    if (!s_axil_rvalid || s_axil_rresp != RESP_OKAY) fail($sformatf("read of 0x%03h gave no OKAY in scan mode", address));
+    data = s_axil_rdata;
+  endtask
+
+  function automatic bit lanes_alike(logic [3:0] bits);
+    return bits == 4'h0 || bits == 4'hF;
+  endfunction
+
+  task automatic scan_status_reads(int delay, int reads, output logic [31:0] last);
+    repeat (delay) scan_bus_cycle();
+    repeat (reads) begin
+      scan_read(ADDRESS_STATUS, last);
+      if (!lanes_alike(last[3:0]) || !lanes_alike(last[7:4]) || last[8])
+        fail($sformatf("STATUS read 0x%08h in scan mode, the lanes disagree", last));
+    end
+  endtask
+
+  task automatic scan_status_checks();
+    logic [31:0] data;
+    int waited = 0;
+    while (!s_axil_aresetn) begin
+      scan_bus_cycle();
+      if (++waited > 200) fail("s_axil_aresetn stayed low in scan mode");
+    end
+    scan_status_reads(0, 2, data);
+
+    // reads at every offset from the edge that sets the phase errors
+    // the clear pulse lasts one scan_clk cycle and the lane ports take it only in odd phases, so it is
+    // repeated until it is seen
+    for (int delay = 0; delay < 3; delay++) begin
+      int clears = 0;
+      scan_write(ADDRESS_TEST, 32'h0000_0001);
+      scan_status_reads(delay, 6, data);
+      if (data[3:0] != 4'hF) fail($sformatf("PHASE_ERROR read 0x%h with PHASE_SKEW 1 in scan mode", data[3:0]));
+      scan_write(ADDRESS_TEST, 32'h0000_0000);
+      scan_status_reads(4, 1, data);
+      while (data[3:0] != 4'h0) begin
+        if (++clears > 8) fail("PHASE_ERROR never cleared in scan mode");
+        repeat (clears) scan_bus_cycle();
+        scan_write(ADDRESS_STATUS, 32'h0000_000F);
+        scan_status_reads(delay, 3, data);
+      end
+    end
+    s_axil_bready = 1'b0;
+    s_axil_rready = 1'b0;
+  endtask
+
   task automatic scan_checks();
     clocks_judged_from = 1.0e9;
     scan_mode = 1'b1;
@@ -1855,6 +1940,7 @@ module ilkn_tx_tb;
     pass_rst_n = 1'b1;
     rst_n = 1'b1;
     scan_edge_checks(120);
+    scan_status_checks();
     rst_n = 1'b0;
     pass_rst_n = 1'b0;
     scan_edge_checks(8);
