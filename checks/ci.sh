@@ -69,6 +69,7 @@ step lane_floorplan env LEVEL=ilkn_lane DATABASE=build/ilkn_lane/4_place.odb ope
 signoff_step top_early signoff/ilkn_tx.toml --early build/ilkn_tx/1_synth.v -j 8 --out build/signoff/ci_top_early
 
 step four_state bash checks/four_state.sh
+step mutant_proofs python3 checks/mutant_proofs.py
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -106,9 +106,9 @@ database to the finishing stage.
 The project needs the installed `signoff` command, which is its sign-off; only
 SIGNOFF PASS at both levels signs the design off. It also needs
 OpenROAD-flow-scripts (`FLOW_HOME`), OpenROAD, OpenSTA (`sta`), Yosys with
-its built-in read_slang, Verilator, Icarus Verilog, KLayout, ImageMagick for
-the pictures, Python 3 with numpy and pytest, and, for `make model` only,
-Debian's `rumur` package.
+its built-in read_slang, SymbiYosys (`sby`) with Yices for the mutant proofs,
+Verilator, Icarus Verilog, KLayout, ImageMagick for the pictures, Python 3
+with numpy and pytest, and, for `make model` only, Debian's `rumur` package.
 
 ## Use
 
@@ -119,8 +119,9 @@ The test command is
 which runs the model tests, `signoff run --only lock,design,bench,coverage,mutants`
 at both levels, the lane flow through global placement with
 `signoff run --early` on it, the scan shift and floorplan checks on the placed
-lane, the top's synthesis with `signoff run --early` on its netlist, and the
-four-state simulation. It ends with a line of passed and failed checks.
+lane, the top's synthesis with `signoff run --early` on its netlist, the
+four-state simulation and the mutant proofs (`checks/mutant_proofs.py`). It
+ends with a line of passed and failed checks.
 
     make signoff
 
