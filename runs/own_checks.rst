@@ -82,6 +82,12 @@ damaged inputs is kept.
    * - ``checks/utilization.tcl``
      - a lane database with its core cut by an eighth
      - failed at 59.6% against the 55% limit
+   * - ``checks/mutant_proofs.py``
+     - the control of the transcoder proof marked as expected to pass, and
+       the text change of the top 14 proof altered so that it no longer
+       matches the RTL
+     - ``0 passed, 2 failed`` and exit status 1: the control was refuted, and
+       the other case was not run because its change matched the RTL 0 times
    * - Murphi credit message model
      - the client keeps its credit count over a reset
      - the ownership invariant failed

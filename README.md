@@ -68,7 +68,7 @@ and gave the same figures at every row that its sign-off and checks measure.
 | Scan chains | 20 chains, every flop without an asynchronous clear | lane 4 chains of 2,634 flops, top 20 chains of 15,384, all shift | `checks/scan_shift.sh` |
 | Cells, synthesis | at most 1.5 x 48,000 lane, 1.5 x 32,000 top | 32,829 lane, 37,334 top | lane and top synthesis, third pass |
 | Coverage | 90% of lines and branches | lane 100% / 99.4%, top 100% / 99.7% | `signoff run --only coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | lane 28 and 18, top 29 and 16 | `signoff run --only design,bench,mutants`, *Mutant survivors* |
+| Mutants | 26 of 30, 14 of 20 in control | lane 28 and 18, top 29 and 17; lane 96 and 99 and top 14 proved to change no specified output, top 97 at the lane under the top's reset pulses | `signoff run --only design,bench,mutants`, `checks/mutant_proofs.py`, *Mutant survivors* |
 
 Open at the top: the clk_div4 registers spread 0.1 ps over their 80 ps
 target, because the fix stage's clock buffer for two striper registers makes
