@@ -320,7 +320,9 @@ The controls are need[0] left out of reset (refuted at step 57), the cut
 change at squeezed[100] instead of squeezed[129], kind_line[15] shifting in
 reset with rst_div4 pulses of one edge allowed (step 50), a lane_input that
 misreads the framing bits of its words (step 3), and lane_rst pulses of one
-pin cycle (step 21). The check was also run with a control expected to pass
+pin cycle, which give an rst_div4 pulse of one edge (step 21) and, with that
+assertion left out, framer_start high at the framer's first edge out of reset
+(step 519, the case of ``pin_cycle_reset``). The check was also run with a control expected to pass
 and with a change that no longer matches the RTL, and failed both times.
 
 The lane_input proofs run core_clk and clk_div4 on one clock. The mutated

@@ -1,6 +1,7 @@
 module lane_reset_env #(
   parameter bit SCAN = 1'b0,
-  parameter int MIN_RESET = 8
+  parameter int MIN_RESET = 8,
+  parameter bit PULSE_CHECK = 1'b1
 ) (
   input  logic         core_clk,
   input  logic         lane_rst,
@@ -59,7 +60,7 @@ module lane_reset_env #(
   end
 
   always_comb begin
-    assert (reset_edges != 2'd1 || rst_div4);
+    if (PULSE_CHECK) assert (reset_edges != 2'd1 || rst_div4);
     assert (!(framer_in_reset && !rst_div2 && framer_start));
   end
 endmodule
