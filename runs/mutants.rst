@@ -247,7 +247,7 @@ first. The scan run alone took 0.15 s before the change and 0.16 s with it in
 a scratch Verilator build, so the longer bench check comes from that load and
 not from the new test. The lane's two bench checks, 36 s and 16 s with the
 same bench, show how far load moves these figures. The proof check takes
-about 70 s on one core and runs in ``make check`` after the four-state
+about 90 s on one core and runs in ``make check`` after the four-state
 simulation.
 
 New test
@@ -393,6 +393,6 @@ Remaining survivors
      - Read only. The start sets item to 0, and while the framer is stopped
        its buffer is cleared and the encoder takes no word. A PDR proof of
        the framer pair ran 10 min, k-induction with helper assertions 400 s,
-       and ABC's bounded check reached 10 cycles in 250 s, all without an
-       answer, because the two RS encoders' parity networks must be matched
-       bit by bit.
+       the same with both RS encoders replaced by one free parity input
+       300 s, and ABC's bounded check reached 10 cycles in 250 s, all without
+       an answer. None of these runs is kept.
