@@ -25,189 +25,231 @@ ilkn_tx ports
 
 ``CHANNELS`` is 16 by default and may be set from 16 to 64.
 ``CHAN_WIDTH = ceil(log2(CHANNELS))`` and ``ENTRIES = floor(128 / CHANNELS)``.
+The reset column gives what a port does while the logic behind it is in reset.
+Cycle L is the cycle in which the top divider loads (see Reset sequence).
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 7 12 14 43
+   :widths: 22 6 10 11 22 29
 
    * - Port
      - Dir
      - Width
      - Clock
+     - Reset
      - Function
    * - ``core_clk``
      - in
      - 1
      -
+     - Must run while ``rst_n`` is low.
      - 1.0625 GHz from the port PLL.
    * - ``rst_n``
      - in
      - 1
      - async
+     -
      - Resets the core_clk family (top, lanes, AXI slave). Active low.
    * - ``cl_clk``
      - out
      - 1
      -
+     - Stopped low from the third core_clk edge after ``rst_n`` falls. First
+       rising edge at L + 9.
      - clk_div4 forwarded through a glitch-free gate.
    * - ``cl_valid``
      - in
      - 1
      - cl_clk
+     - Ignored while ``cl_ready`` is low.
      - Beat valid.
    * - ``cl_ready``
      - out
      - 1
      - cl_clk
-     - The block accepts beats. Low in reset and start-up.
+     - 0 as ``rst_n`` falls, 1 from L + 21.
+     - The block accepts beats.
    * - ``cl_data``
      - in
      - 768
      - cl_clk
+     -
      - Beat. Byte 0 is ``cl_data[767:760]``.
    * - ``cl_chan``
      - in
      - CHAN_WIDTH
      - cl_clk
+     -
      - Channel of the beat.
    * - ``cl_sop``
      - in
      - 1
      - cl_clk
+     -
      - First beat of a packet.
    * - ``cl_eop``
      - in
      - 1
      - cl_clk
+     -
      - Last beat of a packet.
    * - ``cl_mty``
      - in
      - 7
      - cl_clk
+     -
      - Empty bytes in an end beat (0 to 95). Read only with ``cl_eop``.
    * - ``cl_err``
      - in
      - 1
      - cl_clk
+     -
      - Packet errored. Read only with ``cl_eop``.
    * - ``cl_credit_valid``
      - out
      - 1
      - cl_clk
+     - 0 as ``rst_n`` falls.
      - One credit returned.
    * - ``cl_credit_chan``
      - out
      - CHAN_WIDTH
      - cl_clk
-     - Channel of that credit.
+     - 0.
+     - Channel of that credit. Read only with ``cl_credit_valid``.
    * - ``cl_xoff``
      - in
      - CHANNELS
      - cl_clk
+     - Sampled in reset too, for XOFF_LO and XOFF_HI.
      - Transmit off, one bit per channel.
    * - ``cl_fc_status``
      - in
      - 16
      - cl_clk
+     -
      - In-band flow-control bits, put in each control word.
    * - ``s_axil_aclk``
      - out
      - 1
      -
+     - Stopped low from the third core_clk edge after ``rst_n`` falls. First
+       rising edge at L + 7.
      - clk_div2 forwarded through a glitch-free gate.
    * - ``s_axil_aresetn``
      - out
      - 1
      - s_axil_aclk
+     - 0 as ``rst_n`` falls, 1 from L + 39.
      - Registered. Low while the AXI slave is in reset.
    * - ``s_axil_awaddr``, ``s_axil_araddr``
      - in
      - 12
      - s_axil_aclk
+     -
      - Byte addresses. Bits 1:0 are ignored.
    * - ``s_axil_awvalid``, ``s_axil_wvalid``, ``s_axil_arvalid``
      - in
      - 1
      - s_axil_aclk
+     - Ignored while ``s_axil_aresetn`` is low.
      - Request valid.
    * - ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``
      - out
      - 1
      - s_axil_aclk
+     - 0 as ``rst_n`` falls.
      - Request accepted.
    * - ``s_axil_wdata``, ``s_axil_rdata``
      - in, out
      - 32
      - s_axil_aclk
+     - ``s_axil_rdata`` 0.
      - Write and read data.
    * - ``s_axil_wstrb``
      - in
      - 4
      - s_axil_aclk
-     - Byte strobes.
+     -
+     - Byte strobes, bit i for ``s_axil_wdata[8i+7:8i]``.
    * - ``s_axil_bresp``, ``s_axil_rresp``
      - out
      - 2
      - s_axil_aclk
-     - OKAY (``2'b00``) or SLVERR (``2'b10``).
+     - OKAY.
+     - OKAY (``2'b00``) or SLVERR (``2'b10``). EXOKAY and DECERR are never
+       given.
    * - ``s_axil_bvalid``, ``s_axil_rvalid``
      - out
      - 1
      - s_axil_aclk
+     - 0 as ``rst_n`` falls.
      - Response valid.
    * - ``s_axil_bready``, ``s_axil_rready``
      - in
      - 1
      - s_axil_aclk
+     -
      - Response taken.
    * - ``pass_clk``
      - in
      - 1
      -
+     - Must run for ``pass_rst_n`` to be released.
      - 625 MHz from the Ethernet MAC, asynchronous to core_clk.
    * - ``pass_rst_n``
      - in
      - 1
      - async
+     -
      - Resets the pass-through rank only. Active low.
    * - ``pass_in``
      - in
      - 1056
      - pass_clk
+     -
      - Bus from the MAC. Bit 1055 is the MAC's valid.
    * - ``pass_out``
      - out
      - 1056
      - pass_clk
+     - Bit 1055 is 0 as ``pass_rst_n`` falls. Bits 1054:0 are not reset.
      - Registered copy of ``pass_in``, one pass_clk cycle later.
    * - ``pma_l0_data`` to ``pma_l3_data``
      - out
      - 50 each
      - core_clk
+     - 0 from the sixth core_clk edge after ``rst_n`` falls until the first
+       codeword at L + 284.
      - PMA words of lanes 0 to 3. Bit 0 is sent first.
    * - ``scan_clk``
      - in
      - 1
+     -
      -
      - Test clock, shift only, 100 MHz.
    * - ``scan_mode``
      - in
      - 1
      -
+     -
      - 1 in all test modes.
    * - ``scan_en``
      - in
      - 1
+     -
      -
      - 1 while shifting.
    * - ``scan_in``, ``scan_out``
      - in, out
      - 20
      - scan_clk
+     -
      - Scan chains. Chains 4i to 4i+3 run through lane i, chains 16 to 18
        through the top's other scan flip-flops, chain 19 through the
        pass-through rank.
 
+The AXI4-Lite protection signals ``AWPROT`` and ``ARPROT`` are not taken.
 Every output port is driven by a register, and the forwarded clocks by their
 gate. No path runs combinationally from an input port to an output port.
 
@@ -234,11 +276,11 @@ Credits
 
 One credit is one queue entry, that is one beat. When ``cl_ready`` rises each
 channel holds ENTRIES credits and the queue is empty. The client spends one
-credit of the channel for each beat it sends. The block returns one credit a
-cycle on ``cl_credit_valid`` and ``cl_credit_chan``, two cl_clk cycles after it
-has read the entry from the queue. A credit may be spent from the cycle after
-the cl_clk edge that samples ``cl_credit_valid`` high. A credit returned and a
-beat accepted for the same channel in the same cycle are both counted.
+credit of the channel for each beat it sends. The block returns at most one
+credit a cycle on ``cl_credit_valid`` and ``cl_credit_chan``, two cl_clk cycles
+after it has read the entry from the queue. A beat transferred at the cl_clk
+edge that samples ``cl_credit_valid`` high may spend that credit, because the
+ingress counts the credit before it judges the beat.
 
 ``cl_ready`` is low only while the core_clk family is in reset or starting. The
 client treats its fall as the loss of all credits, and no credit is returned
@@ -252,7 +294,8 @@ Scheduling, XOFF and flow control
 A channel holds a burst when its head entry ends a packet, when it holds two
 entries, or when its head entry is a drop entry. The scheduler serves such
 channels in round robin order, starting after the channel that it served last
-and going up in channel number, and starts at most one burst a cycle. A burst
+and going up in channel number, and starts at most one burst a cycle. After a
+reset the lowest channel that holds a burst is served first. A burst
 takes two entries unless its first entry ends a packet or the entry after it
 starts one. The two entries of a burst are read with no other read between
 them, so a burst in progress always completes.
@@ -296,7 +339,12 @@ The ingress keeps an open-packet flag for each channel, cleared by ``rst_n``.
    * - on a channel with no credit left (ENTRIES entries written whose
        credits have not come back), or with ``cl_chan`` of CHANNELS or more
        (possible only when CHANNELS is not a power of two)
-     - Discarded. No credit is returned and ``STATUS.OVERFLOW`` is set.
+     - Discarded. No credit is returned and ``STATUS.OVERFLOW`` is set. This
+       check comes first, so a beat without credit is never a drop entry. The
+       open-packet flag does not change, so the beats that follow are judged
+       as if the discarded beat had not been sent. After a discarded start
+       beat, for example, the rest of that packet becomes drop entries, or
+       continues a packet that was already open.
    * - end beat with ``cl_err``
      - The packet's last burst is closed with EOP_Format 0001, and
        ``ERRORED`` counts it.
@@ -319,9 +367,10 @@ Requests that meet on the queue
        after it is written, and a row is written again only after the credit
        of its last entry has come back, so a read never meets a write of its
        own row.
-   * - A credit returned and a beat accepted for the same channel in the same
-       cycle.
-     - Both are counted.
+   * - A beat of channel c transferred at the cl_clk edge that samples a
+       credit of c.
+     - Both are counted. The beat is accepted even when that credit is the
+       channel's only free entry.
    * - A credit returned for channel c in the cycle in which ``cl_xoff[c]``
        is sampled high.
      - Independent. The credit is valid and may be spent, and XOFF stops
@@ -735,24 +784,27 @@ The slave runs on ``s_axil_aclk`` with a 12-bit byte address and 32-bit data.
 One read and one write can be in flight at once, and the two channels are
 independent of each other.
 
-A write is accepted when the slave raises ``s_axil_awready`` and
-``s_axil_wready`` together, for one cycle. It does so in the cycle after it
-sees ``s_axil_awvalid`` and ``s_axil_wvalid`` both high, when no write response
-is pending and ``s_axil_aresetn`` is high. An address presented before its data,
-or data before its address, waits until both are valid. ``s_axil_bvalid`` rises
-in the cycle after acceptance. A read is accepted when ``s_axil_arready`` is
-high, which the slave raises in the cycle after it sees ``s_axil_arvalid``,
-when no read data is pending and ``s_axil_aresetn`` is high. ``s_axil_rvalid``
-rises in the cycle after acceptance. Response and read data are held until the
-master takes them. With ``s_axil_bready`` and ``s_axil_rready`` held high the
-slave accepts at most one write and one read every three cycles.
+The slave raises ``s_axil_awready`` and ``s_axil_wready`` together, for one
+cycle, from the first edge at which it samples ``s_axil_awvalid`` and
+``s_axil_wvalid`` both high, ``s_axil_bvalid`` low and ``s_axil_aresetn``
+high. The write is accepted at the next edge. An address presented before its
+data, or data before its address, waits, and the pair is then accepted as if
+both had come with the later one. ``s_axil_bvalid`` rises at the edge that
+accepts the write. The read channel works in the same way. ``s_axil_arready``
+is high for one cycle from the first edge that samples ``s_axil_arvalid``
+high, ``s_axil_rvalid`` low and ``s_axil_aresetn`` high, and ``s_axil_rvalid``
+rises at the edge that accepts the read. Response and read data are held until
+the master takes them. With ``s_axil_bready`` and ``s_axil_rready`` held high
+the slave accepts at most one write and one read every three cycles.
 
 A write takes effect at the edge that accepts it (a clear of the lanes' STATUS
 bits later, as given below), and a read returns the register as it was just
-before the edge that accepts it. Bytes whose
-``s_axil_wstrb`` bit is 0 are not written. A write to a read-only register is
-answered OKAY and has no effect. An unmapped address (``0x028`` to ``0xFFC``)
-is answered SLVERR, a read of it returns 0, and a write to it is ignored.
+before the edge that accepts it. Bytes whose ``s_axil_wstrb`` bit is 0 are
+not written, so a write with no strobe set changes nothing. A write to a
+read-only register is answered OKAY and has no effect. No register has a
+write-only field, so every read returns the current state.
+An unmapped address (``0x028`` to ``0xFFC``) is answered SLVERR, whatever the
+strobes, a read of it returns 0, and a write to it is ignored.
 
 Register map
 ~~~~~~~~~~~~
@@ -797,7 +849,7 @@ Bits that no field names read as 0 and ignore writes.
      - STATUS
      - PHASE_ERROR
      - 3:0
-     - RO, W1C
+     - W1C
      - 0
      - Bit i is lane i's ``sts_phase_error``: the lane's registered
        ``lane_phase`` disagreed with its divider.
@@ -805,7 +857,7 @@ Bits that no field names read as 0 and ignore writes.
      - STATUS
      - BUFFER_ERROR
      - 7:4
-     - RO, W1C
+     - W1C
      - 0
      - Bit 4 + i is lane i's ``sts_buffer_error``: a word buffer of the lane
        overflowed or ran empty.
@@ -813,7 +865,7 @@ Bits that no field names read as 0 and ignore writes.
      - STATUS
      - PULL_MISMATCH
      - 8
-     - RO, W1C
+     - W1C
      - 0
      - The pull of lane 1, 2 or 3 differed from lane 0's. The top follows lane
        0's pull.
@@ -821,14 +873,14 @@ Bits that no field names read as 0 and ignore writes.
      - STATUS
      - OVERFLOW
      - 9
-     - RO, W1C
+     - W1C
      - 0
      - A beat was discarded.
    * - 0x008
      - STATUS
      - DROPPED
      - 10
-     - RO, W1C
+     - W1C
      - 0
      - A drop entry was written.
    * - 0x00C
@@ -900,21 +952,25 @@ reset, which runs while ``rst_n`` is low.
 STATUS bits are sticky, and writing 1 clears a bit. Bits 10:8 are held in the
 top. Bits 7:0 are held in the lanes, and a 1 written to any of them clears all
 eight: the write pulses ``cfg_status_clear`` to all four lanes for one
-clk_div2 cycle, which clears both sticky bits of each lane. The counters count
-at most one event in each clk_div4 cycle. Events that come closer together (two
-packets can end in one cycle) wait and are counted in the following cycles, so
-none is lost.
+clk_div2 cycle, which clears both sticky bits of each lane. A lane bit can
+therefore not be cleared alone. The strobes apply as for any write, so a clear
+of bits 7:0 needs ``s_axil_wstrb[0]`` and a clear of bits 10:8 needs
+``s_axil_wstrb[1]``.
+
+The counters count at most one event in each clk_div4 cycle. Events that come
+closer together (two packets can end in one cycle) wait and are counted in the
+following cycles, so none is lost. The counters are cleared only by ``rst_n``.
 
 A write to CONFIG or TEST takes effect while traffic runs, and traffic is not
-stopped. The lane pins ``cfg_am_period`` and ``cfg_diag_status`` change two
-core_clk cycles after the edge that accepts the write, on all four lanes in the
-same cycle. At each codeword boundary of its block schedule a lane compares the
+stopped. The lane pins ``cfg_am_period`` and ``cfg_diag_status`` change at the
+second core_clk edge after the edge that accepts the write, on all four lanes
+at once. At each codeword boundary of its block schedule a lane compares the
 codewords counted since the last marker with AM_PERIOD, so a new value takes
 effect at the next boundary, in all four lanes together. A value below the
 count already reached puts a marker into the next codeword, and 0 puts a marker
 into every codeword. DIAG_STATUS is carried in every diagnostic word framed
 after the value reaches the lanes. PHASE_SKEW changes ``lane_phase`` at the
-pins in the core_clk cycle after the edge that accepts the write.
+pins at the first core_clk edge after the edge that accepts the write.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -945,13 +1001,14 @@ Requests that meet
    * - A read of STATUS[7:0] after a clear.
      - The clear passes through the lanes. A read accepted at the fourth
        s_axil_aclk edge after the write's acceptance, or later, returns the
-       cleared bits, unless a fault has occurred again. An earlier read may
-       return the bits as they were.
+       cleared bits, unless a fault has occurred again. A read accepted at
+       the write's edge or at one of the next three returns the bits as they
+       were.
    * - A clear of STATUS[7:0] and a lane fault in the same cycles at the
        lane pins.
-     - As given for the lane's status pins: a wrong ``lane_phase`` at the pin
-       in the first cycle of ``cfg_status_clear`` is cleared with the bit,
-       and one from the second cycle of the pulse on keeps the bit set.
+     - As given in ilkn_lane, Status pins. The ``cfg_status_clear`` pulse is
+       at the lane pins from the second to the fourth core_clk edge after
+       the edge that accepts the write.
    * - A read of a counter in the cycle in which it increments.
      - The old value. The increment is kept.
    * - A read of XOFF_LO or XOFF_HI while ``cl_xoff`` changes.
@@ -990,96 +1047,118 @@ Ports
 
 Every signal pin is registered inside the lane on core_clk (a boundary
 register), except ``core_clk``, ``scan_mode``, ``scan_en``, ``scan_in`` and
-``scan_out``.
+``scan_out``. The reset column gives what a pin does while ``lane_rst`` holds
+the lane. Cycle R is the first cycle in which ``lane_rst`` is low at the pin
+after a reset (see Lane reset and start-up).
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 7 8 11 52
+   :widths: 20 6 7 10 24 33
 
    * - Pin
      - Dir
      - Width
      - Rate
+     - Reset
      - Function
    * - ``core_clk``
      - in
      - 1
      -
+     - Must run while ``lane_rst`` is high.
      - Lane clock (scan_clk in shift mode).
    * - ``lane_rst``
      - in
      - 1
      - core_clk
+     -
      - Synchronous reset from the top, active high.
    * - ``lane_align``
      - in
      - 1
      - core_clk
+     - Acts in reset too.
      - Alignment pulse.
    * - ``lane_phase``
      - in
      - 2
      - core_clk
+     - Not checked while the registered ``lane_rst`` is high.
      - The phase that the lane divider must have one cycle later.
    * - ``lane_id``
      - in
      - 2
      - static
+     -
      - Tied at the top to the lane number.
    * - ``st_word``
      - in
      - 201
      - clk_div4
+     - Ignored while the lane's clk_div4 logic is in reset.
      - Three 67-bit words: word 0 in [66:0], word 1 in [133:67], word 2 in
-       [200:134].
+       [200:134]. Bit 66 of each word is not read, and any framing but
+       ``2'b10`` is taken as a data word.
    * - ``st_count``
      - in
      - 2
      - clk_div4
+     - Ignored while the lane's clk_div4 logic is in reset.
      - Number of valid words in ``st_word`` (0 to 3), packed from word 0.
    * - ``st_pull``
      - out
      - 2
      - clk_div4
+     - 0 from the second cycle after ``lane_rst`` rises at the pin. First
+       nonzero pull at R + 237.
      - Words requested (0 to 3).
    * - ``cfg_am_period``
      - in
      - 12
      - clk_div2
+     - Sampled in reset too.
      - Marker period minus one, in codewords.
    * - ``cfg_diag_status``
      - in
      - 2
      - clk_div2
+     - Sampled in reset too.
      - Bit 1 lane status, bit 0 link status for the diagnostic word.
    * - ``cfg_status_clear``
      - in
      - 1
      - clk_div2
+     - No effect, since the status bits are held at 0.
      - High for one clk_div2 cycle to clear the sticky status bits.
    * - ``sts_phase_error``
      - out
      - 1
      - clk_div2
+     - 0 from the second cycle after ``lane_rst`` rises at the pin.
      - Sticky: ``lane_phase`` disagreed with the lane divider.
    * - ``sts_buffer_error``
      - out
      - 1
      - clk_div2
+     - 0 from the second cycle after ``lane_rst`` rises at the pin.
      - Sticky: a word buffer overflowed or ran empty.
    * - ``pma_data``
      - out
      - 50
      - core_clk
+     - 0 from the second cycle after ``lane_rst`` rises at the pin until the
+       first codeword at R + 264.
      - PMA output register, bit 0 sent first.
    * - ``scan_mode``, ``scan_en``
      - in
      - 1
      -
+     -
      - As at the top.
    * - ``scan_in``, ``scan_out``
      - in, out
      - 4
+     -
      -
      - Four scan chains. The RTL ties ``scan_out`` low.
 
@@ -1100,7 +1179,7 @@ next to the lane, and both levels time each pin path in one core_clk cycle.
      - Change at the start of phase 0, sampled at the end of phase 0.
    * - ``st_pull``
      - Changes at the start of phase 0. The top samples it at the end of
-       phase 0.
+       phases 0 and 2 and uses the later sample.
    * - ``cfg_*``
      - Change at the start of phases 0 and 2, sampled at the end of phases 0
        and 2.
@@ -1112,6 +1191,9 @@ next to the lane, and both levels time each pin path in one core_clk cycle.
    * - ``pma_data``
      - Changes at each core_clk edge.
 
+The one exception is the reset of ``st_pull`` and ``sts_*``, which takes hold
+at whatever phase the registered ``lane_rst`` rises.
+
 Pull protocol
 ~~~~~~~~~~~~~
 
@@ -1122,6 +1204,12 @@ give, so ``st_count`` always equals the pull of three pin cycles earlier. All
 four lanes pull the same count in each pin cycle. The lane pulls only the
 words it will need, as its block slots approach, so that no word waits longer
 than the latency budget.
+
+A lane reset voids every pull made before it. Words for such a pull must not
+reach the pins once the lane's clk_div4 logic has left reset, because the lane
+would take them as the first words of the new stream. The top meets this
+because its striper is reset with the lanes by ``rst_n``, so it answers no
+pull made before the reset.
 
 Alignment depth
 ~~~~~~~~~~~~~~~
@@ -1164,32 +1252,38 @@ Status pins
 is set when the pull schedule cannot cover a block, when the word buffer would
 hold more than four words, or when the two-block queue ahead of the codeword
 framer overflows or runs empty. A word that the top fails to deliver shows as
-the last of these. A
-pulse on ``cfg_status_clear`` clears both bits. A fault in the pulse's first
-cycle at the pin is cleared with them, and a fault from its second cycle on
-keeps its bit set. A lasting fault therefore always shows again, and only a
-fault of a single cycle that meets the clear can be lost. ``lane_rst`` clears
-both.
+the last of these.
+
+A pulse on ``cfg_status_clear`` clears both bits. A fault that the lane sees
+in the first cycle after the pulse at the pin, or later, keeps its bit set,
+and one seen only earlier is cleared. The lane sees ``lane_phase`` one cycle
+after the pin, so a wrong ``lane_phase`` in the pulse's first cycle is cleared
+and one from its second cycle on is kept. A buffer fault is flagged for a whole
+clk_div4 cycle and is kept if that cycle includes the first cycle after the
+pulse. A lasting fault therefore always shows again, and only a short fault
+that meets the clear can be lost. ``lane_rst`` clears both bits.
 
 Lane reset and start-up
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The registered ``lane_rst`` resets the lane's core_clk logic directly and each
 divided domain through one register in that domain, taken from a copy made at
-the end of phase 0. While ``lane_rst`` is high, ``st_pull``, ``sts_*`` and
-``pma_data`` are 0 from the second cycle after the pin rises. The lane divider
-is not reset and keeps running. It takes a new phase only from ``lane_align``.
+the end of phase 0. The lane divider is not reset and keeps running. It takes
+a new phase only from ``lane_align``, which acts whether or not ``lane_rst`` is
+high.
 
 ``lane_rst`` must stay high for at least two pin cycles (eight core_clk
 cycles) at the pin. A shorter pulse that comes after the first pull has been
 decided can leave a stale ``st_pull`` count and PMA words behind and misframe
-the stream that follows: a pulse of one pin cycle does so in the lane bench
-(test ``pin_cycle_reset``, kept as a listed miss). The top never gives a short
-pulse, because it holds ``lane_rst`` from ``rst_n`` until the start-up below.
-The top lets ``lane_rst`` fall at the pin in a phase 3 cycle, so the registered
-copy falls at the start of phase 0. With R the first cycle in which
-``lane_rst`` is low at the pin, the lane starts in fixed cycles, equal on all
-lanes.
+the stream that follows. A pulse of one pin cycle does so in the lane
+testbench (test ``pin_cycle_reset``, which is kept out of the sign-off runs for
+that reason). The top never gives a short pulse, because it holds ``lane_rst``
+from ``rst_n`` until the start-up below.
+
+The top lets ``lane_rst`` fall at the pin in a phase 3 cycle, so that the
+registered copy falls at the start of phase 0. The start-up below is specified
+for that release only. With R the first cycle in which ``lane_rst`` is low at
+the pin, the lane starts in fixed cycles, equal on all lanes.
 
 .. list-table::
    :header-rows: 1
@@ -1236,7 +1330,11 @@ Reset sequence
 flip-flops, followed by two more that give the sequencer a fully synchronous
 copy. Cycle L below is the cycle in which ``align_r3`` drives the top divider's
 load. It follows the fifteenth core_clk edge that sees ``rst_n`` high, or the
-sixteenth if the first synchroniser stage resolves late.
+sixteenth if the first synchroniser stage resolves late. Any low pulse of
+``rst_n`` that clears the synchroniser runs the whole sequence, so ``rst_n``
+has no minimum low time of its own. An assertion during the sequence restarts
+it. The alignment chain has no reset, so a pulse already in it still loads all
+five dividers, and the new sequence aligns them again.
 
 .. list-table::
    :header-rows: 1
@@ -1262,7 +1360,8 @@ sixteenth if the first synchroniser stage resolves late.
      - ``lane_rst`` low at the lane pins (phase 3).
    * - L + 21
      - ``cl_ready`` high. The first cl_clk edge that samples it high is L + 25,
-       the fifth since the clock restarted.
+       the fifth since the clock restarted, and a beat at that edge is
+       accepted.
    * - L + 39
      - ``s_axil_aresetn`` high, at the seventeenth ``s_axil_aclk`` rising
        edge, after 16 full cycles of the reopened clock.
@@ -1273,7 +1372,8 @@ rst_n alone
 ~~~~~~~~~~~
 
 ``rst_n`` needs core_clk running, because the gates, the lane resets and the
-sequence are core_clk registers.
+sequence are core_clk registers. The value of each port in reset is given in
+the reset column of the port table. The table below gives what follows from it.
 
 .. list-table::
    :header-rows: 1
@@ -1282,26 +1382,22 @@ sequence are core_clk registers.
    * - Port or state
      - While ``rst_n`` is low, and after it rises
    * - ``cl_ready``, ``cl_credit_valid``
-     - Cleared as ``rst_n`` falls, so no cl_clk edge after the fall samples
-       them high. ``cl_ready`` rises as in the sequence above.
+     - No cl_clk edge after the fall samples them high.
    * - ``cl_clk``, ``s_axil_aclk``
-     - Stop low at the third core_clk edge after ``rst_n`` falls. No rising
-       edge after that edge, and no pulse shorter than half a period, at the
-       fall or at the restart.
+     - No rising edge after the third core_clk edge after the fall, and no
+       pulse shorter than half a period, at the stop or at the restart.
    * - credits
-     - All credits are lost. Entries in the queue are discarded without a
-       credit. When ``cl_ready`` rises each channel holds ENTRIES credits
+     - All credits are lost. Entries in the queue, and beats transferred
+       before the fall that have not yet been written, are discarded without
+       a credit. When ``cl_ready`` rises each channel holds ENTRIES credits
        and the queue is empty.
    * - packets
      - All open packets are aborted. The open-packet flags are cleared, so a
        client that resumes a packet in its middle has its beats written as
        drop entries until its next ``cl_sop``.
    * - ``pma_l*_data``
-     - 0 from the sixth core_clk edge after ``rst_n`` falls until the first
-       codeword at L + 284. The far receiver loses the lanes and finds a new
-       marker and metaframe at the restart.
-   * - ``s_axil_aresetn``
-     - Low as ``rst_n`` falls, high at L + 39.
+     - The far receiver loses the lanes and finds a new marker and metaframe
+       at L + 284.
    * - open AXI transactions
      - Dropped. ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``,
        ``s_axil_bvalid`` and ``s_axil_rvalid`` fall with ``rst_n`` and no
@@ -1309,8 +1405,10 @@ sequence are core_clk registers.
        never accepted, and one accepted before the fall has its effect
        undone by the register reset. The master must abandon all open
        transactions while ``s_axil_aresetn`` is low. The ready signals stay low
-       until ``s_axil_aresetn`` is high, and a request presented in the first
-       cycle after it rises is accepted.
+       until ``s_axil_aresetn`` is high. The ready rule of the AXI4-Lite
+       control port applies from the first edge that samples
+       ``s_axil_aresetn`` high, so a request that is valid at that edge is
+       accepted at the next edge.
    * - registers
      - CONFIG, TEST, STATUS and the counters return to their reset values.
    * - dividers
