@@ -5,6 +5,23 @@ source flow/ilkn_lane/report.tcl
 
 read_db build/ilkn_tx/6_fix.odb
 
+# port net names
+# the clock tree stage's scan output buffers left the port's old name on the wire ahead of them, and the
+# netlist writer then tied the port to that wire as well, so each port's own net takes the port's name
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getName] eq [$bterm getName]} {
+    continue
+  }
+  set other [$block findNet [$bterm getName]]
+  if {$other ne "NULL"} {
+    $other rename "[string map {[ _ ] {}} [$bterm getName]]_inner"
+  }
+  puts "port net [$net getName] renamed [$bterm getName]"
+  $net rename [$bterm getName]
+}
+
 # fill
 set fillers {}
 foreach vt $thresholds {
