@@ -77,7 +77,10 @@ tree balances the top's registers and the lanes' to one time at SS, capped at
 extraction is not in any run record. Flat timing of the fifth pass
 (``checks/flat_timing.sh``) gives 588.7 ps as the latest ``core_clk`` register
 arrival through the hierarchy at SS. For ``pass_clk`` the mean is taken over
-the rank's registers, and it was not recorded either.
+the rank's registers. A BUFx12f beside the ``pass_clk`` port drives the wire to
+the rank's clock root, and the rank's registers see the clock 257.4 to
+292.7 ps after the port at SS, 267.4 ps on average (finishing stage of the run
+in *Top port wires and the timing models*).
 
 PMA outputs and the SerDes clock
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -508,15 +511,21 @@ as it does in the full netlist. OpenSTA warns (STA-1212) that these checks
 are timing groups from an output pin, and times them. The PMA and
 pass-through ports are timed against the clock arrivals given under Clocks.
 
-On the release run, the model check (``make handoff-check-top``) puts every
-client, control and PMA port within 9.8 ps of the full netlist with its SPEF
-at SS and within 3.4 ps at FF. The pass-through ports read up to 27.1 ps more
-setup slack at ``pass_in`` and 16.1 ps less at ``pass_out`` at SS (13.9 ps at
-FF), because the model cannot carry the resistive net from the ``pass_clk``
-pin to the clock root (4.5 kOhm, 39.3 fF), and the scan ports of chains 16 to
-19 are up to 25.2 ps off or, at ``scan_in[16]`` to ``[18]``, have no arc.
-Time the pass-through interface and the scan ports with the netlist and SPEF
-(run record: *Hand-off views and their checks*).
+The top's scan inputs of chains 16 to 18 are timed on ``core_clk`` but
+captured by clk_div4 registers, which the model writer also leaves without an
+arc. They get checks from the full netlist's slacks in the same way, related
+to ``core_clk``, and their setup values carry the difference between
+clk_div4's and ``core_clk``'s setup uncertainty (84.7 ps), since the chip's
+timer applies ``core_clk``'s at a check related to that pin.
+
+On the port wire run, the model check (``make handoff-check-top``) puts every
+client, control, PMA, ``pass_in`` and scan port within 10 ps of the full
+netlist with its SPEF at SS and within 4.0 ps at FF. Five ``pass_out`` bounds
+at SS and two at FF read up to 12.8 ps more setup slack and 10.9 ps less hold
+slack through the model, because their output buffers stand up to 110 um from
+the ports and the model leaves that wire out. Time ``pass_out[1014]``,
+``[1047]``, ``[1052]`` and ``[1053]`` with the netlist and SPEF (run record:
+*Top port wires and the timing models*).
 
 The SRAMs are the kit's ``fakeregfile_128x64``, whose Liberty view is typical
 only. The block's own timing uses that view at every corner with a 10% derate,
@@ -532,7 +541,9 @@ Open items
 The block is not signed off as a whole. The release 1.0 run rebuilt both
 levels from a clean checkout and its ``signoff run --release`` ended SIGNOFF
 PASS at both, with 27 checks at the lane and 29 at the top (run record:
-*Release 1.0*). Flat timing across the hierarchy passes. The items below are the current
+*Release 1.0*). The top's databases of the port wire run give SIGNOFF PASS with
+30 checks, and flat timing and the clock targets pass on them (run record: *Top
+port wires and the timing models*). The items below are the current
 state, each open one with its row in ``signoff/pending``.
 
 .. list-table::
@@ -542,22 +553,12 @@ state, each open one with its row in ``signoff/pending``.
    * - Item (pending row)
      - Current state
      - Run record
-   * - Clock skew (``top_clock_skew``)
-     - The top's clk_div4 registers spread over 80.1 ps at SS against 80 ps.
-       The latest are two striper registers behind a clock buffer of the
-       hold and slew ECO stage. Every other domain and crossing meets its
-       target, clk_div2 through the hierarchy at 38.4 ps. The flow after
-       the release moves those registers' clock pins to a nearer leaf, and
-       its finishing stage reads 74.1 ps; sign-off has not run on it.
-     - *Top clk_div2 balance ECO*, *Release 1.0*, *Top clock pins far from
-       their leaf, setup ECO stage*
    * - Top timing models (``top_handoff_model``)
-     - The client, control and PMA ports of the top's Liberty models lie
-       within 9.8 ps of the full netlist. The pass-through ports read up to
-       27.1 ps off at SS, ``scan_in[16]`` to ``[18]`` have no arc, and chain
-       19's input and chains 16 to 18's outputs read up to 25.2 ps off. Time
-       those ports with the netlist and SPEF.
-     - *Hand-off views and their checks*
+     - Every port of the top's Liberty models lies within 10 ps of the full
+       netlist except five ``pass_out`` bounds at SS and two at FF, up to
+       12.8 ps, whose output buffers stand 68 to 110 um from their ports.
+       Time those ports with the netlist and SPEF.
+     - *Top port wires and the timing models*
    * - Lane views and transitions (no row, a weakness)
      - The lane's views were written at 0 ps of transition on every pin. At
        the top the lane inputs see edges up to 240 ps, and timing through

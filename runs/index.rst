@@ -183,15 +183,24 @@ standard cell area placed, taps aside.
      - 6,986 top, 4,593 lane (sign-off cell area)
    * - Top clock pins far from their leaf (release run's database)
      - ilkn_tx
-     - GDS, finishing stage; no sign-off
-     - +14.5 ps (finishing stage, extracted)
+     - GDS and sign-off, SIGNOFF FAIL (slew 0.1 ps over at one pin); flat timing passes, clk_div4 74.1 ps
+     - +14.5 ps (sign-off)
      - 0
-     - +6.8 ps (functional, FF, finishing stage)
+     - +4.7 ps (shift, FF, sign-off)
      - 0
-     - 0 (detailed router)
-     - not measured
+     - 0 (sign-off drc)
+     - 6,987 (sign-off cell area)
+   * - Top port wires, from the clock tree stage (release run's placement)
+     - ilkn_tx
+     - GDS and sign-off, SIGNOFF PASS; flat timing and the checks of make signoff pass, the top model check fails at 5 pass_out bounds
+     - +0.8 ps (sign-off)
+     - 0
+     - +4.8 ps (shift, FF, sign-off)
+     - 0
+     - 0 (sign-off drc)
+     - 6,980 (sign-off cell area)
 
-Records: *Top clock pins far from their leaf, setup ECO stage*, *Release 1.0*, *Top clk_div2 balance ECO*, *Top ECO rerun on the seventh pass*, *Top seventh pass*, *Top sixth pass*, *Hold buffers by clock, sixth pass*, *Hold on scan paths, sixth pass*, *Pin slew, sixth pass*, *Clock skew of the top's clk_div4, sixth pass*, *Bottom strip of the top's grid, sixth pass*, *Hand-off views and their checks*, *Clean rebuild and full sign-off, fifth pass*, *Lane build to GDS and its sign-off run*, *Top route and sign-off,
+Records: *Top port wires and the timing models*, *Top clock pins far from their leaf, setup ECO stage*, *Release 1.0*, *Top clk_div2 balance ECO*, *Top ECO rerun on the seventh pass*, *Top seventh pass*, *Top sixth pass*, *Hold buffers by clock, sixth pass*, *Hold on scan paths, sixth pass*, *Pin slew, sixth pass*, *Clock skew of the top's clk_div4, sixth pass*, *Bottom strip of the top's grid, sixth pass*, *Hand-off views and their checks*, *Clean rebuild and full sign-off, fifth pass*, *Lane build to GDS and its sign-off run*, *Top route and sign-off,
 fifth pass*, *Top route and sign-off, fourth pass*, *Top rebuild and sign-off, third pass*, *Top route and sign-off, second pass*, *Top clock tree and routing*, *Flat timing and clock figures across the hierarchy*, *Mutant
 survivors*, *Lane trial placement*, *Lane clock tree and routing*, *Channel
 count from the first synthesis*, *Top trial placement and global route*,

@@ -112,11 +112,33 @@ endpoints: ``beat_data[177]`` and ``[181]``, whose clock came 32.9 ps later
 The finishing stage's spread is the figure that flat timing checks for the top
 (both read 80.1 ps on the release run).
 
-Not run
--------
+Sign-off and flat timing
+------------------------
 
-Sign-off and flat timing were not run on this database before the end of the
-session, so shift-mode hold after the fix stage, the electrical checks at the
-moved registers and the flat figure are not known, and ``top_clock_skew``
-stays in ``signoff/pending`` until a full run gives them. The release 1.0
-run (flow of commit cd33629) does not contain the change.
+``signoff run signoff/ilkn_tx.toml -j 12`` then ran on that database (54
+minutes), with the lane's sign-off output of the release run, whose lane
+database is the same file. It ended::
+
+   FAIL  electrical   11 of 13 items passed, 1223 s
+           fail slew/func/SS: 1 pins over; worst u_pass_rank/data[188]$_DFF_P_/D 0.3201 ns (at most 0.32)
+           fail slew/shift/SS: 1 pins over; worst u_pass_rank/data[188]$_DFF_P_/D 0.3201 ns (at most 0.32)
+   SIGNOFF FAIL ilkn_tx (not signed off): 29 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, faults
+
+Every other check passed: setup +14.5 ps (func, SS), hold +4.7 ps (shift,
+FF) and +6.8 ps (func, FF), IR drop 1.98% (VSS). Flat timing across the
+hierarchy passed (``CLOCKS PASS``, ``FLAT PASS``) and reads the top's
+clk_div4 registers at 566.3 ps mean and 612.6 ps latest, a spread of 74.1 ps
+against 80 ps. The IR sum gave 1.71% (VDD) and 2.22% (VSS).
+
+The pass-rank input ``data[188]`` is one of the long single-load wires from
+the west input buffers. Read on the setup ECO stage's extraction, as the fix
+stage reads it, its slew was 318.9 ps, under the limit, so the fix stage left
+its net alone, and the stage's own routing then took it to 320.1 ps. The fix
+stage now lists every pin over 310 ps at SS (148 pins on that extraction,
+against 101 over 320 ps), so that a pin which its routing moves by a few
+picoseconds has been buffered already. That change, and the result of the
+next full run, are in *Top port wires and the timing models*.
+
+The database of this run is therefore not signed off, and
+``top_clock_skew`` stayed in ``signoff/pending`` until a database with both
+the clock pin moves and a clean electrical check was signed off.

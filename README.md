@@ -12,16 +12,20 @@ register rank.
 
 ![ilkn_tx at its clock tree stage: the four lanes along the south edge, the SRAM row with the pass-through rank through its middle, ingress above and framer, scheduler and striper below, control at the east end](runs/ilkn_tx_regions.png)
 
-The design is **not signed off** as a whole, but both levels give SIGNOFF
-PASS. Release 1.0 (commit given under Release 1.0 below) is one `make signoff`
-run from a clean checkout with an empty build folder, whose sign-off runs were
-`signoff run --release`: `SIGNOFF PASS ilkn_lane: 27 passed` and `SIGNOFF PASS
-ilkn_tx: 29 passed`, with setup +14.4 ps at SS, hold +3.3 ps, no pin over the
-slew limits and IR drop within 2% at the top. Every recorded figure equalled
-that of the earlier runs. Flat timing across the hierarchy passes. Two of the
-project's own checks still fail and stand in `signoff/pending`: the top's
-clk_div4 skew (80.1 ps against 80) and the top's hand-off timing models at the
-pass-through and three scan chains' ports (run record: *Release 1.0*).
+The design is **not signed off** as a whole: no `make signoff` from a clean
+checkout has run with the current flow. On the databases of the port wire run
+(record *Top port wires and the timing models*; the top rebuilt by make from
+its clock tree stage on the release run's placement, flow of commit
+6f86ea1), `signoff run` gives `SIGNOFF PASS
+ilkn_tx: 30 passed`, with setup +0.8 ps at SS, hold +4.8 ps and no pin over
+the slew limit, and the lane's database is release 1.0's, which gave `SIGNOFF
+PASS ilkn_lane: 27 passed`. Flat timing across the hierarchy and every check
+of `make signoff` pass on those databases; the top's clk_div4 registers now
+spread over 66.3 ps. One own check still fails and stands in
+`signoff/pending`: the top's hand-off timing models at five `pass_out` port
+bounds (up to 12.8 ps against a 10 ps margin). Release 1.0 (commit given
+under Release 1.0 below) is the last `make signoff` run from a clean
+checkout, whose `signoff run --release` passed at both levels.
 
 The specification is in doc/ (*Specification*, *Interface specification*,
 *Integration notes*, *Design review*) and the run records are in runs/.
@@ -50,17 +54,17 @@ and gave the same figures at every row that its sign-off and checks measure.
 | Forwarded clock phases at reset | never short | shortest cl_clk phase 1,882 ps, s_axil_aclk 941 ps | `checks/four_state.sh` |
 | Release sign-off, both levels | `signoff run --release` passes | SIGNOFF PASS, lane 27 and top 29 checks | `make signoff`, *Release 1.0* |
 | Lane sign-off | SIGNOFF PASS | PASS, 27 checks | lane build to GDS and its sign-off run; repeated with the same figures on the rebuilds of the third pass, the fifth pass and commit 1383e2a |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | top sign-off run, *Top clk_div2 balance ECO*, commit aca24b4 flow |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed | top sign-off run, *Top port wires and the timing models* |
 | Setup, lane, every corner and mode | no negative slack | +192 ps (func, SS) | lane sign-off run |
 | Hold, lane, every corner and mode | no negative slack | +8.7 ps (func, SS), +9.5 ps (shift, FF) | lane sign-off run |
-| Setup, top | no negative slack | +14.4 ps (func, SS, AXI read path), met at every corner in both modes; flat +14.4 ps | top sign-off run; flat timing |
-| Hold, top | no negative slack | +3.3 ps (shift, FF, `cl_data[431]`), functional +6.8 ps (FF); flat +3.3 ps | top sign-off run; flat timing |
+| Setup, top | no negative slack | +0.8 ps (func, SS, AXI read path), met at every corner in both modes; flat +0.8 ps | top sign-off run; flat timing, port wire run |
+| Hold, top | no negative slack | +4.8 ps (shift, FF), functional +8.6 ps (FF); flat +4.8 ps | top sign-off run; flat timing, port wire run |
 | Insertion, lane 350 / 420 ps | at most | 318.6 ps core_clk, 335.5 and 330.6 ps divided (max, SS) | lane build to GDS |
-| Insertion, block 595 / 714 ps | at most | met through the hierarchy at SS: core_clk 588.3 ps, clk_div2 604.9 ps, clk_div4 618.4 ps max | flat timing |
-| Skew in a domain, 80 ps, 100 ps through the hierarchy | at most | lane 14, 16 and 26 ps; top core_clk 42.3, clk_div2 11.7, clk_div4 80.1 ps (miss by 0.1 ps); through the hierarchy core_clk 59.0, clk_div2 38.4, clk_div4 80.1 ps (SS) | lane build to GDS; flat timing |
-| Crossing skew, 80 ps in a lane, 100 ps top to lane | at most | met at every crossing; top crossings 44.7 ps at most (clk_div2 to core_clk), top to lane 49.3 ps at most (SS) | flat timing |
+| Insertion, block 595 / 714 ps | at most | met at SS: top core_clk 569.2 ps, clk_div2 581.6 ps, clk_div4 605.2 ps max; through the hierarchy 588.3, 604.9 and 618.4 ps max on the release run | flat timing, port wire run and release run |
+| Skew in a domain, 80 ps, 100 ps through the hierarchy | at most | lane 14, 16 and 26 ps; top core_clk 43.9, clk_div2 12.0, clk_div4 66.3 ps; through the hierarchy core_clk 59.0, clk_div2 38.4 ps on the release run (SS) | lane build to GDS; flat timing, port wire run |
+| Crossing skew, 80 ps in a lane, 100 ps top to lane | at most | met at every crossing; top to lane 47.6 ps at most, top core_clk to clk_div2 46.6 ps (SS) | flat timing, port wire run |
 | SLVT share | at most 35% of cells | 0% at both levels | `checks/cell_share.tcl` |
-| Static IR drop | 1% lane, 2% top, 3% together | lane 0.27% (VDD), 0.24% (VSS); top 1.43% (VDD) and 1.98% (VSS); together 1.71% and 2.22% | lane sign-off run; top sign-off run; `checks/ir_sum.py` |
+| Static IR drop | 1% lane, 2% top, 3% together | lane 0.27% (VDD), 0.24% (VSS); top 1.43% (VDD) and 1.97% (VSS); together 1.71% and 2.21% (port wire run) | lane sign-off run; top sign-off run; `checks/ir_sum.py` |
 | Channels between lanes | at most 12 um | 6.264 um | `checks/channels.tcl` |
 | Utilization | 52% lane, 54% top at the start | lane 52.0%; top 55.8% routed | `checks/utilization.tcl` |
 | Macro keep-out | no cell within 1.08 um of a macro | the lane has no macro; top 0 cells, routed (fifth pass) | `checks/floorplan_check.tcl` |
@@ -70,26 +74,21 @@ and gave the same figures at every row that its sign-off and checks measure.
 | Coverage | 90% of lines and branches | lane 100% / 99.4%, top 100% / 99.7% | `signoff run --only coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | lane 28 and 18, top 29 and 17; lane 96 and 99 and top 14 proved to change no specified output, top 97 at the lane under the top's reset pulses | `signoff run --only design,bench,mutants`, `checks/mutant_proofs.py`, *Mutant survivors* |
 
-Open at the top: the clk_div4 registers spread 0.1 ps over their 80 ps
-target, because the fix stage's clock buffer for two striper registers makes
-them the latest. The setup ECO stage now moves register clock pins that lie
-more than 30 um from their leaf onto a nearer leaf, which takes that buffer's
-cause away. Run from the release run's routed database through the
-finishing stage, it brought the spread to 74.1 ps at SS with setup and
-functional hold unchanged; sign-off and flat timing have not run on that
-database yet (*Top clock pins far from their leaf, setup ECO stage*). The top's Liberty models put every client,
-control and PMA port within 9.8 ps of the full netlist, but the pass-through
-ports read up to 27.1 ps off and three scan inputs have no arc (*Hand-off
-views and their checks*). The lane's timing views were written at 0 ps of
-transition, so the top's timing through them reads up to 43.6 ps more setup
-slack at the lane inputs than flat timing, which meets every boundary path; a
-writer that makes the views depend on transition is recorded but not in the
-flow, since it rebuilds the top (*Flat timing and clock figures across the
-hierarchy*). The lane bench's `pin_cycle_reset` test fails on the RTL (a lane
-reset of one pin cycle after the first pull leaves stale words and pulls); the
-interface specification's minimum lane_rst pulse is now two pin cycles, which
-the RTL meets, and the test stays in the bench as a listed miss (*Mutant
-survivors*). Each open item stands in `signoff/pending` with its figure.
+Open at the top: the top's Liberty models put every port within 10 ps of the
+full netlist except five `pass_out` bounds at SS and two at FF (up to
+12.8 ps), whose output buffers were placed 68 to 110 um from their ports; the
+model writer leaves those port wires out (*Top port wires and the timing
+models*). The lane's timing views were written at 0 ps of transition, so the
+top's timing through them reads up to 43.6 ps more setup slack at the lane
+inputs than flat timing, which meets every boundary path; a writer that makes
+the views depend on transition was tried on scratch views but is not in the
+repository (*Flat timing and clock figures across the hierarchy*). The lane
+bench's `pin_cycle_reset` test fails on the RTL (a lane reset of one pin cycle
+after the first pull leaves stale words and pulls); the interface
+specification's minimum lane_rst pulse is two pin cycles, which the RTL meets,
+and the test stays in the bench, outside the sign-off runs, as a listed miss
+(*Mutant survivors*). The open check stands in `signoff/pending` with its
+figure.
 
 ## Release 1.0
 
