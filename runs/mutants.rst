@@ -392,7 +392,7 @@ Remaining survivors
    * - top 109 (``item[4]`` toggles while the framer is stopped)
      - Read only. The start sets item to 0, and while the framer is stopped
        its buffer is cleared and the encoder takes no word. A PDR proof of
-       the framer pair ran 10 min, k-induction with helper assertions 400 s,
+       the framer pair ran 10 min, k-induction with auxiliary assertions 400 s,
        the same with both RS encoders replaced by one free parity input
        300 s, and ABC's bounded check reached 10 cycles in 250 s, all without
        an answer. None of these runs is kept.
