@@ -78,6 +78,7 @@
    "+test=core_reset",
    "+test=pass_reset",
    "+test=divider_phase",
+   "+test=reset_pulse",
    "+test=mixed",
    "+test=xoff",
    "+test=registers",

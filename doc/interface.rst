@@ -1328,7 +1328,10 @@ Reset sequence
 
 ``rst_n`` is asserted asynchronously and released through two synchroniser
 flip-flops, followed by two more that give the sequencer a fully synchronous
-copy. Cycle L below is the cycle in which ``align_r3`` drives the top divider's
+copy. The divided domain resets and ``s_axil_aresetn`` clear with the first two
+and are released only by the sequence, so every low pulse of ``rst_n``, also
+one that no core_clk edge sees, keeps them asserted without a break until
+L + 17 and L + 39. Cycle L below is the cycle in which ``align_r3`` drives the top divider's
 load. It follows the fifteenth core_clk edge that sees ``rst_n`` high, or the
 sixteenth if the first synchroniser stage resolves late. Any low pulse of
 ``rst_n`` that clears the synchroniser runs the whole sequence, so ``rst_n``

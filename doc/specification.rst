@@ -372,9 +372,11 @@ clock on that pin scan_clk.
 Every flip-flop is a scan flip-flop except those with an asynchronous set or
 clear, because ASAP7 has no scan flip-flop with one. Only the flip-flops that
 must act while a clock may not be running keep it: the reset synchronisers,
-the valid bit of the pass-through rank and the handshake flip-flops of the
+the valid bit of the pass-through rank, the handshake flip-flops of the
 client, credit and AXI ports, which must be low as soon as ``rst_n`` is
-asserted. The top has 18 of them and the lane none. All other registers,
+asserted, and the divided reset registers with the two sequencer registers
+that they load, which must hold their reset values from the moment the
+synchroniser releases. The top has 20 of them and the lane none. All other registers,
 including the AXI register contents, take a synchronous reset.
 
 Crossings among core_clk, clk_div2 and clk_div4 are synchronous and timed as

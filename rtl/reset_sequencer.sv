@@ -86,8 +86,13 @@ module reset_sequencer (
   // asserted with rst_n itself, so no port handshake outlives it by a forwarded edge. The release
   // leaves the core_clk register on the edge into phase 3 and is taken at the next phase 0 edge,
   // so that register never changes on an edge that samples it.
-  always_ff @(posedge clk) begin
-    if (!sequence_run) begin
+  // divided_reset and bus_release also clear with the synchroniser, because the sequence's own copy
+  // lags it by two edges. A pulse that spans no edge would otherwise release the divided registers
+  // while these two still hold their running values.
+  always_ff @(posedge clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      divided_reset <= 1'b1;
+    end else if (!sequence_run) begin
       divided_reset <= 1'b1;
     end else if (step == RELEASE_STEP) begin
       divided_reset <= 1'b0;
@@ -120,8 +125,10 @@ module reset_sequencer (
   end
 
   // axi reset, high after 16 periods of the reopened s_axil_aclk
-  always_ff @(posedge clk) begin
-    if (!sequence_run) begin
+  always_ff @(posedge clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      bus_release <= 1'b0;
+    end else if (!sequence_run) begin
       bus_release <= 1'b0;
     end else if (step == BUS_STEP) begin
       bus_release <= 1'b1;

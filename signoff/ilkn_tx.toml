@@ -389,7 +389,7 @@ reason = "in scan mode each reset synchroniser passes its raw reset through, so 
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "asserted asynchronously and released through the two-flop reset synchroniser on the core root"
+reason = "asserted asynchronously and released through the two-flop reset synchroniser on the core root; the divided reset registers and the sequencer registers that they load clear with the synchroniser, so every divided domain sees a single release"
 
 [[crossing]]
 scheme = "reset"

@@ -254,6 +254,22 @@ module ilkn_tx_tb;
     axi_fall_time = $realtime;
   end
 
+  // rises after a short rst_n pulse, by time, so that a pulse between two edges is seen too
+
+  bit pulse_watch = 1'b0;
+  realtime cl_ready_rise = -1.0;
+  realtime aresetn_rise = -1.0;
+  realtime axi_ready_rise = -1.0;
+  realtime aresetn_seen_high = -1.0;
+
+  always @(posedge cl_ready) if (pulse_watch && cl_ready_rise < 0.0) cl_ready_rise = $realtime;
+  always @(posedge s_axil_aresetn) if (pulse_watch && aresetn_rise < 0.0) aresetn_rise = $realtime;
+
+  always @(posedge s_axil_awready or posedge s_axil_wready or posedge s_axil_arready)
+    if (pulse_watch && axi_ready_rise < 0.0) axi_ready_rise = $realtime;
+
+  always @(axi_sampled) if (pulse_watch && aresetn_seen_high < 0.0 && axi_sampled.s_axil_aresetn) aresetn_seen_high = $realtime;
+
   // the top divider runs on through a reset, so its phase follows from the last cl_clk rise
   task automatic wait_divider_phase(int phase);
     forever begin
@@ -1508,6 +1524,73 @@ module ilkn_tx_tb;
     check_counters();
   endtask
 
+  // rst_n pulses of 200 ps that no rising edge sees, in a cycle of each phase and at three offsets.
+  // The first edge after the pulse sees rst_n high, so L is the pulse cycle + 15.
+  bit requests_on = 1'b0;
+  bit requests_done = 1'b0;
+
+  task automatic test_reset_pulse();
+    real offsets[3] = '{0.15, 0.40, 0.65};
+    axi_result_t write_out;
+    axi_result_t read_out;
+    traffic_on = 1'b1;
+    gap_percent = 10;
+    power_up();
+    wait_until_started();
+    requests_on = 1'b1;
+    fork
+      while (requests_on) begin
+        axi_start_write(axi_plain(ADDRESS_TEST, 32'h0000_0000));
+        axi_start_read(axi_plain(ADDRESS_ID));
+        axi_wait_write(write_out);
+        axi_wait_read(read_out);
+      end
+      requests_done = 1'b1;
+    join_none
+    for (int p = 0; p < 4; p++) begin
+      for (int o = 0; o < 3; o++) begin
+        real offset = offsets[o];
+        realtime pulse_edge;
+        realtime l_edge;
+        realtime edge_after;
+        core_cycles(300 + $urandom_range(40));
+        wait_divider_phase(p);
+        pulse_edge = $realtime - 0.1 * period_ns;
+        cl_ready_rise = -1.0;
+        aresetn_rise = -1.0;
+        axi_ready_rise = -1.0;
+        aresetn_seen_high = -1.0;
+        #((offset - 0.1) * period_ns);
+        pulse_watch = 1'b1;
+        rst_n = 1'b0;
+        #0.2;
+        rst_n = 1'b1;
+        @(posedge core_clk);
+        edge_after = $realtime;
+        if (edge_after - pulse_edge > 1.01 * period_ns) fail("the rst_n pulse did not fall between two edges");
+        if (cl_ready !== 1'b0 || s_axil_aresetn !== 1'b0) fail($sformatf("phase %0d offset %0.2f: cl_ready or s_axil_aresetn not low after the pulse", p, offset));
+        l_edge = pulse_edge + 15.0 * period_ns;
+        #(l_edge + 46.0 * period_ns - $realtime);
+        pulse_watch = 1'b0;
+        if (cl_ready_rise < l_edge + 21.0 * period_ns - 0.005 || cl_ready_rise > l_edge + 22.0 * period_ns - 0.005)
+          fail($sformatf("phase %0d offset %0.2f: cl_ready rose %0.3f cycles after L, expected in cycle L + 21",
+                         p, offset, (cl_ready_rise - l_edge) / period_ns));
+        if (aresetn_rise < l_edge + 39.0 * period_ns - 0.005 || aresetn_rise > l_edge + 40.0 * period_ns - 0.005)
+          fail($sformatf("phase %0d offset %0.2f: s_axil_aresetn rose %0.3f cycles after L, expected in cycle L + 39",
+                         p, offset, (aresetn_rise - l_edge) / period_ns));
+        if (aresetn_seen_high < 0.0) fail($sformatf("phase %0d offset %0.2f: no s_axil_aclk edge sampled s_axil_aresetn high", p, offset));
+        else if (axi_ready_rise >= 0.0 && axi_ready_rise < aresetn_seen_high - 0.005)
+          fail($sformatf("phase %0d offset %0.2f: an AXI ready rose %0.3f cycles after L, before the first edge that samples s_axil_aresetn high",
+                         p, offset, (axi_ready_rise - l_edge) / period_ns));
+        wait_until_started();
+      end
+    end
+    requests_on = 1'b0;
+    wait (requests_done);
+    drain();
+    check_counters();
+  endtask
+
   task automatic test_mixed();
     traffic_on = 1'b1;
     length_min = 65;
@@ -1986,6 +2069,7 @@ module ilkn_tx_tb;
       "core_reset": test_core_reset();
       "pass_reset": test_pass_reset();
       "divider_phase": test_divider_phase();
+      "reset_pulse": test_reset_pulse();
       "mixed": test_mixed();
       "xoff": test_xoff();
       "registers": test_registers();
