@@ -103,24 +103,25 @@ insert_buffer -net pass_clk -load_pins [get_pins -of_objects [get_nets pass_clk]
   -buffer_cell BUFx12f_ASAP7_75t_L -location [list $pass_x $pass_y] \
   -buffer_name pass_clk_trunk -net_name pass_clk_strip
 
-# scan outputs
-# the top's chains end on registers up to 225 um from their test ports, and that last wire (315 ps of slew at SS)
-# fell outside the block's timing model, so each output whose driver is far away gets a buffer beside its port
+# output port buffers
+# the timing models leave out the wire from an output's last driver to its port, which was 225 um (315 ps of
+# slew at SS) at the end of scan chain 16 and 68 to 110 um at four pass_out ports. Each output whose driver
+# stands more than 30 um from its port therefore gets a buffer beside the port.
 set port_buffers 0
 foreach bterm [$block getBTerms] {
-  if {![string match scan_out* [$bterm getName]]} {
+  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getName] in {cl_clk s_axil_aclk}} {
     continue
   }
   set net [$bterm getNet]
   set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} {
+  if {$driver eq "NULL" || [string match TIE* [[[$driver getInst] getMaster] getName]]} {
     continue
   }
   set box [$bterm getBBox]
   set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core_box xMin] + 2 * $micron), [$core_box xMax] - 4 * $micron)}]
   set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core_box yMin] + 2 * $micron), [$core_box yMax] - 2 * $micron)}]
-  lassign [[$driver getInst] getLocation] driver_x driver_y
-  if {abs($driver_x - $x) + abs($driver_y - $y) < 30 * $micron} {
+  set driver_box [$driver getBBox]
+  if {abs([$driver_box xMin] - $x) + abs([$driver_box yMin] - $y) < 30 * $micron} {
     continue
   }
   set name [string map {[ _ ] {}} [$bterm getName]]
@@ -133,7 +134,7 @@ foreach bterm [$block getBTerms] {
     -status PLACED
   incr port_buffers
 }
-puts "scan output port buffers: $port_buffers"
+puts "output port buffers: $port_buffers"
 
 # SRAM clocks
 # the SRAMs come off the divided tree before it is built and go back on its leaves afterwards, since the
