@@ -121,8 +121,9 @@ neighbour's share of each path is 1,880 ps on the client interface and
 1,035 ps on the control port, and it covers the wires, the neighbour's own
 clock insertion from the block's pin and its register timing.
 
-Both forwarded clocks stop low at the third ``core_clk`` edge after ``rst_n``
-falls and restart after the dividers have been aligned (``s_axil_aclk`` at
+Both forwarded clocks rise for the last time at the third ``core_clk`` edge
+after ``rst_n`` falls at the latest, are low from the fifth and restart after
+the dividers have been aligned (``s_axil_aclk`` at
 cycle L + 7, ``cl_clk`` at L + 9, see Resets and start-up). They show no pulse
 shorter than half a period, at the stop or at the restart. The four-state
 simulation (``checks/four_state.sh``) measures the shortest phase as 1,882 ps
@@ -147,7 +148,9 @@ Resets and start-up
    * - ``rst_n``
      - Chip reset controller
      - Active low. Resets the top, the four lanes and the AXI slave. Asserted
-       asynchronously, released through a synchroniser on ``core_clk``.
+       asynchronously, released through a synchroniser on ``core_clk``. Must
+       be low from power-on. The reset values of the other ports hold from the
+       eighth ``core_clk`` edge.
    * - ``pass_rst_n``
      - Ethernet MAC's reset
      - Active low. Clears the pass-through valid bit only. Asserted
@@ -200,7 +203,8 @@ What the neighbours see at reset
      - While ``rst_n`` is low
      - After the release
    * - Traffic manager
-     - ``cl_clk`` stops low within three ``core_clk`` cycles. ``cl_ready`` and
+     - ``cl_clk`` rises for the last time at the third ``core_clk`` edge after
+       the fall at the latest and is low from the fifth. ``cl_ready`` and
        ``cl_credit_valid`` are low. The client must treat the fall of
        ``cl_ready`` as the loss of all credits. The block does not reset the
        client.

@@ -48,14 +48,15 @@ Cycle L is the cycle in which the top divider loads (see Reset sequence).
      - in
      - 1
      - async
-     -
+     - Must be low from power-on. The reset values of the other ports hold
+       from the eighth core_clk edge.
      - Resets the core_clk family (top, lanes, AXI slave). Active low.
    * - ``cl_clk``
      - out
      - 1
      -
-     - Stopped low from the third core_clk edge after ``rst_n`` falls. First
-       rising edge at L + 9.
+     - No rising edge after the third core_clk edge after ``rst_n`` falls,
+       low from the fifth. First rising edge at L + 9.
      - clk_div4 forwarded through a glitch-free gate.
    * - ``cl_valid``
      - in
@@ -133,8 +134,8 @@ Cycle L is the cycle in which the top divider loads (see Reset sequence).
      - out
      - 1
      -
-     - Stopped low from the third core_clk edge after ``rst_n`` falls. First
-       rising edge at L + 7.
+     - No rising edge after the third core_clk edge after ``rst_n`` falls,
+       low from the fifth. First rising edge at L + 7.
      - clk_div2 forwarded through a glitch-free gate.
    * - ``s_axil_aresetn``
      - out
@@ -298,19 +299,22 @@ and going up in channel number, and starts at most one burst a cycle. After a
 reset the lowest channel that holds a burst is served first. A burst
 takes two entries unless its first entry ends a packet or the entry after it
 starts one. The two entries of a burst are read with no other read between
-them, so a burst in progress always completes.
+them, the second in the next cycle in which the burst framer has room, so a
+burst in progress always completes.
 
-``cl_xoff[c]`` is sampled at each cl_clk edge. From the cycle after a sample
-of 1, the scheduler starts no new burst on channel c. A burst that started
-before completes, and drop entries are read in XOFF too. XOFF never holds back
-a credit, so the credits of those entries are returned as usual.
+``cl_xoff[c]`` is sampled at each cl_clk edge. From the cycle that begins at
+the edge that samples a 1, the scheduler starts no new burst on channel c. A
+burst that started before completes, and drop entries are read in XOFF too.
+XOFF never holds back a credit, so the credits of those entries are returned
+as usual.
 ``cl_fc_status`` is sampled at each cl_clk edge and placed in bits 55:40 of
 the burst and idle control words framed after the sample.
 
 At the PMA outputs a change of either input shows within 240 core_clk cycles
-(60 cl_clk cycles) of the edge that samples it. After that no burst of channel
-c starts while ``cl_xoff[c]`` stays high, and all control words carry the
-new ``cl_fc_status``. The delay comes from the words already read ahead into
+(60 cl_clk cycles) of the edge that samples it. A change sampled before L + 60
+shows by L + 300. From then on no burst of channel c starts while
+``cl_xoff[c]`` stays high, and all control words carry the new
+``cl_fc_status``. The delay comes from the words already read ahead into
 the striper's buffer and the words inside the lanes, which leave first.
 
 Drop entries, overflow and errors
@@ -966,9 +970,12 @@ stopped. The lane pins ``cfg_am_period`` and ``cfg_diag_status`` change at the
 second core_clk edge after the edge that accepts the write, on all four lanes
 at once. At each codeword boundary of its block schedule a lane compares the
 codewords counted since the last marker with AM_PERIOD, so a new value takes
-effect at the next boundary, in all four lanes together. A value below the
-count already reached puts a marker into the next codeword, and 0 puts a marker
-into every codeword. DIAG_STATUS is carried in every diagnostic word framed
+effect at the next boundary, in all four lanes together. The block schedule
+runs about 370 core_clk cycles ahead of the PMA output, so every codeword that
+starts at the PMA 490 or more cycles after the lane pins change follows the
+new value, and one that starts earlier may follow the old one. A value below
+the count already reached puts a marker into the next codeword, and 0 puts a
+marker into every codeword. DIAG_STATUS is carried in every diagnostic word framed
 after the value reaches the lanes. PHASE_SKEW changes ``lane_phase`` at the
 pins at the first core_clk edge after the edge that accepts the write.
 

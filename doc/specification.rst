@@ -124,7 +124,7 @@ count in its last byte, which is always empty.
 
 The scheduler picks the next channel that holds a burst, in round robin order,
 and reads the channel's head entry and, for a two-entry burst, the entry after
-it in the next cycle. A read is issued only when the burst framer has room. An
+it. A read is issued only when the burst framer has room. An
 entry is never read in the cycle in which it is written, and its credit is
 returned two cycles after the read, once the read data has been captured.
 
