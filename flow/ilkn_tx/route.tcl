@@ -79,11 +79,14 @@ proc set_chain {head prefix arrival target} {
   }
   set location [list [ord::dbu_to_microns [[[$block findInst $head] getBBox] xMin]] \
     [ord::dbu_to_microns [[[$block findInst $head] getBBox] yMin]]]
+  # insert_buffer refuses a held load pin too (RSZ-3017), so the head is released for the insertion as well
+  unset_dont_touch [get_cells $head]
   for {set n 0} {$n < $change} {incr n} {
     set cell [insert_buffer -net [get_nets -of_objects [get_pins $head/A]] -load_pins [get_pins $head/A] \
       -buffer_cell BUFx2_ASAP7_75t_L -location $location -buffer_name $prefix -net_name ${prefix}_net]
     set_dont_touch $cell
   }
+  set_dont_touch [get_cells $head]
   puts [format "%-20s at %6.1f ps, target %6.1f ps, %d buffers of %.1f ps" $prefix $arrival $target $change $step]
 }
 
