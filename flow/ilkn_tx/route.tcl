@@ -79,12 +79,25 @@ proc set_chain {head prefix arrival target} {
   }
   set location [list [ord::dbu_to_microns [[[$block findInst $head] getBBox] xMin]] \
     [ord::dbu_to_microns [[[$block findInst $head] getBBox] yMin]]]
-  # insert_buffer refuses a held load pin too (RSZ-3017), so the head is released for the insertion as well
+  # the buffers go in by odb, because insert_buffer refuses a held head (RSZ-3017) and, with the head released,
+  # stopped with a floating point exception in its own legalisation after a global route
+  set head_input [[$block findInst $head] findITerm A]
   unset_dont_touch [get_cells $head]
   for {set n 0} {$n < $change} {incr n} {
-    set cell [insert_buffer -net [get_nets -of_objects [get_pins $head/A]] -load_pins [get_pins $head/A] \
-      -buffer_cell BUFx2_ASAP7_75t_L -location $location -buffer_name $prefix -net_name ${prefix}_net]
-    set_dont_touch $cell
+    set index 0
+    while {[$block findInst ${prefix}_$index] ne "NULL" || [$block findNet ${prefix}_net_$index] ne "NULL"} {
+      incr index
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] ${prefix}_$index]
+    set net [odb::dbNet_create $block ${prefix}_net_$index]
+    $net setSigType CLOCK
+    set upstream [$head_input getNet]
+    $head_input disconnect
+    [$buffer findITerm A] connect $upstream
+    [$buffer findITerm Y] connect $net
+    $head_input connect $net
+    place_inst -name ${prefix}_$index -location $location -status PLACED
+    set_dont_touch [get_cells ${prefix}_$index]
   }
   set_dont_touch [get_cells $head]
   puts [format "%-20s at %6.1f ps, target %6.1f ps, %d buffers of %.1f ps" $prefix $arrival $target $change $step]
