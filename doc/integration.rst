@@ -563,6 +563,13 @@ state, each open one with its row in ``signoff/pending``.
        12.8 ps, whose output buffers stand 68 to 110 um from their ports.
        Time those ports with the netlist and SPEF.
      - *Top port wires and the timing models*
+   * - Top layout with the current RTL (no row, not yet run)
+     - The reset sequencer change of commit 32b9926 and the clock tree
+       stage's output port buffers have not yet been carried to a routed top.
+       A ``make signoff`` at commit c49f189 rebuilt and signed off the lane
+       and stopped in the top's detailed routing. The top's hand-off views
+       of the release 1.0 and port wire runs carry the earlier RTL.
+     - *Short rst_n pulses and the rebuild from a clean checkout*
    * - Lane views and transitions (no row, a weakness)
      - The lane's views were written at 0 ps of transition on every pin. At
        the top the lane inputs see edges up to 240 ps, and timing through

@@ -199,8 +199,35 @@ standard cell area placed, taps aside.
      - 0
      - 0 (sign-off drc)
      - 6,980 (sign-off cell area)
+   * - Short rst_n pulses, make signoff, first and second attempts
+     - ilkn_tx
+     - global route, stopped (RSZ-3017, then signal 8 in insert_buffer)
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - not run
+     - not measured
+   * - Short rst_n pulses, make signoff, third attempt
+     - ilkn_lane
+     - GDS, SIGNOFF PASS, 28 checks
+     - +192.3 ps (sign-off)
+     - 0
+     - +8.7 ps (func, SS, sign-off)
+     - 0
+     - 0 (sign-off drc)
+     - 4,593 (sign-off cell area)
+   * - Short rst_n pulses, make signoff, third attempt
+     - ilkn_tx
+     - detailed route, stopped at the session's end
+     - +26.9 ps (global route)
+     - 0
+     - not timed at FF
+     - 0
+     - 7,131 after the first optimization pass
+     - not measured
 
-Records: *Top port wires and the timing models*, *Top clock pins far from their leaf, setup ECO stage*, *Release 1.0*, *Top clk_div2 balance ECO*, *Top ECO rerun on the seventh pass*, *Top seventh pass*, *Top sixth pass*, *Hold buffers by clock, sixth pass*, *Hold on scan paths, sixth pass*, *Pin slew, sixth pass*, *Clock skew of the top's clk_div4, sixth pass*, *Bottom strip of the top's grid, sixth pass*, *Hand-off views and their checks*, *Clean rebuild and full sign-off, fifth pass*, *Lane build to GDS and its sign-off run*, *Top route and sign-off,
+Records: *Short rst_n pulses and the rebuild from a clean checkout*, *Top port wires and the timing models*, *Top clock pins far from their leaf, setup ECO stage*, *Release 1.0*, *Top clk_div2 balance ECO*, *Top ECO rerun on the seventh pass*, *Top seventh pass*, *Top sixth pass*, *Hold buffers by clock, sixth pass*, *Hold on scan paths, sixth pass*, *Pin slew, sixth pass*, *Clock skew of the top's clk_div4, sixth pass*, *Bottom strip of the top's grid, sixth pass*, *Hand-off views and their checks*, *Clean rebuild and full sign-off, fifth pass*, *Lane build to GDS and its sign-off run*, *Top route and sign-off,
 fifth pass*, *Top route and sign-off, fourth pass*, *Top rebuild and sign-off, third pass*, *Top route and sign-off, second pass*, *Top clock tree and routing*, *Flat timing and clock figures across the hierarchy*, *Mutant
 survivors*, *Lane trial placement*, *Lane clock tree and routing*, *Channel
 count from the first synthesis*, *Top trial placement and global route*,

@@ -12,20 +12,25 @@ register rank.
 
 ![ilkn_tx at its clock tree stage: the four lanes along the south edge, the SRAM row with the pass-through rank through its middle, ingress above and framer, scheduler and striper below, control at the east end](runs/ilkn_tx_regions.png)
 
-The design is **not signed off** as a whole: no `make signoff` from a clean
-checkout has run with the current flow. On the databases of the port wire run
-(record *Top port wires and the timing models*; the top rebuilt by make from
-its clock tree stage on the release run's placement, flow of commit
-6f86ea1), `signoff run` gives `SIGNOFF PASS
-ilkn_tx: 30 passed`, with setup +0.8 ps at SS, hold +4.8 ps and no pin over
-the slew limit, and the lane's database is release 1.0's, which gave `SIGNOFF
-PASS ilkn_lane: 27 passed`. Flat timing across the hierarchy and every check
-of `make signoff` pass on those databases; the top's clk_div4 registers now
-spread over 66.3 ps. One own check still fails and stands in
+The design is **not signed off** as a whole. The reset sequencer was changed
+after the last layout of the top (commit 32b9926: the registers that the
+divided resets load now clear with the reset synchroniser, so a short `rst_n`
+pulse cannot release them), and the top has not been rebuilt to sign-off with
+that RTL. A `make signoff` from a clean checkout at commit c49f189 rebuilt the
+lane (`SIGNOFF PASS ilkn_lane: 28 passed`) and took the top through global
+route with no overflow, but stopped in the top's detailed routing (record
+*Short rst_n pulses and the rebuild from a clean checkout*). The top's figures
+below are those of the port wire run, on the RTL before that change (record
+*Top port wires and the timing models*; the top rebuilt by make from its clock
+tree stage on the release run's placement, flow of commit 6f86ea1), where
+`signoff run` gave `SIGNOFF PASS ilkn_tx: 30 passed`, with setup +0.8 ps at
+SS, hold +4.8 ps and no pin over the slew limit, and flat timing and every
+check of `make signoff` passed. One own check still fails and stands in
 `signoff/pending`: the top's hand-off timing models at five `pass_out` port
-bounds (up to 12.8 ps against a 10 ps margin). Release 1.0 (commit given
-under Release 1.0 below) is the last `make signoff` run from a clean
-checkout, whose `signoff run --release` passed at both levels.
+bounds (up to 12.8 ps against a 10 ps margin) on that run. Release 1.0
+(commit given under Release 1.0 below) is the last `make signoff` run from a
+clean checkout that completed, and its `signoff run --release` passed at both
+levels.
 
 The specification is in doc/ (*Specification*, *Interface specification*,
 *Integration notes*, *Design review*) and the run records are in runs/.
@@ -52,8 +57,9 @@ and gave the same figures at every row that its sign-off and checks measure.
 | Equal latency on all lanes | equal | codewords start in the same cycle on every lane | top bench, every run |
 | Dividers in phase after alignment | all five | 50 passed, 0 failed | `checks/four_state.sh` |
 | Forwarded clock phases at reset | never short | shortest cl_clk phase 1,882 ps, s_axil_aclk 941 ps | `checks/four_state.sh` |
+| Short rst_n pulse, between two edges | divided resets held until L + 17, `s_axil_aresetn` 0 until L + 39 | `cl_ready` rises in cycle L + 21, `s_axil_aresetn` in L + 39, no AXI ready before the first edge that samples it high, pulses in all four phases at three offsets (RTL) | top bench `test=reset_pulse` |
 | Release sign-off, both levels | `signoff run --release` passes | SIGNOFF PASS, lane 27 and top 29 checks | `make signoff`, *Release 1.0* |
-| Lane sign-off | SIGNOFF PASS | PASS, 27 checks | lane build to GDS and its sign-off run; repeated with the same figures on the rebuilds of the third pass, the fifth pass and commit 1383e2a |
+| Lane sign-off | SIGNOFF PASS | PASS, 28 checks | `make signoff` at commit c49f189, *Short rst_n pulses and the rebuild from a clean checkout*; 27 checks with the same figures on the lane's earlier rebuilds |
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed | top sign-off run, *Top port wires and the timing models* |
 | Setup, lane, every corner and mode | no negative slack | +192 ps (func, SS) | lane sign-off run |
 | Hold, lane, every corner and mode | no negative slack | +8.7 ps (func, SS), +9.5 ps (shift, FF) | lane sign-off run |
@@ -74,7 +80,11 @@ and gave the same figures at every row that its sign-off and checks measure.
 | Coverage | 90% of lines and branches | lane 100% / 99.4%, top 100% / 99.7% | `signoff run --only coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | lane 28 and 18, top 29 and 17; lane 96 and 99 and top 14 proved to change no specified output, top 97 at the lane under the top's reset pulses | `signoff run --only design,bench,mutants`, `checks/mutant_proofs.py`, *Mutant survivors* |
 
-Open at the top: the top's Liberty models put every port within 10 ps of the
+Open at the top: the top with the reset sequencer of commit 32b9926 and the
+output port buffers of the clock tree stage has no routed database or sign-off
+run yet; its detailed routing needed about 25 minutes a pass where the release
+run's took 36 minutes in all, for reasons not yet found. On the port wire run
+the top's Liberty models put every port within 10 ps of the
 full netlist except five `pass_out` bounds at SS and two at FF (up to
 12.8 ps), whose output buffers were placed 68 to 110 um from their ports; the
 model writer leaves those port wires out (*Top port wires and the timing
