@@ -565,9 +565,10 @@ state, each open one with its row in ``signoff/pending``.
      - *Top port wires and the timing models*
    * - Top layout with the current RTL (no row, not yet run)
      - The reset sequencer change of commit 32b9926 and the clock tree
-       stage's output port buffers have not yet been carried to a routed top.
-       A ``make signoff`` at commit c49f189 rebuilt and signed off the lane
-       and stopped in the top's detailed routing. The top's hand-off views
+       stage's output port buffers have not yet been carried to a signed-off
+       top.
+       A ``make signoff`` at commit c49f189 rebuilt and signed off the lane,
+       routed the top with no violation and stopped in its setup ECO stage. The top's hand-off views
        of the release 1.0 and port wire runs carry the earlier RTL.
      - *Short rst_n pulses and the rebuild from a clean checkout*
    * - Lane views and transitions (no row, a weakness)

@@ -219,12 +219,12 @@ standard cell area placed, taps aside.
      - 4,593 (sign-off cell area)
    * - Short rst_n pulses, make signoff, third attempt
      - ilkn_tx
-     - detailed route, stopped at the session's end
+     - detailed route, 1 h 26 min; stopped in the setup ECO stage
      - +26.9 ps (global route)
      - 0
      - not timed at FF
      - 0
-     - 7,131 after the first optimization pass
+     - 0 (detailed router)
      - not measured
 
 Records: *Short rst_n pulses and the rebuild from a clean checkout*, *Top port wires and the timing models*, *Top clock pins far from their leaf, setup ECO stage*, *Release 1.0*, *Top clk_div2 balance ECO*, *Top ECO rerun on the seventh pass*, *Top seventh pass*, *Top sixth pass*, *Hold buffers by clock, sixth pass*, *Hold on scan paths, sixth pass*, *Pin slew, sixth pass*, *Clock skew of the top's clk_div4, sixth pass*, *Bottom strip of the top's grid, sixth pass*, *Hand-off views and their checks*, *Clean rebuild and full sign-off, fifth pass*, *Lane build to GDS and its sign-off run*, *Top route and sign-off,

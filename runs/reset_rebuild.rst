@@ -51,7 +51,8 @@ passes 50 of 50. ``signoff run signoff/ilkn_tx.toml --only
 lock,design,bench,coverage,mutants`` gives 5 passed, with bench 15 of 15,
 coverage 100% of lines and 99.7% of branches, and mutants 29 of 30 and 17 of
 20 in control (the same four survivors as before). The mutant proofs pass 12
-of 12.
+of 12. The landing checks (``.ci/run`` on a clean worktree of commit 2787ecf
+with an empty home folder, beside the top's detailed routing) passed 11 of 11.
 
 Clock tree stage
 ----------------
@@ -100,9 +101,11 @@ Third attempt
 -------------
 
 ``make signoff`` ran again in the same worktree at commit c49f189, with the
-lane's sign-off output folder emptied. Every stage up to the top's clock tree
-was up to date by content, so the lane and the top's synthesis, floorplan,
-placement and clock tree are those of the first attempt.
+lane's sign-off output folder emptied, after the second attempt's own lane
+sign-off had been stopped (two runs cannot share an output folder). Every
+stage up to the top's clock tree was up to date by content, so the lane and
+the top's synthesis, floorplan, placement and clock tree are those of the
+first attempt.
 
 The lane's sign-off ran again beside the top's build and ended
 ``SIGNOFF PASS ilkn_lane: 28 passed``, with the same figures as release 1.0
@@ -136,13 +139,38 @@ Detailed routing then started at 20:08 on 14 threads::
    [INFO DRT-0195] Start 1st optimization iteration.
    [INFO DRT-0199]   Number of violations = 7131.
 
-Each of the first two passes took about 25 minutes, against 36 minutes for
-the whole of detailed routing on the release run. The run was still in
-detailed routing when it had to stop, so the top with the mended reset
-sequencer and the output port buffers has no routed database, no sign-off
-run, no flat timing and no hand-off views, and the cause of the slower
-routing (the 152 port buffers along the east edge, the 1,051 shift-mode hold
-buffers, or both) is not known.
+The first two passes took about 25 minutes each, then the counts fell to 34
+after the third pass and to 0 at the end, with no antenna violation::
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 14:48:50, elapsed time = 01:26:14, memory = 24599.70 (MB), peak = 31282.57 (MB)
+   Total wire length = 1083044 um.
+
+Detailed routing took 1 h 26 min, against 36 minutes on the release run. The
+cause of the slower routing is not known. Of the 152 port buffers, 145 stand
+in a strip 2 um wide along the 92 um of east edge that also holds the 1,056
+``pass_out`` pins (read from the shift-mode hold stage's database), where the
+router's pin access is already dense; that, the 1,051 shift-mode hold buffers,
+or both are the candidates, and neither has been tested.
+
+The setup ECO stage started on the routed database at 21:48. With extracted
+parasitics the AXI read data registers missed setup at SS by up to 117 ps,
+and ten rounds of LVT swaps (94 cells) closed them::
+
+   round 1: slack -117.0 ps to u_control/s_axil_rdata[24]$_SDFFE_PP0P_/D, 15 cells swapped
+   round 7: slack -22.6 ps to u_control/_2327_/D, 8 cells swapped
+   round 8: slack 13.7 ps to u_control/s_axil_rdata[16]$_SDFFE_PP0P_/D, 2 cells swapped
+   eco: 94 cells swapped, worst setup slack 27.5 ps at SS
+
+On the port wire run the same stage swapped 7 cells, on scan output paths,
+and the AXI read path ended at +0.8 ps. Why it came out 117 ps short in this
+layout (the control region beside the new port buffers on the east edge is
+one candidate) was not traced. The run was stopped
+before the rest of the ECO stage, the hold and slew fix and the finishing
+stage were done, so
+the top with the mended reset sequencer and the output port buffers has a
+routed database but no final database, sign-off run, flat timing or hand-off
+views.
 
 Not run
 -------

@@ -18,7 +18,8 @@ divided resets load now clear with the reset synchroniser, so a short `rst_n`
 pulse cannot release them), and the top has not been rebuilt to sign-off with
 that RTL. A `make signoff` from a clean checkout at commit c49f189 rebuilt the
 lane (`SIGNOFF PASS ilkn_lane: 28 passed`) and took the top through global
-route with no overflow, but stopped in the top's detailed routing (record
+route with no overflow and detailed routing with no violation (1 h 26 min),
+and was stopped in the top's setup ECO stage (record
 *Short rst_n pulses and the rebuild from a clean checkout*). The top's figures
 below are those of the port wire run, on the RTL before that change (record
 *Top port wires and the timing models*; the top rebuilt by make from its clock
@@ -81,9 +82,9 @@ and gave the same figures at every row that its sign-off and checks measure.
 | Mutants | 26 of 30, 14 of 20 in control | lane 28 and 18, top 29 and 17; lane 96 and 99 and top 14 proved to change no specified output, top 97 at the lane under the top's reset pulses | `signoff run --only design,bench,mutants`, `checks/mutant_proofs.py`, *Mutant survivors* |
 
 Open at the top: the top with the reset sequencer of commit 32b9926 and the
-output port buffers of the clock tree stage has no routed database or sign-off
-run yet; its detailed routing needed about 25 minutes a pass where the release
-run's took 36 minutes in all, for reasons not yet found. On the port wire run
+output port buffers of the clock tree stage has no final database or sign-off
+run yet; its detailed routing took 1 h 26 min where the release run's took 36
+minutes, for reasons not yet found. On the port wire run
 the top's Liberty models put every port within 10 ps of the
 full netlist except five `pass_out` bounds at SS and two at FF (up to
 12.8 ps), whose output buffers were placed 68 to 110 um from their ports; the
