@@ -1,4 +1,4 @@
-.PHONY: lane-views top-floorplan top-grid top-place top-cts top-route top-fix top-finish top-timing
+.PHONY: lane-views top-floorplan top-grid top-place top-cts top-route top-fix top-swap top-finish top-timing
 
 LANE_LIBS := $(foreach corner,slow typical fast,$(LANE)/views/ilkn_lane_$(corner).lib)
 TOP_VIEWS := $(LANE)/views/ilkn_lane.lef $(LANE)/views/ilkn_lane_slow.lib $(LANE)/views/ilkn_lane_fast.lib
@@ -12,6 +12,7 @@ top-place: $(TOP)/4_place.odb
 top-cts: $(TOP)/5_cts.odb
 top-route: $(TOP)/6_route.odb
 top-fix: $(TOP)/6_fix.odb
+top-swap: $(TOP)/6_swap.odb
 top-finish: $(TOP)/6_final.gds
 top-timing: $(TOP)/logs/6_timing_slow.log $(TOP)/logs/6_timing_fast.log
 
@@ -147,8 +148,21 @@ $(TOP)/6_fix.odb: $(TOP)/6_fix.inputs
 	  fi; done; done
 	$(OPENROAD) -no_init -exit -threads $(ROUTE_CORES) flow/ilkn_tx/fix_apply.tcl 2>&1 | tee $(@D)/logs/6_fix_apply.log
 
+# late setup ECO by LVT swaps on the fix stage's wires, with the hold through the swapped cells checked at FF in
+# both modes
+$(TOP)/6_swap.inputs: $(TOP)/6_fix.odb $(TOP_VIEWS) $(TOP_TCL) constraints/ilkn_tx.func.sdc constraints/ilkn_tx.shift.sdc \
+    flow/ilkn_tx/swap_find.tcl flow/ilkn_tx/swap_apply.tcl FORCE
+	$(call hash_inputs)
+
+$(TOP)/6_swap.odb: $(TOP)/6_swap.inputs
+	$(OPENROAD) -no_init -exit -threads $(NUM_CORES) flow/ilkn_tx/swap_find.tcl 2>&1 | tee $(@D)/logs/6_swap_find.log
+	SWAP_MODE=shift $(OPENROAD) -no_init -exit -threads $(NUM_CORES) flow/ilkn_tx/swap_apply.tcl 2>&1 | \
+	  tee $(@D)/logs/6_swap_shift.log
+	SWAP_MODE=func SWAP_OUTPUT=$@ $(OPENROAD) -no_init -exit -threads $(NUM_CORES) flow/ilkn_tx/swap_apply.tcl 2>&1 | \
+	  tee $(@D)/logs/6_swap_func.log
+
 # fill, stream with the lanes' GDS, and extraction
-$(TOP)/6_final.inputs: $(TOP)/6_fix.odb $(TOP_VIEWS) $(LANE)/6_final.gds $(TOP_REPORT) flow/ilkn_tx/finish.tcl FORCE
+$(TOP)/6_final.inputs: $(TOP)/6_swap.odb $(TOP_VIEWS) $(LANE)/6_final.gds $(TOP_REPORT) flow/ilkn_tx/finish.tcl FORCE
 	$(call hash_inputs)
 
 $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.gds $(TOP)/6_final.spef &: $(TOP)/6_final.inputs
