@@ -13,8 +13,8 @@ section Floorplan, and the port formats, registers and reset behaviour in
 *Interface specification*.
 
 The block is not signed off. Its open items are listed at the end of these
-notes, as they stand after the release 1.0 run, which rebuilt both levels from
-a clean checkout (run record: *Release 1.0*).
+notes, as they stand after the last ``make signoff`` run (run record: *Short
+rst_n pulses and the rebuild from a clean checkout*, fifth attempt).
 
 Clocks
 ------
@@ -522,14 +522,12 @@ to ``core_clk``, and their setup values carry the difference between
 clk_div4's and ``core_clk``'s setup uncertainty (84.7 ps), since the chip's
 timer applies ``core_clk``'s at a check related to that pin.
 
-On the port wire run, the model check (``make handoff-check-top``) puts every
-client, control, PMA, ``pass_in`` and scan port within 10 ps of the full
-netlist with its SPEF at SS and within 4.0 ps at FF. Five ``pass_out`` bounds
-at SS and two at FF read up to 12.8 ps more setup slack and 10.9 ps less hold
-slack through the model, because their output buffers stand up to 110 um from
-the ports and the model leaves that wire out. Time ``pass_out[1014]``,
-``[1047]``, ``[1052]`` and ``[1053]`` with the netlist and SPEF (run record:
-*Top port wires and the timing models*).
+On the fifth attempt of the reset rebuild, the model check (``make
+handoff-check-top``) puts every port within 10 ps of the full netlist with its
+SPEF, at most 9.5 ps at SS (``cl_chan[2]``) and 4.8 ps at FF (``pass_out[136]``). The output ports whose
+drivers stand far from them have a buffer beside the port, so the port wire
+that the model leaves out is short (run record: *Short rst_n pulses and the
+rebuild from a clean checkout*).
 
 The SRAMs are the kit's ``fakeregfile_128x64``, whose Liberty view is typical
 only. The block's own timing uses that view at every corner with a 10% derate,
@@ -542,13 +540,11 @@ place needs the block's timing, power and IR drop to be run again.
 Open items
 ----------
 
-The block is not signed off as a whole. The release 1.0 run rebuilt both
-levels from a clean checkout and its ``signoff run --release`` ended SIGNOFF
-PASS at both, with 27 checks at the lane and 29 at the top (run record:
-*Release 1.0*). The top's databases of the port wire run give SIGNOFF PASS with
-30 checks, and flat timing and the clock targets pass on them (run record: *Top
-port wires and the timing models*). The items below are the current
-state, each open one with its row in ``signoff/pending``.
+The block is not signed off. The last ``make signoff`` run rebuilt both levels
+from a clean checkout. The lane's sign-off passed, the top's failed two
+checks and flat timing failed one path, and these stand in ``signoff/pending`` (run record: *Short rst_n pulses and
+the rebuild from a clean checkout*, fifth attempt). The release 1.0 run is the
+last whose sign-off passed at both levels (run record: *Release 1.0*).
 
 .. list-table::
    :header-rows: 1
@@ -557,30 +553,37 @@ state, each open one with its row in ``signoff/pending``.
    * - Item (pending row)
      - Current state
      - Run record
-   * - Top timing models (``top_handoff_model``)
-     - Every port of the top's Liberty models lies within 10 ps of the full
-       netlist except five ``pass_out`` bounds at SS and two at FF, up to
-       12.8 ps, whose output buffers stand 68 to 110 um from their ports.
-       Time those ports with the netlist and SPEF.
-     - *Top port wires and the timing models*
-   * - Top layout with the current RTL (no row, not yet run)
-     - The reset sequencer change of commit 32b9926 and the clock tree
-       stage's output port buffers have not yet been carried to a signed-off
-       top.
-       A ``make signoff`` at commit c49f189 rebuilt and signed off the lane,
-       routed the top with no violation and stopped in its setup ECO stage. The top's hand-off views
-       of the release 1.0 and port wire runs carry the earlier RTL.
+   * - Port skew of ``core_clk`` (``ilkn_tx:clocks:port_skew``)
+     - Scan chain 18 ends at the clk_div4 divider flip-flop, which stands at
+       the clock root (84.6 ps at SS against a mean of 500.7 ps) and drives
+       ``scan_out[18]``, so the port registers of ``core_clk`` spread over
+       416.1 ps. The chains were restitched when two reset registers left
+       them. ``scan_out[18]`` carries no functional data.
      - *Short rst_n pulses and the rebuild from a clean checkout*
-   * - Lane views and transitions (no row, a weakness)
+   * - Static IR drop of the top's VSS (``ilkn_tx:ir:drop/VSS``)
+     - 2.21% (15.5 mV at ``u_lane_ports1/lane_rst``) against the top's 2%
+       share, 1.97% on the port wire run. With the lane's 0.24% the sum is
+       2.45%, under the 3% of the specification. The cause is not traced.
+     - *Short rst_n pulses and the rebuild from a clean checkout*
+   * - Lane views and transitions (``flat_timing``)
      - The lane's views were written at 0 ps of transition on every pin. At
        the top the lane inputs see edges up to 240 ps, and timing through
-       the views reads up to 43.6 ps more setup slack there than flat timing,
-       which meets every boundary path (+21.4 ps worst at SS).
+       the views reads up to 43.6 ps more setup slack there than flat timing.
+       On the fifth attempt flat timing misses setup by 7.6 ps at SS from
+       ``scan_in[14]`` into lane 3, where the top's sign-off reads +20.9 ps.
+       Time the lane inputs flat, with the lane's netlist and SPEF.
      - *Flat timing and clock figures across the hierarchy*
+   * - AXI input paths and hold buffers (no row, a weakness)
+     - The paths from the AXI input ports to the control registers carry up
+       to ten hold buffers each, and two setup ECO stages swap cells on them
+       to LVT to meet setup at SS (+8.0 ps at ``s_axil_wvalid``). Which hold
+       stage adds them was not traced.
+     - *Short rst_n pulses and the rebuild from a clean checkout*
 
 The sign-off checks also leave the following unjudged, as their runs note. The
-DRC deck ran on 185 of 924 windows of the top, and 111,210 markers in 19 rules
-that stock blocks also break were counted but not judged. ASAP7 has no LVS
+DRC deck ran on 185 of 924 windows of the top, and 108,420 markers in 18 rules
+that stock blocks also break were counted but not judged (fifth attempt of the
+reset rebuild). ASAP7 has no LVS
 deck, so the LVS check traced the GDS's metal and vias to the cells' pins and
 extracted no device. The kit has no antenna rules. In the lane, 369 of 7,956
 equivalence compare points (encoder parity bits) rest on 20,000 random cycles

@@ -226,6 +226,33 @@ standard cell area placed, taps aside.
      - 0
      - 0 (detailed router)
      - not measured
+   * - Short rst_n pulses, make signoff, fourth attempt
+     - ilkn_tx
+     - top sign-off, stopped in its DRC after the slack check failed
+     - -3.9 ps (sign-off, func, SS)
+     - -3.9 ps
+     - +6.1 ps (timing stage, FF)
+     - 0
+     - 0 (detailed router)
+     - not measured
+   * - Short rst_n pulses, make signoff, fifth attempt
+     - ilkn_lane
+     - GDS, SIGNOFF PASS, 27 checks
+     - +192.3 ps (sign-off)
+     - 0
+     - +8.7 ps (func, SS, sign-off)
+     - 0
+     - 0 (sign-off drc)
+     - 4,593 (sign-off cell area)
+   * - Short rst_n pulses, make signoff, fifth attempt
+     - ilkn_tx
+     - GDS, SIGNOFF FAIL (clocks: port skew of core_clk; ir: VSS 2.21%)
+     - +8.0 ps (sign-off, func, SS)
+     - 0
+     - +4.7 ps (shift, FF, sign-off)
+     - 0
+     - 0 (detailed router)
+     - 7,025 (sign-off cell area)
 
 Records: *Short rst_n pulses and the rebuild from a clean checkout*, *Top port wires and the timing models*, *Top clock pins far from their leaf, setup ECO stage*, *Release 1.0*, *Top clk_div2 balance ECO*, *Top ECO rerun on the seventh pass*, *Top seventh pass*, *Top sixth pass*, *Hold buffers by clock, sixth pass*, *Hold on scan paths, sixth pass*, *Pin slew, sixth pass*, *Clock skew of the top's clk_div4, sixth pass*, *Bottom strip of the top's grid, sixth pass*, *Hand-off views and their checks*, *Clean rebuild and full sign-off, fifth pass*, *Lane build to GDS and its sign-off run*, *Top route and sign-off,
 fifth pass*, *Top route and sign-off, fourth pass*, *Top rebuild and sign-off, third pass*, *Top route and sign-off, second pass*, *Top clock tree and routing*, *Flat timing and clock figures across the hierarchy*, *Mutant
@@ -239,7 +266,7 @@ are sign-off's.
 ``signoff.csv`` holds the figures that sign-off recorded for both levels. The sixth and seventh passes'
 areas are the global route stage's cell area less the four lanes and twelve SRAMs.
 Pictures: ``ilkn_tx_regions.png`` (top's regions at the sixth pass's clock tree stage), ``ilkn_lane_routed.png`` (routed lane), ``ilkn_tx_routed.png``
-(routed top, clk_div2 balance run), ``ilkn_lane_place.png``
+(routed top, fifth attempt of the reset rebuild), ``ilkn_lane_place.png``
 (lane at placement), ``ilkn_tx_cts.png`` and ``ilkn_tx_cts_congestion.png``
 (top after its clock tree and global route), ``ilkn_tx_place.png`` and
 ``ilkn_tx_congestion.png`` (top trial after global route),

@@ -163,22 +163,179 @@ and ten rounds of LVT swaps (94 cells) closed them::
    eco: 94 cells swapped, worst setup slack 27.5 ps at SS
 
 On the port wire run the same stage swapped 7 cells, on scan output paths,
-and the AXI read path ended at +0.8 ps. Why it came out 117 ps short in this
-layout (the control region beside the new port buffers on the east edge is
-one candidate) was not traced. The run was stopped
-before the rest of the ECO stage, the hold and slew fix and the finishing
-stage were done, so
-the top with the mended reset sequencer and the output port buffers has a
-routed database but no final database, sign-off run, flat timing or hand-off
-views.
+and the AXI read path ended at +0.8 ps. The run was stopped before the rest
+of the ECO stage, the hold and slew fix and the finishing stage were done.
 
-Not run
--------
+Fourth attempt
+--------------
 
-The top's sign-off, flat timing, the IR sum and the checks of both final
-databases on this RTL, and the top's hand-off views and their model check.
-The top's figures in the README remain those of the port wire run, whose RTL
-is the one before this change. The lane's hand-off views from this rebuild
-passed their checks (``make handoff-lane handoff-check-lane``: labels, ports,
-and every model port within 10 ps, largest +7.7 ps at ``scan_out[3]`` at SS),
-and the damaged-view test caught all three damaged views.
+``make signoff`` ran at commit adb09c1, whose changes after c49f189 are in
+documents only, in the same worktree, so every stage up to detailed routing
+was up to date by content and the build resumed at the setup ECO stage. The
+lane's sign-off ran again beside it and ended
+``SIGNOFF PASS ilkn_lane: 28 passed`` with the same figures.
+
+The setup ECO stage chose the same changes as in the third attempt (two
+clk_div2 balance buffers, 16 clock pin moves, 94 LVT swaps, +27.5 ps), and its
+detailed routing of the changed nets took 38.5 minutes (133, 38, 35, 2 and 0
+violations). The hold and slew fix that follows listed 14 shift-mode hold
+endpoints under 5 ps at FF (worst -20.8 ps at ``u_pass_rank/data[793]``) and
+none in functional mode, and then::
+
+   slew pins over the limit at SS: 188 on 64 nets
+   slew buffers: 64
+   hold buffers: 18 at 14 endpoints
+   nets routed again: 160
+
+Its detailed routing took 37 minutes (2,382 violations in the first pass, 0
+at the end). The timing stage on the final database then read::
+
+   slow clk_div2  setup wns     -3.9 ps  tns       -3.9 ps  failing     1
+
+and the top's sign-off agreed to the tenth of a picosecond::
+
+   FAIL  slack        47 of 48 items passed, 2772 s
+           fail setup/func/SS: -0.003941 ns (at least 0), s_axil_wvalid to u_control/_2324_/D; 1 of 11565 endpoints miss, by 0.003941 ns in all
+
+Every other check that had finished by then passed (lock, size, design,
+structure, equiv, bench, coverage, gatesim, crossings, mutants, rtl, grid,
+electrical, corners, power, lvs). The run was stopped during sign-off's DRC,
+since the miss needed a change to the flow.
+
+The failing path runs from the ``s_axil_wvalid`` port through ten hold buffers,
+its input buffer and five gates to a control register. The hold buffers make up 341 ps of the
+607 ps from the port to the register at SS. The setup ECO had left the path at
++27.5 ps, and the fix stage's buffers and rerouted nets took 31 ps from it.
+The AXI read paths that the setup ECO repaired are built the same way: 11 of
+the 15 cells that its first round swapped were hold buffers. Which hold stage
+inserted which buffer, and why the port wire run's ECO found these paths met,
+were not traced.
+
+Late setup ECO stage
+--------------------
+
+A stage between the fix and finishing stages (``make top-swap``, commit
+58198a7) extracts the fix stage's database, gives every RVT cell on a path
+under 15 ps its LVT twin until no path under 15 ps has an RVT cell left, and
+applies the list to the routed database as it was read. Two further sessions
+check the hold through every swapped cell at FF, one in each mode, and stop
+the build when one is under 5 ps. An LVT cell has the RVT cell's layout, so no
+net is rerouted. The list names cells by their database names, which escape
+the brackets of generated blocks, since the database looks them up.
+
+On a copy of the fourth attempt's fix database the stage swapped 25 cells in
+two rounds and left the path at +8.0 ps, with no RVT cell left on it::
+
+   round 1: 5 paths under 15.0 ps, worst -3.9 ps, 22 cells swapped
+   round 2: 2 paths under 15.0 ps, worst 8.0 ps, 3 cells swapped
+   swap: 25 cells, worst setup slack 8.0 ps at SS
+
+Before the stage was used, the hold check was given a list of four hold
+buffers from the fast corner's 6.1 and 8.3 ps hold paths, and it stopped the
+session::
+
+   hold through hold25644: 3.4 ps, func mode, FF
+   hold through hold25588: 0.4 ps, func mode, FF
+   Error: swap_apply.tcl, 54 4 swapped cells take hold under 5.0 ps in func mode at FF
+
+Fifth attempt
+-------------
+
+``make signoff`` ran again in the same worktree at commit 58198a7, with
+``SIGNOFF_FLAGS=--record`` so that both sign-off runs write their figures to
+``signoff.csv``. The build resumed at the new stage, which gave the same 25
+swaps as on the copy and no swapped cell under 5 ps of hold in either mode.
+The timing stage then read +8.0 ps of setup at SS (clk_div2) and +6.1 ps of
+hold at FF (clk_div4). The lane's sign-off ended
+``SIGNOFF PASS ilkn_lane: 27 passed`` (``record`` is not applicable in a run
+that records).
+
+The top's sign-off passed every check but one::
+
+   PASS  slack        48 of 48 items passed, 2733 s
+   FAIL  clocks       16 of 19 items passed, 5390 s
+           fail port_skew/func/SS/core_clk: 0.41611 ns (at most 0.047059), u_clocking/u_divider/div4_q$_DFF_P_/CLK at 0.08457, mean 0.5007; 1 of 3 port registers over
+
+and a second check failed on the static IR drop of VSS::
+
+   FAIL  ir           1 of 2 items passed, 5972 s
+           fail drop/VSS: 2.2073 % (at most 2), 15.5 mV at u_lane_ports1/lane_rst$_DFF_P_ (166.995, 103.14)
+
+VDD dropped 1.21%. On the port wire run the top's drops were 1.43% and 1.97%
+at about the same total power (96.3 mW from the supply against 96.4 mW). The
+worst point is a lane port register above lane 1, in the band where the lanes'
+port registers and many of the 1,051 shift-mode hold buffers stand, but why
+the drop there rose by 0.24 points was not traced. The item stands in
+``signoff/pending``.
+
+The setup and hold figures of the top's sign-off:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Port wire run
+     - Fifth attempt
+   * - setup, func, SS
+     - +0.8 ps (AXI read path)
+     - +8.0 ps (AXI write path)
+   * - hold, shift, FF / func, FF
+     - +4.8 / +8.6 ps
+     - +4.7 / +6.1 ps
+   * - IR drop, top VDD / VSS
+     - 1.43 / 1.97%
+     - 1.21 / 2.21%
+
+The register at the clock root in the port skew check is the clk_div4 divider flip-flop, the last
+flip-flop of scan chain 18, whose output is ``scan_out[18]``::
+
+   slack	max	output setup	1	0.493927	scan_out[18]	u_clocking/u_divider/div4_q$_DFF_P_/QN
+
+In functional mode ``scan_out`` is timed on ``core_clk``, so the divider
+flip-flop is one of the three port registers of ``core_clk``, and it stands
+416 ps ahead of their mean. The reset sequencer change took ``divided_reset``
+and ``bus_release`` off the scan chains, and the chains were stitched again in
+the new netlist, so chain 18 now ends at the divider. The release and port
+wire runs had another register there. Moving the divider off the end of a
+chain needs a change to the scan stitching, and with it a new layout of the
+top from its floorplan, or a reordering ECO on the routed database with its
+own detailed routing. Neither fitted in this run, so the item stands in
+``signoff/pending`` with its three corners.
+
+The hand-off views of both levels, built from the final databases
+(``make handoff-top handoff-check-top`` and ``make handoff-check-lane``),
+pass their checks. The top's models put every port within 10 ps of the full
+netlist, at most +9.5 ps at SS (``cl_chan[2]``) and +4.8 ps at FF
+(``pass_out[136]``), so the output port buffers of the clock tree stage
+closed the ``pass_out`` bounds that were up to 12.8 ps on the port wire run.
+The lane's models lie within +7.7 ps at SS and +4.3 ps at FF.
+
+Of the own checks, flat timing fails one path at SS in functional mode::
+
+   func slow  FAIL  u_lane3 scan_in setup -7.6 from scan_in[14] (core_clk) to u_lane3/u_input/pin_words[0][161]$_DFFE_PP_/SI (core_clk)
+
+The top's sign-off, which times the lanes through their views, reads +20.9 ps
+at ``u_lane3/scan_in[2]``. The lane's views were written at 0 ps of
+transition, which the record *Flat timing and clock figures across the
+hierarchy* found worth up to 43.6 ps of setup at the lane inputs, and this run
+is the first in which that difference hides a miss. The item stands in
+``signoff/pending`` under ``flat_timing``. Flat timing's clock figures at SS
+meet every target: insertion from the block port 585.4, 602.0 and 597.1 ps
+(core_clk, clk_div2, clk_div4), skew through the hierarchy 66.2, 58.6 and
+82.9 ps, crossings from the top to a lane 57.3 ps at most.
+
+The IR sum over both levels passes (VDD 1.48%, VSS 2.45%, limit 3%). The
+checks of the final databases, run by hand beside ``make signoff``'s flat
+timing with the same commands as its script, passed: utilization (lane 52.0%,
+top 55.7%), SLVT share (0% at both levels), floorplan (both levels, no cell
+within 1.08 um of the top's 16 macros), channels (6.264 um). The script's own
+run of these checks, the scan shift simulations and the four-state simulation
+had not ended when this record was written, and the scan shift of the top,
+started by hand, neither. The four-state simulation passed in the landing
+checks of commit 58198a7 (``.ci/run`` with an empty home folder: 11 passed,
+0 failed), whose RTL is this run's.
+
+``signoff.csv`` now holds both levels' figures from this run. Its die area of
+the top is 90,805 um2 against 90,580 um2 before; the floorplan is unchanged,
+and the difference was not traced.
