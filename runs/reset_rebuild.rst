@@ -214,8 +214,8 @@ were not traced.
 A scratch session that loaded the slow and fast corners together (the default
 of ``flow/kit.tcl``) reported hold misses of up to -76.7 ps at FF that the
 one-corner timing stage does not show. Its FF paths carried slow-corner delays
-on the capture clock, so the stage's hold checks were run with one corner a
-session, and stages that load both corners and judge FF figures were not
+on the capture clock, so the late setup ECO's hold checks load the fast corner
+alone. Stages that load both corners and judge FF figures were not
 reviewed for this.
 
 Late setup ECO stage
