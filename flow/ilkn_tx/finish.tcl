@@ -3,7 +3,7 @@ source flow/kit.tcl
 source flow/ilkn_tx/macros.tcl
 source flow/ilkn_lane/report.tcl
 
-read_db build/ilkn_tx/6_swap.odb
+read_db build/ilkn_tx/6_chain.odb
 
 # port net names
 # the clock tree stage's scan output buffers left the port's old name on the wire ahead of them, and the

@@ -1,4 +1,5 @@
-.PHONY: lane-views top-floorplan top-grid top-place top-cts top-route top-fix top-swap top-finish top-timing
+.PHONY: lane-views top-floorplan top-grid top-place top-cts top-route top-fix top-swap top-rails top-chain top-finish \
+  top-timing
 
 LANE_LIBS := $(foreach corner,slow typical fast,$(LANE)/views/ilkn_lane_$(corner).lib)
 TOP_VIEWS := $(LANE)/views/ilkn_lane.lef $(LANE)/views/ilkn_lane_slow.lib $(LANE)/views/ilkn_lane_fast.lib
@@ -13,6 +14,8 @@ top-cts: $(TOP)/5_cts.odb
 top-route: $(TOP)/6_route.odb
 top-fix: $(TOP)/6_fix.odb
 top-swap: $(TOP)/6_swap.odb
+top-rails: $(TOP)/6_rails.odb
+top-chain: $(TOP)/6_chain.odb
 top-finish: $(TOP)/6_final.gds
 top-timing: $(TOP)/logs/6_timing_slow.log $(TOP)/logs/6_timing_fast.log
 
@@ -161,8 +164,41 @@ $(TOP)/6_swap.odb: $(TOP)/6_swap.inputs
 	SWAP_MODE=func SWAP_OUTPUT=$@ $(OPENROAD) -no_init -exit -threads $(NUM_CORES) flow/ilkn_tx/swap_apply.tcl 2>&1 | \
 	  tee $(@D)/logs/6_swap_func.log
 
+# supply ECO: via stacks down to the rails under the M5 straps' ends, and a list of the signal nets beside them
+$(TOP)/6_rails.inputs: $(TOP)/6_swap.odb flow/ilkn_tx/rails.py FORCE
+	$(call hash_inputs)
+
+$(TOP)/6_rails.odb $(TOP)/6_rails.nets &: $(TOP)/6_rails.inputs
+	$(OPENROAD) -python -no_init -exit flow/ilkn_tx/rails.py $(TOP)/6_swap.odb $(TOP)/6_rails.odb $(TOP)/6_rails.nets 2>&1 | \
+	  tee $(@D)/logs/6_rails.log
+
+# scan chain ECO: each top chain's last leaf register moves behind the divider registers at its tail, with hold
+# buffers counted at SS and FF; the routing session also routes the nets that the supply ECO listed, and the
+# routed result is timed in both modes at FF and in functional mode at SS
+CHAIN_LISTS := $(TOP)/6_chain_slow.list $(TOP)/6_chain_fast.list
+
+$(TOP)/6_chain.inputs: $(TOP)/6_rails.odb $(TOP)/6_rails.nets $(TOP_VIEWS) $(TOP_TCL) \
+    constraints/ilkn_tx.func.sdc constraints/ilkn_tx.shift.sdc flow/ilkn_tx/layers.tcl flow/ilkn_tx/chain.tcl \
+    flow/ilkn_tx/chain_find.tcl flow/ilkn_tx/chain_apply.tcl flow/ilkn_tx/chain_check.tcl FORCE
+	$(call hash_inputs)
+
+$(TOP)/6_chain.odb: $(TOP)/6_chain.inputs
+	rm -f $(CHAIN_LISTS)
+	for corner in slow fast; do \
+	  CHAIN_CORNER=$$corner CHAIN_LIST=$(TOP)/6_chain_$$corner.list $(OPENROAD) -no_init -exit -threads $(NUM_CORES) \
+	    flow/ilkn_tx/chain_find.tcl > $(@D)/logs/6_chain_find_$$corner.log 2>&1 || exit 1; \
+	  grep "^chain" $(@D)/logs/6_chain_find_$$corner.log | tail -2; \
+	done
+	$(OPENROAD) -no_init -exit -threads $(ROUTE_CORES) flow/ilkn_tx/chain_apply.tcl 2>&1 | tee $(@D)/logs/6_chain_apply.log
+	CHAIN_EXTRACT=1 CHAIN_MODE=func CHAIN_CORNER=fast $(OPENROAD) -no_init -exit -threads $(NUM_CORES) \
+	  flow/ilkn_tx/chain_check.tcl 2>&1 | tee $(@D)/logs/6_chain_func_fast.log
+	CHAIN_MODE=shift CHAIN_CORNER=fast $(OPENROAD) -no_init -exit -threads $(NUM_CORES) \
+	  flow/ilkn_tx/chain_check.tcl 2>&1 | tee $(@D)/logs/6_chain_shift_fast.log
+	CHAIN_MODE=func CHAIN_CORNER=slow $(OPENROAD) -no_init -exit -threads $(NUM_CORES) \
+	  flow/ilkn_tx/chain_check.tcl 2>&1 | tee $(@D)/logs/6_chain_func_slow.log
+
 # fill, stream with the lanes' GDS, and extraction
-$(TOP)/6_final.inputs: $(TOP)/6_swap.odb $(TOP_VIEWS) $(LANE)/6_final.gds $(TOP_REPORT) flow/ilkn_tx/finish.tcl FORCE
+$(TOP)/6_final.inputs: $(TOP)/6_chain.odb $(TOP_VIEWS) $(LANE)/6_final.gds $(TOP_REPORT) flow/ilkn_tx/finish.tcl FORCE
 	$(call hash_inputs)
 
 $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.gds $(TOP)/6_final.spef &: $(TOP)/6_final.inputs

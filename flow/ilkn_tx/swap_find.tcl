@@ -19,16 +19,15 @@ read_spef build/ilkn_tx/6_swap.spef
 # every RVT cell on a path under the margin takes its LVT twin, and the paths are timed again until none is
 # left under it or no RVT cell is left on them
 set margin 15.0
-set swaps {}
-for {set round 1} {$round <= 10} {incr round} {
-  set paths [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin \
-    -sort_by_slack]
-  if {![llength $paths]} {
-    break
-  }
-  # cells go by their database names, which escape the brackets of generated blocks, since the list is read back
-  # by the database
-  set cells [dict create]
+# the lane's views carry their input checks at 0 ps of transition, so a path into a lane pin reads up to 28.5 ps
+# better here than in flat timing (scan_in[14] into lane 3, fifth attempt of the reset rebuild), and those paths
+# get that much more margin
+set lane_margin [expr {$margin + 30.0}]
+set lane_pins [get_pins -of_objects [get_cells -filter "ref_name == ilkn_lane"] -filter "direction == input"]
+# cells go by their database names, which escape the brackets of generated blocks, since the list is read back by
+# the database. A search's paths are read before the next search, which frees them.
+proc path_cells {paths cells_name} {
+  upvar $cells_name cells
   foreach path $paths {
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
@@ -38,6 +37,23 @@ for {set round 1} {$round <= 10} {incr round} {
       }
     }
   }
+}
+
+set swaps {}
+for {set round 1} {$round <= 10} {incr round} {
+  set cells [dict create]
+  set paths [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin \
+    -sort_by_slack]
+  set count [llength $paths]
+  set worst [expr {$count ? [get_property [lindex $paths 0] slack] : $margin}]
+  path_cells $paths cells
+  set paths [find_timing_paths -to $lane_pins -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $lane_margin -sort_by_slack]
+  set lane_count [llength $paths]
+  path_cells $paths cells
+  if {!$count && !$lane_count} {
+    break
+  }
   set changed 0
   dict for {name cell} $cells {
     if {[regexp {^(.*)_ASAP7_75t_R$} [get_property $cell ref_name] -> base]} {
@@ -46,8 +62,8 @@ for {set round 1} {$round <= 10} {incr round} {
       incr changed
     }
   }
-  puts [format "round %d: %d paths under %.1f ps, worst %.1f ps, %d cells swapped" $round [llength $paths] $margin \
-    [get_property [lindex $paths 0] slack] $changed]
+  puts [format "round %d: %d paths under %.1f ps, worst %.1f ps, %d into lane pins under %.1f ps, %d cells swapped" \
+    $round $count $margin $worst $lane_count $lane_margin $changed]
   if {$changed == 0} {
     break
   }

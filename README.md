@@ -140,7 +140,7 @@ hours and counts only SIGNOFF PASS.
 | `make lane-timing`, `make lane-views` | lane clock tree, routing, GDS and extracted timing; its LEF and one Liberty view a corner |
 | `make top-synth`, `make top-place` | top synthesis, then floorplan, grid and placement |
 | `make top-cts`, `make top-route`, `make top-finish`, `make top-timing` | top clock tree with hold repair in both modes; global route with the clock balance and design repair, shift-mode hold on its wires at SS and FF, then functional hold at FF and detailed routing; a setup ECO by LVT swaps on the routed wires; fill, GDS and extraction; extracted timing |
-| `make top-fix`, `make top-swap` | the hold and slew ECO on the routed top, then a late setup ECO by LVT swaps on its wires, before fill and GDS |
+| `make top-fix`, `make top-swap`, `make top-rails`, `make top-chain` | the hold and slew ECO on the routed top, a late setup ECO by LVT swaps on its wires, via stacks down to the ground rail under the M5 straps' ends, and the scan chain ECO that moves a leaf register behind the divider registers at a chain's end, before fill and GDS |
 | `make handoff`, `make handoff-check` | the hand-off views of both levels and their own checks |
 | `make top-regions` | the picture of the top's regions above |
 | `make model` | both Murphi models of the credit and queue protocol |
