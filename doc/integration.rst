@@ -7,14 +7,20 @@ instances, one per port. Each instance faces the traffic manager on its north
 edge, the control processor's AXI4-Lite master on its east edge and the SerDes
 of its four lanes on its south edge. A 1,056-bit bus from the Ethernet MAC on
 the west to the packet buffer on the east crosses it through one register
-rank. The die is 416.232 x 217.620 um (90,580 um2, 1.91:1), fixed from the
-measured areas at RTL freeze. The derivation is given in *Specification*,
-section Floorplan, and the port formats, registers and reset behaviour in
-*Interface specification*.
+rank. The die is 416.232 x 218.160 um (90,805 um2, 1.91:1). The floorplan
+stage derives it from the synthesized areas, and the reset sequencer change
+after RTL freeze brought the top's cells to 5,456 um2, whose strip at 54%
+needs 115.64 um and rounds up to 116.10 um, one row pair more than the
+90,580 um2 of the freeze. The derivation is given in *Specification*, section
+Floorplan, and the port formats, registers and reset behaviour in *Interface
+specification*.
 
-The block is not signed off. Its open items are listed at the end of these
-notes, as they stand after the last ``make signoff`` run (run record: *Short
-rst_n pulses and the rebuild from a clean checkout*, fifth attempt).
+Both levels pass their sign-off on the databases of the last ``make signoff``
+run, whose top sign-off was run again once its stale pending rows were
+removed (run record: *Scan chain tail, first-row ground rail and lane-pin
+swaps*). That run resumed from earlier stage databases, and no run from an
+empty build folder has been made since the reset sequencer change. The
+remaining weaknesses are listed at the end of these notes.
 
 Clocks
 ------
@@ -375,8 +381,8 @@ Scan
 ----
 
 The block has 20 scan chains, each from ``scan_in[i]`` to ``scan_out[i]``, with
-15,384 scan flip-flops in all (run record: *Top route and sign-off, fifth
-pass*).
+15,382 scan flip-flops in all (run record: *Scan chain tail, first-row ground
+rail and lane-pin swaps*).
 
 .. list-table::
    :header-rows: 1
@@ -392,16 +398,17 @@ pass*).
        placement*, the same in every later lane build)
    * - 16 to 18
      - The top's scan flip-flops outside the pass-through rank, ordered by
-       place after a first placement
-     - 1,265, 1,265 and 1,263
+       place after a first placement. Chain 18 ends on the divider's
+       ``phase_out[0]`` flip-flop, behind the two divider flip-flops at the
+       clock root, from which it takes its scan input through 24 hold buffers
+     - 1,264, 1,264 and 1,263
    * - 19
      - The pass-through rank's 1,055 data flip-flops, so that no shift path
        joins the rank to the core clocks in functional mode
      - 1,055
 
-The placement stage prints the lengths of chains 16 to 19 as above. No run
-record lists them one by one, but they follow from the RTL and from the fifth
-pass's total, of which the top holds 4,848. Flip-flops with an asynchronous
+The placement stage prints the lengths of chains 16 to 19, and the scan shift
+simulation of the final netlists counts them as above, 4,846 in the top. Flip-flops with an asynchronous
 clear are on no chain. These are the reset synchronisers, the rank's valid bit
 and the handshake flip-flops of the client, credit and AXI ports, and the lanes
 have none.
@@ -522,12 +529,12 @@ to ``core_clk``, and their setup values carry the difference between
 clk_div4's and ``core_clk``'s setup uncertainty (84.7 ps), since the chip's
 timer applies ``core_clk``'s at a check related to that pin.
 
-On the fifth attempt of the reset rebuild, the model check (``make
-handoff-check-top``) puts every port within 10 ps of the full netlist with its
-SPEF, at most 9.5 ps at SS (``cl_chan[2]``) and 4.8 ps at FF (``pass_out[136]``). The output ports whose
-drivers stand far from them have a buffer beside the port, so the port wire
-that the model leaves out is short (run record: *Short rst_n pulses and the
-rebuild from a clean checkout*).
+The model check (``make handoff-check-top``) puts every port within 10 ps of
+the full netlist with its SPEF, at most 9.6 ps at SS (``s_axil_wstrb[2]``) and
+4.7 ps at FF (``pass_out[136]``). The output ports whose drivers stand far
+from them have a buffer beside the port, so the port wire that the model
+leaves out is short (run record: *Scan chain tail, first-row ground rail and
+lane-pin swaps*).
 
 The SRAMs are the kit's ``fakeregfile_128x64``, whose Liberty view is typical
 only. The block's own timing uses that view at every corner with a 10% derate,
@@ -540,50 +547,39 @@ place needs the block's timing, power and IR drop to be run again.
 Open items
 ----------
 
-The block is not signed off. The last ``make signoff`` run rebuilt both levels
-from a clean checkout. The lane's sign-off passed, the top's failed two
-checks and flat timing failed one path, and these stand in ``signoff/pending`` (run record: *Short rst_n pulses and
-the rebuild from a clean checkout*, fifth attempt). The release 1.0 run is the
-last whose sign-off passed at both levels (run record: *Release 1.0*).
+No check is pending. The ``make signoff`` run at commit 1498a1a gave SIGNOFF
+PASS for the lane and, after the stale pending rows were removed, for the
+top, and every own check passed. The release 1.0 run is the last that rebuilt
+both levels from an empty build folder (run record: *Release 1.0*). These
+weaknesses remain.
 
 .. list-table::
    :header-rows: 1
    :widths: 22 48 30
 
-   * - Item (pending row)
+   * - Item
      - Current state
      - Run record
-   * - Port skew of ``core_clk`` (``ilkn_tx:clocks:port_skew``)
-     - Scan chain 18 ends at the clk_div4 divider flip-flop, which stands at
-       the clock root (84.6 ps at SS against a mean of 500.7 ps) and drives
-       ``scan_out[18]``, so the port registers of ``core_clk`` spread over
-       416.1 ps. The chains were restitched when two reset registers left
-       them. ``scan_out[18]`` carries no functional data.
-     - *Short rst_n pulses and the rebuild from a clean checkout*
-   * - Static IR drop of the top's VSS (``ilkn_tx:ir:drop/VSS``)
-     - 2.21% (15.5 mV at ``u_lane_ports1/lane_rst``) against the top's 2%
-       share, 1.97% on the port wire run. With the lane's 0.24% the sum is
-       2.45%, under the 3% of the specification. The cause is not traced.
-     - *Short rst_n pulses and the rebuild from a clean checkout*
-   * - Lane views and transitions (``flat_timing``)
+   * - Lane views and transitions (a weakness)
      - The lane's views were written at 0 ps of transition on every pin. At
        the top the lane inputs see edges up to 240 ps, and timing through
        the views reads up to 43.6 ps more setup slack there than flat timing.
-       On the fifth attempt flat timing misses setup by 7.6 ps at SS from
-       ``scan_in[14]`` into lane 3, where the top's sign-off reads +20.9 ps.
-       Time the lane inputs flat, with the lane's netlist and SPEF.
-     - *Flat timing and clock figures across the hierarchy*
-   * - AXI input paths and hold buffers (no row, a weakness)
+       The top's late setup ECO keeps 45 ps on paths into lane pins, and
+       flat timing passes (+25.4 ps at SS). Time the lane inputs flat, with
+       the lane's netlist and SPEF.
+     - *Flat timing and clock figures across the hierarchy*, *Scan chain
+       tail, first-row ground rail and lane-pin swaps*
+   * - AXI input paths and hold buffers (a weakness)
      - The paths from the AXI input ports to the control registers carry up
        to ten hold buffers each, and two setup ECO stages swap cells on them
-       to LVT to meet setup at SS (+8.0 ps at ``s_axil_wvalid``). Which hold
-       stage adds them was not traced.
+       to LVT to meet setup at SS (+8.1 ps at ``u_control/_2324_``). Which
+       hold stage adds them was not traced.
      - *Short rst_n pulses and the rebuild from a clean checkout*
 
 The sign-off checks also leave the following unjudged, as their runs note. The
-DRC deck ran on 185 of 924 windows of the top, and 108,420 markers in 18 rules
-that stock blocks also break were counted but not judged (fifth attempt of the
-reset rebuild). ASAP7 has no LVS
+DRC deck ran on 185 of 924 windows of the top, and 108,473 markers in 18 rules
+that stock blocks also break were counted but not judged (run record: *Scan
+chain tail, first-row ground rail and lane-pin swaps*). ASAP7 has no LVS
 deck, so the LVS check traced the GDS's metal and vias to the cells' pins and
 extracted no device. The kit has no antenna rules. In the lane, 369 of 7,956
 equivalence compare points (encoder parity bits) rest on 20,000 random cycles

@@ -253,8 +253,17 @@ standard cell area placed, taps aside.
      - 0
      - 0 (detailed router)
      - 7,025 (sign-off cell area)
+   * - Scan chain tail, ground rail and lane-pin swaps, make signoff and top sign-off again
+     - ilkn_tx
+     - GDS, SIGNOFF PASS (top sign-off run again without the stale pending rows)
+     - +8.1 ps (sign-off, func, SS)
+     - 0
+     - +4.5 ps (shift, FF, sign-off)
+     - 0
+     - 0 (detailed router and sign-off drc)
+     - 7,026 (sign-off cell area)
 
-Records: *Short rst_n pulses and the rebuild from a clean checkout*, *Top port wires and the timing models*, *Top clock pins far from their leaf, setup ECO stage*, *Release 1.0*, *Top clk_div2 balance ECO*, *Top ECO rerun on the seventh pass*, *Top seventh pass*, *Top sixth pass*, *Hold buffers by clock, sixth pass*, *Hold on scan paths, sixth pass*, *Pin slew, sixth pass*, *Clock skew of the top's clk_div4, sixth pass*, *Bottom strip of the top's grid, sixth pass*, *Hand-off views and their checks*, *Clean rebuild and full sign-off, fifth pass*, *Lane build to GDS and its sign-off run*, *Top route and sign-off,
+Records: *Scan chain tail, first-row ground rail and lane-pin swaps*, *Short rst_n pulses and the rebuild from a clean checkout*, *Top port wires and the timing models*, *Top clock pins far from their leaf, setup ECO stage*, *Release 1.0*, *Top clk_div2 balance ECO*, *Top ECO rerun on the seventh pass*, *Top seventh pass*, *Top sixth pass*, *Hold buffers by clock, sixth pass*, *Hold on scan paths, sixth pass*, *Pin slew, sixth pass*, *Clock skew of the top's clk_div4, sixth pass*, *Bottom strip of the top's grid, sixth pass*, *Hand-off views and their checks*, *Clean rebuild and full sign-off, fifth pass*, *Lane build to GDS and its sign-off run*, *Top route and sign-off,
 fifth pass*, *Top route and sign-off, fourth pass*, *Top rebuild and sign-off, third pass*, *Top route and sign-off, second pass*, *Top clock tree and routing*, *Flat timing and clock figures across the hierarchy*, *Mutant
 survivors*, *Lane trial placement*, *Lane clock tree and routing*, *Channel
 count from the first synthesis*, *Top trial placement and global route*,
@@ -266,7 +275,7 @@ are sign-off's.
 ``signoff.csv`` holds the figures that sign-off recorded for both levels. The sixth and seventh passes'
 areas are the global route stage's cell area less the four lanes and twelve SRAMs.
 Pictures: ``ilkn_tx_regions.png`` (top's regions at the sixth pass's clock tree stage), ``ilkn_lane_routed.png`` (routed lane), ``ilkn_tx_routed.png``
-(routed top, fifth attempt of the reset rebuild), ``ilkn_lane_place.png``
+(routed top after the scan chain and ground rail ECOs), ``ilkn_lane_place.png``
 (lane at placement), ``ilkn_tx_cts.png`` and ``ilkn_tx_cts_congestion.png``
 (top after its clock tree and global route), ``ilkn_tx_place.png`` and
 ``ilkn_tx_congestion.png`` (top trial after global route),

@@ -12,26 +12,20 @@ register rank.
 
 ![ilkn_tx at its clock tree stage: the four lanes along the south edge, the SRAM row with the pass-through rank through its middle, ingress above and framer, scheduler and striper below, control at the east end](runs/ilkn_tx_regions.png)
 
-The design is **not signed off**. The `make signoff` run at commit 58198a7
-(record *Short rst_n pulses and the rebuild from a clean checkout*, fifth
-attempt) gave `SIGNOFF PASS ilkn_lane: 27 passed`, but the top's sign-off
-failed two checks. The static IR drop of the top's VSS is 2.21% against its
-2% share (1.97% on the port wire run), cause not traced. The port skew of
-`core_clk` is 416.1 ps at SS against 47.1 ps: the reset sequencer change moved two flip-flops off the scan chains,
-and the restitched chain 18 now ends at the clk_div4 divider flip-flop, which
-sits at the clock root (84.6 ps) and drives `scan_out[18]`, a port timed on
-`core_clk` in functional mode. Every other check of the top's sign-off passed,
-setup +8.0 ps at SS among them. Of the own checks, flat timing fails by
-7.6 ps at SS from `scan_in[14]` into lane 3, a path that the top's sign-off,
-timing through the lane's views, reads at +20.9 ps (the views' transition
-weakness below). The three items stand in `signoff/pending`. The run
-started from a clean checkout with an empty build folder and was resumed in
-the same worktree after each stop, so its stage databases come from five
-attempts at commits whose inputs to each stage are equal by content to those
-of 58198a7 (make redoes a stage only when the content of an input changes).
-The hand-off views of both levels were built from its final databases and
-pass their checks. Release 1.0 (commit given under Release 1.0 below) is the
-last `make signoff` run whose sign-off passed at both levels.
+Both levels pass sign-off on the current layout, and no check is pending.
+The `make signoff` run at commit 1498a1a gave `SIGNOFF PASS ilkn_lane: 27
+passed`, and every own check of the script passed. Its top sign-off failed
+`clocks` and `ir` only on four `signoff/pending` rows whose misses the run had
+closed, and run again on the same databases without those rows it gave
+`SIGNOFF PASS ilkn_tx: 29 passed` (record *Scan chain tail, first-row ground
+rail and lane-pin swaps*). The run resumed from the stage databases of an
+earlier `make signoff` run that started from a clean checkout with an empty
+build folder (record *Short rst_n pulses and the rebuild from a clean
+checkout*), at commits whose inputs to each stage are equal by content to
+those of 1498a1a, since make redoes a stage only when the content of an input
+changes. A single `make signoff` run from an empty build folder with the
+current flow, which the release needs, has not been made. Release 1.0 (below)
+is the last such run.
 
 The specification is in doc/ (*Specification*, *Interface specification*,
 *Integration notes*, *Design review*) and the run records are in runs/.
@@ -44,11 +38,12 @@ from a report, a review or a failing test.
 ## Targets and results
 
 "Run" names the bench run, the record in runs/ or the check that gave the
-figure; the records say which commit each run used. "Fifth attempt" is the
-`make signoff` run at commit 58198a7 (record *Short rst_n pulses and the
-rebuild from a clean checkout*). Rows that name an earlier run were not
-measured again on it. The release 1.0 run (record *Release 1.0*) rebuilt both
-levels from a clean checkout with the RTL before the reset sequencer change.
+figure; the records say which commit each run used. "ECO run" is the `make
+signoff` run at commit 1498a1a with the top's sign-off run again after its
+stale pending rows were removed (record *Scan chain tail, first-row ground
+rail and lane-pin swaps*). Rows that name an earlier run were not measured
+again on it. The release 1.0 run (record *Release 1.0*) rebuilt both levels
+from a clean checkout with the RTL before the reset sequencer change.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -59,33 +54,37 @@ levels from a clean checkout with the RTL before the reset sequencer change.
 | Forwarded clock phases at reset | never short | shortest cl_clk phase 1,882 ps, s_axil_aclk 941 ps | `checks/four_state.sh` |
 | Short rst_n pulse, between two edges | divided resets held until L + 17, `s_axil_aresetn` 0 until L + 39 | `cl_ready` rises in cycle L + 21, `s_axil_aresetn` in L + 39, no AXI ready before the first edge that samples it high, pulses in all four phases at three offsets (RTL) | top bench `test=reset_pulse` |
 | Release sign-off, both levels | `signoff run --release` passes | SIGNOFF PASS, lane 27 and top 29 checks | `make signoff`, *Release 1.0* |
-| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks (record not applicable in a run that records; 28 with the same figures at commit c49f189) | fifth attempt |
-| Top sign-off | SIGNOFF PASS | **fails** `clocks` (port skew of `core_clk` 416.1 ps at SS against 47.1 ps, `scan_out[18]` driven by the clk_div4 divider flip-flop) and `ir` (VSS 2.21% against 2%), both pending | fifth attempt |
+| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks (record not applicable in a run that records; 28 with the same figures at commit c49f189) | ECO run |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, after the four stale pending rows were removed (27 passed with `clocks` and `ir` failing only on those rows in the `make signoff` run) | ECO run, top sign-off again |
 | Setup, lane, every corner and mode | no negative slack | +192 ps (func, SS) | lane sign-off run |
 | Hold, lane, every corner and mode | no negative slack | +8.7 ps (func, SS), +9.5 ps (shift, FF) | lane sign-off run |
-| Setup, top | no negative slack | +8.0 ps (func, SS, AXI write path to `u_control/_2324_`), met at every corner in both modes; flat **-7.6 ps** (func, SS, `scan_in[14]` into lane 3), pending | top sign-off, fifth attempt; flat timing, fifth attempt |
-| Hold, top | no negative slack | +4.7 ps (shift, FF), functional +6.1 ps (FF); flat met at SS and in functional mode at FF (+5.6 ps), the shift sessions had not ended when this was written | top sign-off, fifth attempt; flat timing, fifth attempt |
+| Setup, top | no negative slack | +8.1 ps (func, SS, AXI write path to `u_control/_2324_`), met at every corner in both modes; flat +25.4 ps (func, SS) | top sign-off and flat timing, ECO run |
+| Hold, top | no negative slack | +4.5 ps (shift, FF), functional +6.2 ps (FF); flat +4.5 ps (shift, FF) and +5.2 ps (func, FF) | top sign-off and flat timing, ECO run |
 | Insertion, lane 350 / 420 ps | at most | 318.6 ps core_clk, 335.5 and 330.6 ps divided (max, SS) | lane build to GDS |
-| Insertion, block 595 / 714 ps | at most | met at SS: top core_clk 569.2 ps, clk_div2 553.8 ps, clk_div4 582.4 ps max; through the hierarchy 585.4, 602.0 and 597.1 ps max | flat timing, fifth attempt |
-| Skew in a domain, 80 ps, 100 ps through the hierarchy | at most | lane 14, 16 and 26 ps; top core_clk 50.0, clk_div2 10.4, clk_div4 68.1 ps; through the hierarchy core_clk 66.2, clk_div2 58.6, clk_div4 82.9 ps (SS) | lane build to GDS; flat timing, fifth attempt |
-| Crossing skew, 80 ps in a lane, 100 ps top to lane | at most | met at every crossing at SS; top to lane 57.3 ps at most, within the top 41.6 ps at most | flat timing, fifth attempt |
+| Insertion, block 595 / 714 ps | at most | met at SS: top core_clk 569.5 ps, clk_div2 553.8 ps, clk_div4 582.2 ps max; through the hierarchy 586.3, 602.9 and 598.0 ps max | flat timing, ECO run |
+| Skew in a domain, 80 ps, 100 ps through the hierarchy | at most | lane 14, 16 and 26 ps; top core_clk 50.1, clk_div2 10.4, clk_div4 68.1 ps; through the hierarchy core_clk 67.0, clk_div2 59.5, clk_div4 83.9 ps (SS) | lane build to GDS; flat timing, ECO run |
+| Crossing skew, 80 ps in a lane, 100 ps top to lane | at most | met at every crossing at SS; top to lane 57.9 ps at most, within the top 39.7 ps at most | flat timing, ECO run |
 | SLVT share | at most 35% of cells | 0% at both levels | `checks/cell_share.tcl` |
-| Static IR drop | 1% lane, 2% top, 3% together | lane 0.27% (VDD), 0.24% (VSS); top 1.21% (VDD) and **2.21% (VSS), over**; together 1.48% and 2.45% | lane and top sign-off, fifth attempt; `checks/ir_sum.py` |
-| Channels between lanes | at most 12 um | 6.264 um | `checks/channels.tcl`, fifth attempt |
-| Utilization | 52% lane, 54% top at the start | lane 52.0%; top 55.7% routed | `checks/utilization.tcl`, fifth attempt |
-| Macro keep-out | no cell within 1.08 um of a macro | the lane has no macro; top 0 cells, routed | `checks/floorplan_check.tcl`, fifth attempt |
+| Static IR drop | 1% lane, 2% top, 3% together | lane 0.27% (VDD), 0.24% (VSS); top 1.21% (VDD) and 1.40% (VSS); together 1.48% and 1.64% | lane and top sign-off, ECO run; `checks/ir_sum.py` |
+| Channels between lanes | at most 12 um | 6.264 um | `checks/channels.tcl`, ECO run |
+| Utilization | 52% lane, 54% top at the start | lane 52.0%; top 55.7% routed | `checks/utilization.tcl`, ECO run |
+| Macro keep-out | no cell within 1.08 um of a macro | the lane has no macro; top 0 cells, routed | `checks/floorplan_check.tcl`, ECO run |
 | Top strip tracks | no global route overflow | 0 overflow (global route, third attempt of the reset rebuild); worst cut 71.6% of M4 and 62.9% of M6 tracks, with a 10% reserve on M4 to M7, on the fifth pass | top route and sign-off, fifth pass |
-| Scan chains | 20 chains, every flop without an asynchronous clear | lane 4 chains of 2,634 flops; top 20 chains of 15,382 on the fifth attempt, whose shift simulation had not ended when this was written, and 15,384, all shifting, on the port wire run | `checks/scan_shift.sh` |
-| Cells, synthesis | at most 1.5 x 48,000 lane, 1.5 x 32,000 top | 32,829 lane, 38,246 top | lane and top sign-off, fifth attempt |
+| Scan chains | 20 chains, every flop without an asynchronous clear | lane 4 chains of 2,634 flops; top 20 chains of 15,382, all shifting | `checks/scan_shift.sh`, ECO run |
+| Cells, synthesis | at most 1.5 x 48,000 lane, 1.5 x 32,000 top | 32,829 lane, 38,246 top | lane and top sign-off, ECO run |
 | Coverage | 90% of lines and branches | lane 100% / 99.4%, top 100% / 99.7% | `signoff run --only coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | lane 28 and 18, top 29 and 17; lane 96 and 99 and top 14 proved to change no specified output, top 97 at the lane under the top's reset pulses | `signoff run --only design,bench,mutants`, `checks/mutant_proofs.py`, *Mutant survivors* |
 
 Weaknesses that remain: the lane's timing views were written at 0 ps of
 transition, so the top's timing through them reads up to 43.6 ps more setup
-slack at the lane inputs than flat timing, which now fails one such path (see
-above); a writer that makes the views depend on transition was tried on
-scratch views but is not in the repository (*Flat timing and clock figures
-across the hierarchy*). The AXI input paths carry up to ten hold
+slack at the lane inputs than flat timing. The late setup ECO gives paths
+into lane pins 30 ps more margin for that, and flat timing passes, but the
+views themselves are unchanged. A writer that makes them depend on
+transition was tried on scratch views but is not in the repository (*Flat
+timing and clock figures across the hierarchy*). Scan chain 18 reaches its
+last register from the divider flip-flops at the clock root through 24 hold
+buffers, added by an ECO on the routed top rather than by the scan stitching
+(*Scan chain tail, first-row ground rail and lane-pin swaps*). The AXI input paths carry up to ten hold
 buffers each and meet setup at SS only after LVT swaps in two ECO stages
 (*Short rst_n pulses and the rebuild from a clean checkout*). The lane
 bench's `pin_cycle_reset` test fails on the RTL (a lane reset of one pin cycle
