@@ -156,7 +156,7 @@ Resets and start-up
      - Active low. Resets the top, the four lanes and the AXI slave. Asserted
        asynchronously, released through a synchroniser on ``core_clk``. Must
        be low from power-on. The reset values of the other ports hold from the
-       eighth ``core_clk`` edge.
+       tenth ``core_clk`` edge.
    * - ``pass_rst_n``
      - Ethernet MAC's reset
      - Active low. Clears the pass-through valid bit only. Asserted

@@ -49,7 +49,7 @@ Cycle L is the cycle in which the top divider loads (see Reset sequence).
      - 1
      - async
      - Must be low from power-on. The reset values of the other ports hold
-       from the eighth core_clk edge.
+       from the tenth core_clk edge.
      - Resets the core_clk family (top, lanes, AXI slave). Active low.
    * - ``cl_clk``
      - out
