@@ -572,9 +572,14 @@ weaknesses remain.
    * - AXI input paths and hold buffers (a weakness)
      - The paths from the AXI input ports to the control registers carry up
        to ten hold buffers each, and two setup ECO stages swap cells on them
-       to LVT to meet setup at SS (+8.1 ps at ``u_control/_2324_``). Which
-       hold stage adds them was not traced.
-     - *Short rst_n pulses and the rebuild from a clean checkout*
+       to LVT to meet setup at SS (+8.1 ps at ``u_control/_2324_``). The
+       shift-mode hold repair at FF adds them. In shift mode the inputs count
+       from scan_clk's mean register arrival without common-path credit, and
+       the kit's scan flop view checks D whatever SE is, so these functional
+       inputs need about 70 ps of data delay there. Functional hold at FF
+       has 149.4 ps on them.
+     - *Short rst_n pulses and the rebuild from a clean checkout*, *AXI
+       input hold buffers*
 
 The sign-off checks also leave the following unjudged, as their runs note. The
 DRC deck ran on 185 of 924 windows of the top, and 108,473 markers in 18 rules

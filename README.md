@@ -86,7 +86,10 @@ last register from the divider flip-flops at the clock root through 24 hold
 buffers, added by an ECO on the routed top rather than by the scan stitching
 (*Scan chain tail, first-row ground rail and lane-pin swaps*). The AXI input paths carry up to ten hold
 buffers each and meet setup at SS only after LVT swaps in two ECO stages
-(*Short rst_n pulses and the rebuild from a clean checkout*). The lane
+(*Short rst_n pulses and the rebuild from a clean checkout*). The buffers
+come from shift-mode hold at FF, where the inputs count from scan_clk's mean
+register arrival and the scan flop's view checks D whatever SE is (*AXI
+input hold buffers*). The lane
 bench's `pin_cycle_reset` test fails on the RTL (a lane reset of one pin cycle
 after the first pull leaves stale words and pulls); the interface
 specification's minimum lane_rst pulse is two pin cycles, which the RTL meets,
