@@ -18,8 +18,11 @@ specification*.
 Both levels pass their sign-off on the databases of the last ``make signoff``
 run, whose top sign-off was run again once its stale pending rows were
 removed (run record: *Scan chain tail, first-row ground rail and lane-pin
-swaps*). That run resumed from earlier stage databases, and no run from an
-empty build folder has been made since the reset sequencer change. The
+swaps*). That run resumed from earlier stage databases. A release run from an
+empty build folder has since rebuilt the lane, which passes sign-off under
+the release bars, and the top up to its setup ECO stage with the same stage
+databases, and goes on from there (run record: *Release run with the ECO
+stages, first part*). The
 remaining weaknesses are listed at the end of these notes.
 
 Clocks
@@ -550,7 +553,8 @@ Open items
 No check is pending. The ``make signoff`` run at commit 1498a1a gave SIGNOFF
 PASS for the lane and, after the stale pending rows were removed, for the
 top, and every own check passed. The release 1.0 run is the last that rebuilt
-both levels from an empty build folder (run record: *Release 1.0*). These
+both levels from an empty build folder and ended (run record: *Release
+1.0*). These
 weaknesses remain.
 
 .. list-table::

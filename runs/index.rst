@@ -271,8 +271,26 @@ standard cell area placed, taps aside.
      - not routed again
      - not run
      - not measured
+   * - Release run with the ECO stages, first part
+     - ilkn_lane
+     - GDS, SIGNOFF PASS under the release bars, 27 checks
+     - +192.3 ps (sign-off)
+     - 0
+     - +8.7 ps (func, SS, sign-off)
+     - 0
+     - 0 (sign-off drc)
+     - 4,593 (sign-off cell area)
+   * - Release run with the ECO stages, first part
+     - ilkn_tx
+     - detailed route; stopped in the setup ECO stage
+     - as in the ECO run (equal stage databases)
+     - not timed
+     - not timed
+     - 0
+     - 0 (detailed router)
+     - not measured
 
-Records: *AXI input hold buffers*, *Scan chain tail, first-row ground rail and lane-pin swaps*, *Short rst_n pulses and the rebuild from a clean checkout*, *Top port wires and the timing models*, *Top clock pins far from their leaf, setup ECO stage*, *Release 1.0*, *Top clk_div2 balance ECO*, *Top ECO rerun on the seventh pass*, *Top seventh pass*, *Top sixth pass*, *Hold buffers by clock, sixth pass*, *Hold on scan paths, sixth pass*, *Pin slew, sixth pass*, *Clock skew of the top's clk_div4, sixth pass*, *Bottom strip of the top's grid, sixth pass*, *Hand-off views and their checks*, *Clean rebuild and full sign-off, fifth pass*, *Lane build to GDS and its sign-off run*, *Top route and sign-off,
+Records: *Release run with the ECO stages, first part*, *AXI input hold buffers*, *Scan chain tail, first-row ground rail and lane-pin swaps*, *Short rst_n pulses and the rebuild from a clean checkout*, *Top port wires and the timing models*, *Top clock pins far from their leaf, setup ECO stage*, *Release 1.0*, *Top clk_div2 balance ECO*, *Top ECO rerun on the seventh pass*, *Top seventh pass*, *Top sixth pass*, *Hold buffers by clock, sixth pass*, *Hold on scan paths, sixth pass*, *Pin slew, sixth pass*, *Clock skew of the top's clk_div4, sixth pass*, *Bottom strip of the top's grid, sixth pass*, *Hand-off views and their checks*, *Clean rebuild and full sign-off, fifth pass*, *Lane build to GDS and its sign-off run*, *Top route and sign-off,
 fifth pass*, *Top route and sign-off, fourth pass*, *Top rebuild and sign-off, third pass*, *Top route and sign-off, second pass*, *Top clock tree and routing*, *Flat timing and clock figures across the hierarchy*, *Mutant
 survivors*, *Lane trial placement*, *Lane clock tree and routing*, *Channel
 count from the first synthesis*, *Top trial placement and global route*,

@@ -23,9 +23,12 @@ earlier `make signoff` run that started from a clean checkout with an empty
 build folder (record *Short rst_n pulses and the rebuild from a clean
 checkout*), at commits whose inputs to each stage are equal by content to
 those of 1498a1a, since make redoes a stage only when the content of an input
-changes. A single `make signoff` run from an empty build folder with the
-current flow, which the release needs, has not been made. Release 1.0 (below)
-is the last such run.
+changes. The release run of the current flow, `make signoff` with the release
+bars from an empty build folder, has rebuilt the lane and passed its sign-off,
+and rebuilt the top up to its setup ECO stage with every stage database equal
+byte for byte to the ECO run's. It was stopped there and goes on from that
+stage (record *Release run with the ECO stages, first part*). Until it ends,
+release 1.0 (below) is the last complete release run.
 
 The specification is in doc/ (*Specification*, *Interface specification*,
 *Integration notes*, *Design review*) and the run records are in runs/.
@@ -134,7 +137,9 @@ rebuilds both levels from a clean checkout to GDS, runs `signoff` on each and
 then the project's own checks (flat timing and clock figures across the
 hierarchy, the IR drop of both levels added, utilization, SLVT share,
 floorplan, channels, scan shift and the four-state simulation). It takes
-hours and counts only SIGNOFF PASS.
+hours and counts only SIGNOFF PASS. A release run is
+`make signoff SIGNOFF_FLAGS=--release`. Sign-off refuses `--record` in a
+release run, so figures are recorded in a run of their own.
 
 | Target | Does |
 |---|---|
