@@ -20,7 +20,7 @@ run, whose top sign-off was run again once its stale pending rows were
 removed (run record: *Scan chain tail, first-row ground rail and lane-pin
 swaps*). That run resumed from earlier stage databases. A release run from an
 empty build folder has since rebuilt the lane, which passes sign-off under
-the release bars, and the top up to its setup ECO stage with the same stage
+the release bars, and the top through its setup ECO stage with the same stage
 databases, and goes on from there (run record: *Release run with the ECO
 stages, first part*). The
 remaining weaknesses are listed at the end of these notes.

@@ -282,7 +282,7 @@ standard cell area placed, taps aside.
      - 4,593 (sign-off cell area)
    * - Release run with the ECO stages, first part
      - ilkn_tx
-     - detailed route; stopped in the setup ECO stage
+     - setup ECO; stopped in the hold and slew ECO stage
      - as in the ECO run (equal stage databases)
      - not timed
      - not timed

@@ -10,8 +10,8 @@ the commit of the ECO run::
 
    make signoff SIGNOFF_FLAGS=--release
 
-It was stopped during the top's setup ECO stage, so it has not yet signed
-anything off at the top. This record covers the part that ran.
+It was stopped in the top's hold and slew ECO stage, so it has not yet
+signed anything off at the top. This record covers the part that ran.
 
 First start
 -----------
@@ -56,8 +56,11 @@ Steps and times
      - 26,054, 7,131, 6,132, 357, 34, 13, 12, 7, 7 and 0 violations by
        iteration, as in the ECO run
    * - setup ECO stage
-     - stopped in its routing session
-     - swap and pin lists equal to the ECO run's
+     - 37 min
+     - swap, pin and clock lists and database equal to the ECO run's
+   * - hold and slew ECO stage
+     - stopped in its sessions that list endpoints
+     - first list equal to the ECO run's
 
 The lane's record check compared every figure with ``runs/signoff.csv`` and
 passed (15 of 15 items), and its figures are those of the README. The lock
@@ -70,7 +73,7 @@ Repeatability
 Every stage output that this run finished was compared with the ECO run's by
 ``cmp``. The lane's netlist, stage databases from floorplan to
 ``6_final.odb``, LEF and Liberty views are equal byte for byte, as are the
-top's netlist, the databases from ``2_floorplan.odb`` to ``6_route.odb`` and
+top's netlist, the databases from ``2_floorplan.odb`` to ``6_eco.odb`` and
 the setup ECO's swap, pin and clock lists. The lane's GDS and SPEF differ only
 in their time stamps. With the thread counts that the make rules pin, the flow
 repeats exactly.
@@ -78,8 +81,8 @@ repeats exactly.
 Not done
 --------
 
-The top's ECO stages after the setup ECO's routing, its finishing and timing
+The top's ECO stages from the hold and slew ECO on, its finishing and timing
 stages, its sign-off run and the project's own checks have not run in this
 build folder. Run again in the same build folder, ``make signoff`` goes on
-from the setup ECO stage, since make redoes a stage only when the content of
+from the hold and slew ECO stage, since make redoes a stage only when the content of
 one of its inputs changes, and none has.

@@ -25,8 +25,8 @@ checkout*), at commits whose inputs to each stage are equal by content to
 those of 1498a1a, since make redoes a stage only when the content of an input
 changes. The release run of the current flow, `make signoff` with the release
 bars from an empty build folder, has rebuilt the lane and passed its sign-off,
-and rebuilt the top up to its setup ECO stage with every stage database equal
-byte for byte to the ECO run's. It was stopped there and goes on from that
+and rebuilt the top through its setup ECO stage with every stage database equal
+byte for byte to the ECO run's. It was stopped in the next ECO stage and goes on from that
 stage (record *Release run with the ECO stages, first part*). Until it ends,
 release 1.0 (below) is the last complete release run.
 
